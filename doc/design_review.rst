@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time later on the same terms. Each
+finding below is a case that was worked through the plan and failed there.
+The specification carries every fix. The last column names the test or run
+that covers the case; *Verification status* in the README says which of
+those have been run and what they gave.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The 64x256 and 256x256 memories have no write mask, so a loader that
+       writes half a tile word per beat loses the first half when the second
+       arrives.
+     - serious
+     - The loader holds the even beat and writes the whole word on the odd
+       beat; the demapper sends both beats of a word back to back from an
+       8-row double buffer. Plain memory models behind wrappers.
+     - Engine bench runs ``test=gaps`` (random gaps between load beats) and
+       ``test=blocks``; gate simulation with the project's memory models.
+   * - R2
+     - Table entries crossed one at a time, so a block could decode with
+       half of an old and half of a new set, and a frame's two levels with
+       different sets.
+     - serious
+     - Shadow registers and one commit; the set in force at a frame's
+       level-1 load is bound to both of its blocks through ``ld_bank``;
+       ``SET_FRAME`` reports the first frame of a set.
+     - Top bench run ``test=commit``, checked against the model at the
+       reported frame.
+   * - R3
+     - A clock gate whose enable was low in reset kept its registers
+       unknown, and an engine's idle gate closed before its re-timed reset
+       arrived.
+     - serious
+     - Every gate enable includes its bank's reset; each engine re-times
+       ``rst_n`` on the ungated clock and keeps its idle gate open in
+       reset; the scan script ties every SE to ``scan_en``.
+     - Four-state reset simulation of the synthesized netlist; top bench
+       run ``test=core_reset_traffic``; engine bench ``test=reset``.
+   * - R4
+     - With the core in reset, a status read or a table write waited for an
+       acknowledge that never came; a fabric reset alone left the core with
+       a phantom request.
+     - serious
+     - Four-phase crossings whose idle state is both sides' reset state;
+       status reads are answered from the fabric's own copy; the core
+       reloads the committed set after its reset.
+     - Top bench runs ``test=ahb_in_core_reset`` and ``test=fabric_reset``.
+   * - R5
+     - A transfer in the first cycle after ``hresetn`` rose was lost,
+       because the slave's reset went through a synchronizer.
+     - serious
+     - The AHB-Lite slave takes ``hresetn`` directly as a synchronous
+       reset; only the core's copy is synchronized.
+     - Top bench run ``test=first_access``.
+   * - R6
+     - A core reset in mid-output merged two frames on the bit port.
+     - serious
+     - ``bit_sof`` marks the first word of each frame, and the word after a
+       core reset is always a first word.
+     - Top bench run ``test=core_reset_output``.
+   * - R7
+     - M1, M2 and M6 all run horizontally, so the engine grid had no
+       vertical layer and most rows and all four 64x256 macros were
+       unpowered.
+     - serious
+     - Engine grid of M1 and M2 rails, M5 and M6 straps, pins on M6, macro
+       M4 pins joined through M5.
+     - The supply check after global placement in CI; sign-off ``grid`` and
+       ``ir`` at the engine level.
+   * - R8
+     - The engine and centre outlines were too small for the cells with the
+       approved library (57% instead of 53%).
+     - serious
+     - Engine about 132 x 162 um, centre about 141 x 162 um, die about
+       742 x 186 um, re-derived from the first synthesis.
+     - The floorplan rule script in CI; the die area goal at RTL freeze.
+   * - R9
+     - The level-2 pass needs 128 reads and 128 write-backs on one
+       single-port memory and yields to input writes, so it takes about 290
+       cycles, not 130.
+     - minor
+     - Budget of 290 cycles; slot occupancy about 6,785 cycles against
+       7,200.
+     - Top bench run ``test=workload`` (``cycles_per_frame``) with the
+       frame store full.
+   * - R10
+     - With the bit port held off, the slicer's reads of one frame met
+       another frame's level-2 pass and a third frame's input on one memory,
+       with no defined order.
+     - minor
+     - Fixed order: input write, level-2 write-back, level-2 read, level-1
+       read, slicer read.
+     - Top bench run ``test=backpressure``.
+   * - R11
+     - With amplitude units, two samples that differ only in their dropped
+       bit sliced differently.
+     - minor
+     - Samples are scaled to 8 LSB per amplitude unit, so every threshold is
+       a multiple of 8 and ``y[7:1]`` keeps every decision; ties go to the
+       upper point.
+     - Model test of the slicer over all 256 sample values and four
+       ``(b1, b2)`` pairs; the top vectors include samples on thresholds.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A second commit while a frame still decodes with the first set went
+       into the bank that the frame's level-2 block was bound to, and an
+       engine that chose its own spare bank could write a third set over the
+       second.
+     - serious
+     - The top names the bank on ``cfg_bank`` and writes a set into the
+       spare bank only when no unfinished frame is bound to it;
+       ``COMMIT_PENDING`` shows a waiting set, and a commit during a
+       transfer is refused with ERROR.
+     - Top bench run ``test=commit_twice``.
+   * - S2
+     - A fabric reset right after a commit changed the held table data while
+       the core was capturing it, so the core could put a mixture of two
+       sets, or a metastable value, into force.
+     - serious
+     - The core captures into a staging register and uses the set only if
+       no synchronized fabric reset and no falling request is seen before it
+       is in force, and at least four core cycles after the capture.
+     - Top bench run ``test=fabric_reset_commit``.
+   * - S3
+     - The fabric had only the shadow registers, so a reload after a core
+       reset could send a half-written set, and a shadow write right after a
+       commit could change the data before the core captured it.
+     - serious
+     - A committed copy in the fabric domain, loaded whole at the commit,
+       is the only source of transfers and reloads and stays unchanged until
+       the handshake completes.
+     - Top bench runs ``test=ahb_in_core_reset`` and ``test=commit``.
+   * - S4
+     - After a core reset in mid-frame the equalizer resumed without
+       ``smp_sof``, and a block that counted 1,024 beats from the first one
+       taken would misalign every later frame.
+     - serious
+     - Beats are discarded after a core reset until ``smp_sof``, and an
+       early ``smp_sof`` abandons the partial frame and starts a new one in
+       the same slot.
+     - Top bench runs ``test=core_reset_traffic`` and ``test=sof``.

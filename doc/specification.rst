@@ -1,0 +1,465 @@
+Block turbo decoder specification
+=================================
+
+``btc_top`` decodes the multilevel-coded 256-QAM of one E-band link. It takes
+two symbols a cycle from the equalizer, keeps six frames in its frame store,
+decodes the two coded levels of each frame on four hardened ``btc_engine``
+partitions, slices the two uncoded levels and sends the information bits to
+the framer. This document is the specification of the block: its function to
+the bit, its data flow, clocking, floorplan and the derivation of its main
+sizes. The ports, registers and formats are specified in *Block turbo decoder
+interface*.
+
+Constellation and levels
+------------------------
+
+Each dimension (I or Q) of a symbol is a 16-PAM value. The point with label
+``x = b1 + 2*b2 + 4*b3 + 8*b4`` has the amplitude ``2*x - 15``. Samples are
+8-bit two's complement values scaled to 8 LSB per amplitude unit, so point
+``x`` lies at ``16*x - 120`` LSB.
+
+=====  ====================================  ===================
+level  code                                  information bits
+=====  ====================================  ===================
+1      extended BCH(64,51) product code       51 x 51 = 2,601
+2      extended BCH(64,57) product code       57 x 57 = 3,249
+3, 4   uncoded                                2 x 4,096 = 8,192
+=====  ====================================  ===================
+
+A frame is 2,048 symbols. The I value of symbol ``s`` is dimension ``2*s`` and
+its Q value dimension ``2*s + 1``. Dimension ``d`` sits at row ``d / 64`` and
+column ``d mod 64`` of the level-1 block and of the level-2 block. A frame
+carries 14,042 information bits, sent as 439 words of 32 bits.
+
+Component codes
+---------------
+
+Both component codes are extended binary BCH codes of length 63 over
+GF(64), built with the primitive polynomial ``p(x) = x^6 + x + 1``.
+
+==============  ==========================================  ===  ==========
+code            generator polynomial                        t    d (ext.)
+==============  ==========================================  ===  ==========
+BCH(64,51)      ``m1(x) * m3(x)``                           2    6
+BCH(64,57)      ``m1(x)``                                   1    4
+==============  ==========================================  ===  ==========
+
+Here ``m1(x) = x^6 + x + 1`` and ``m3(x) = x^6 + x^4 + x^2 + x + 1``. In a
+64-bit codeword ``c[0..63]``, bit ``c[j]`` for ``j`` from 0 to 62 is the
+coefficient of ``x^(62-j)`` of the BCH codeword polynomial, and ``c[63]`` is
+the XOR of ``c[0..62]`` (even overall parity). Encoding is systematic, so the
+``k`` information bits are ``c[0..k-1]``. In a product block the rows and the
+columns are both codewords, and the information bits are those at row and
+column indices below ``k``.
+
+Soft values
+-----------
+
+A soft value is a signed integer. A positive value favours bit 0, a negative
+value bit 1, and the hard decision of a value ``v`` is 1 exactly when
+``v < 0``. The reliability of ``v`` is ``|v|``.
+
+Level-1 demapping
+~~~~~~~~~~~~~~~~~
+
+The level-1 boundaries are the midpoints between neighbouring points,
+``16*m - 112`` LSB for ``m`` from 0 to 14. For a sample ``y``:
+
+* ``dist1`` is the distance from ``y`` to the nearest level-1 boundary;
+* ``b`` is ``b1`` of the point nearest to ``y``, ``b = ((y + 128) >> 4) & 1``;
+* the level-1 soft value is ``L1 = min(dist1, 7)`` when ``b = 0`` and
+  ``-min(dist1, 7)`` when ``b = 1``.
+
+A sample exactly on a boundary gives ``L1 = 0``.
+
+Level-2 demapping
+~~~~~~~~~~~~~~~~~
+
+Given the level-1 decision ``b1``, the candidate points are ``16*(b1 + 2*k) -
+120`` for ``k`` from 0 to 7, and ``b2 = k mod 2``. The level-2 boundaries are
+``16*b1 - 104 + 32*m`` for ``m`` from 0 to 6. For a sample ``y``:
+
+* ``dist2`` is the distance from ``y`` to the nearest level-2 boundary;
+* ``b`` is ``b2`` of the candidate point nearest to ``y``, ``b = k & 1`` with
+  ``k = clamp((y - 16*b1 + 136) >> 5, 0, 7)``;
+* ``L2 = min(dist2 >> 1, 7)`` when ``b = 0`` and ``-min(dist2 >> 1, 7)`` when
+  ``b = 1``.
+
+The level-2 demapper uses all 8 bits of ``y``.
+
+Slicing levels 3 and 4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Given ``b1`` and ``b2``, the candidate points are ``16*(b1 + 2*b2 + 4*k) - 120``
+for ``k`` from 0 to 3, with ``b3 = k mod 2`` and ``b4 = k >> 1``. The
+thresholds are ``T(m) = 16*(b1 + 2*b2) - 88 + 64*m`` for ``m`` from 0 to 2, and
+``k`` is the number of thresholds with ``y >= T(m)``. A sample exactly on a
+threshold is therefore sliced to the upper point.
+
+Every threshold is a multiple of 8 LSB, so the result is the same for ``y``
+and for ``y`` with its least significant bit cleared. The slicer works on the
+stored byte ``{b1, y[7:1]}`` and takes ``y`` as ``{y[7:1], 0}``.
+
+Block decoding
+--------------
+
+Each engine decodes one 64 x 64 block in four iterations. Half-iteration ``h``
+runs from 0 to 7. An even ``h`` is a row pass, in which the codewords are the
+rows; an odd ``h`` is a column pass, in which they are the columns. Every
+codeword of a half-iteration is decoded from the channel values and the
+extrinsic values of the half-iteration before it, so the order in which an
+engine visits the codewords does not change the result.
+
+The values of one block are:
+
+* ``R(i,j)``, the channel value, 4-bit two's complement (-8 to 7);
+* ``E(i,j)``, the extrinsic value, 4-bit two's complement limited to -7 to 7,
+  taken as 0 in half-iteration 0;
+* the table entries ``alpha(h)`` (unsigned, 8 bits, in units of 1/128),
+  ``beta(h)`` (unsigned, 7 bits) and the code selection of the block's level.
+
+Decoding one codeword
+~~~~~~~~~~~~~~~~~~~~~
+
+For the 64 positions ``j`` of a codeword:
+
+1. Input: ``r[j] = clamp(R + E, -15, 15)``, hard decision ``z[j]`` and
+   reliability ``|r[j]|`` (0 to 15).
+2. Least reliable positions: the positions sorted by reliability, and by
+   position index among equal reliabilities; ``q0`` to ``q3`` are the first
+   four (``q0`` the least reliable).
+3. Test patterns: pattern ``p`` (0 to 15) flips ``z[q_i]`` for every bit ``i``
+   that is set in ``p``, giving ``y_p``.
+4. Algebraic decoding: bits ``y_p[0..62]`` are decoded by bounded-distance
+   decoding with the code's ``t``. The result is the BCH codeword within
+   Hamming distance ``t`` of them; when there is none, pattern ``p`` gives no
+   candidate. With a candidate, ``c_p[0..62]`` is that codeword and
+   ``c_p[63]`` is the XOR of ``c_p[0..62]``. Note that flipping ``q_i = 63``
+   changes no candidate.
+5. Metric: ``M_p`` is the sum of ``|r[j]|`` over the positions where
+   ``c_p[j] != z[j]`` (0 to 105, since a candidate differs from ``z`` in at
+   most 4 + 2 + 1 positions).
+6. Decision: the candidate with the least metric, and the lowest pattern index
+   among equal metrics, is the decision ``d`` with metric ``M_d``.
+7. Competitor: for each ``j``, ``C[j]`` is the least metric among the
+   candidates with ``c_p[j] != d[j]``, if there is one.
+8. Soft output, with ``s[j] = +1`` for ``d[j] = 0`` and ``-1`` for ``d[j] = 1``:
+
+   * ``w[j] = s[j] * (C[j] - M_d) - r[j]`` where a competitor exists;
+   * ``w[j] = s[j] * beta(h)`` where none exists.
+
+   ``w[j]`` lies within -127 to 127.
+9. When no pattern gives a candidate, ``d[j] = z[j]`` and ``w[j] = 0`` for
+   every ``j``.
+10. Extrinsic for the next half-iteration (``h`` below 7):
+    ``E'[j] = clamp(floor((alpha(h) * w[j] + 64) / 128), -7, 7)``, where the
+    floor rounds towards minus infinity.
+11. Half-iteration 7 writes ``d[j]`` as the block's decision bits instead.
+
+The values ``alpha(7)`` and the extrinsic of half-iteration 7 have no effect.
+
+Tables
+~~~~~~
+
+A table set holds ``alpha(h)`` and ``beta(h)`` for both levels and the code
+selection of each level. The code selection bit of a level is 0 for
+BCH(64,51) with ``t = 2`` and 1 for BCH(64,57) with ``t = 1``. It changes only
+the component decoder of the engines; the frame format, the demappers and the
+output assembler follow the level. The reset values are:
+
+=========  ====================================
+entry      reset value, h = 0 to 7
+=========  ====================================
+alpha      40, 40, 48, 56, 64, 72, 80, 80
+beta       24, 32, 40, 48, 56, 64, 72, 80
+code       level 1: 0, level 2: 1
+=========  ====================================
+
+Both levels reset to the same alpha and beta values.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   smp_ -> packer -> frame store (3 x 256x256) -> demapper -> ld_ -> level-1 engine
+                          ^    |                     ^                    |
+                          |    |                     +---- dec_rd_ <------+
+                          |    +-> demapper (level 2) -> ld_ -> level-2 engine
+                          +-------- write-back {b1, y[7:1]}                |
+                                slicer <----------------- dec_rd_ <--------+
+                                  |
+                                  +-> output assembler -> bit_
+
+1. The sample port packs 16 symbols (8 beats) into one 256-bit word and writes
+   it to the frame store. Frame ``f`` uses slot ``f mod 6``; slot ``s`` is in
+   memory ``s mod 3`` at the addresses ``128*(s / 3)`` to ``128*(s / 3) +
+   127``, so three consecutive frames use three different memories. Word
+   ``w`` of a frame holds dimensions ``32*w`` to ``32*w + 31``, dimension
+   ``32*w + i`` in bits ``8*i + 7`` to ``8*i``.
+2. When a frame is complete, the demapper reads its 128 words and sends the
+   level-1 soft values to the level-1 engine as 128 load beats. It reads the 8
+   words of rows ``8*g`` to ``8*g + 7`` for one column half into a double
+   buffer of 2 x 1,024 bits, and sends the two beats of each of the 4 tile
+   words that they cover back to back.
+3. The level-1 engine decodes its block and holds its decisions.
+4. The demapper reads the frame again with the level-1 decisions, read from
+   that engine's decision port, forms the level-2 soft values and loads them
+   into the level-2 engine. In the same pass it writes each dimension back as
+   the byte ``{b1, y[7:1]}``, so ``b1`` is kept after the level-1 engine's
+   decision memory is reused. It then releases the level-1 decisions.
+5. After level 2, the slicer reads the frame and the level-2 decisions,
+   slices ``b3`` and ``b4``, and the output assembler sends the frame's 439
+   words in the order given in the interface specification. The level-2
+   decisions are then released and the frame's slot is free.
+
+Each frame-store memory serves one access a cycle, in the fixed order: input
+write, level-2 write-back, level-2 read, level-1 read, slicer read. Every
+reader tolerates a lost cycle, and the input write is never refused, so the
+sample port never waits on the frame store.
+
+Engine pairing
+~~~~~~~~~~~~~~
+
+Even frames decode level 1 on ``u_engine0`` and level 2 on ``u_engine1``; odd
+frames use ``u_engine2`` and ``u_engine3``. Each engine receives one block
+every two frames. Every stage handles the frames in order, so frames leave in
+the order in which they arrived.
+
+An engine holds its decisions until the top releases them. The next block may
+be loaded and decoded meanwhile, but its half-iteration 7 starts only after
+the release. Backpressure on the bit port therefore stalls the level-2
+engine, then the frame store (no free slot), then ``smp_ready``.
+
+Tables and banks
+~~~~~~~~~~~~~~~~
+
+Software writes the tables into fabric shadow registers and writes the commit
+register. The commit copies the shadow registers whole into the committed
+copy, which is the only source of every transfer to the core and is held
+unchanged until the transfer completes.
+
+The core keeps a table bank state. Each engine has two banks, written over
+``cfg_`` with the bank named in ``cfg_bank``. The bank in force is the one
+that the next frame binds to when its level-1 load starts; that frame uses it
+for both of its blocks (``ld_bank``). A transferred set is written into the
+other bank, the spare bank, only when no unfinished frame is bound to the
+spare bank. A frame is unfinished from the start of its level-1 load until
+its level-2 decisions are released. The bank in force then changes to the
+spare bank, the transfer completes, and the next frame that starts its
+level-1 load is the first frame of the new set, which status reports.
+
+The core takes a transferred set into a staging register and puts it into
+use only if no synchronized fabric reset is seen in the four core cycles
+after the capture; otherwise the set is discarded and the transfer is
+repeated after the fabric reset. A set captured while the fabric side was
+being reset can therefore never be used.
+
+Engine
+------
+
+The engine keeps the channel values of the current and the next block (A and
+B, swapped at each block start), two extrinsic arrays (X and Y, read one and
+write the other, swapped every half-iteration) and its decisions.
+
+Memory layout
+~~~~~~~~~~~~~
+
+All four 64 x 256 memories use 8 x 8 tiles. Word ``8*g + t`` holds rows
+``8*g`` to ``8*g + 7`` and columns ``8*t`` to ``8*t + 7``; lane ``8*i + j``
+holds position ``(8*g + i, 8*t + j)`` in bits ``4*(8*i + j) + 3`` to
+``4*(8*i + j)``. A row pass reads tile row ``g`` (8 words) and gets 8 whole
+rows; a column pass reads tile column ``t`` and gets 8 whole columns. The
+decision memory uses the same tiles with one bit a value, lane ``8*i + j`` in
+bit ``8*i + j``.
+
+Load beat ``b`` carries half ``b mod 2`` of tile word ``b / 2``: lanes 0 to 31
+(tile rows 0 to 3) for an even beat, lanes 32 to 63 for an odd one, with lane
+``l`` of the half in bits ``4*l + 3`` to ``4*l`` of ``ld_data``. The memories
+have no write mask, so the loader holds the even beat in a 128-bit register
+and writes the whole word with the odd beat.
+
+Units
+~~~~~
+
+===================  ====================================================
+unit                 function
+===================  ====================================================
+loader               load beats into the next channel memory
+sequencer            block start and swap, half-iteration order, tables,
+                     decision hold
+input corner turn    8 codewords of ``r = R + E`` from 8 tile words
+least-reliable       the 4 least reliable of 64 positions
+syndrome, patterns   syndrome of ``z`` and of each pattern
+algebraic decoders   P pattern decoders a cycle, ``t = 2`` or ``t = 1``
+metric, competitor   candidate metrics, decision, competitor metrics
+soft output          ``w``, scaling by ``alpha``, extrinsic or decisions
+output corner turn   8 codewords to 8 tile words
+config, status       two table banks, ``st_`` port
+===================  ====================================================
+
+The sizing parameter is ``PATTERNS_PER_CYCLE`` (P) of ``btc_engine``, with 4
+to 8 allowed; its default is the value set for the design, and the top
+overrides no parameter. P changes only the timing, never the result.
+
+Cycle budget
+~~~~~~~~~~~~
+
+At P = 4 each codeword takes 16 / 4 = 4 cycles of scoring.
+
+========================================================  ==========
+item                                                      cycles
+========================================================  ==========
+scoring: 64 codewords x 16 patterns / 4                   256
+fill: first tile group read into the corner turn          10 or fewer
+fill: decoder latency, last input to last extrinsic       14 or fewer
+fill: write-back of the last tile group                   9 or fewer
+half-iteration, first read to last write (bound 290)      289 or fewer
+block: 8 half-iterations plus swap (40)                   2,352 or fewer
+frame period with paired engines: block / 2 (bound 1,200)  1,176 or fewer
+========================================================  ==========
+
+At the line rate of 1.86 Gsymbol/s a frame arrives every 1,211 cycles of
+1.1 GHz. A frame's slot is busy for about 1,211 (input) + 140 (level-1 load)
++ 2,352 + 290 (level-2 pass) + 2,352 + 440 (output) = 6,785 cycles, against
+the 7,200 that six slots give at one frame every 1,200 cycles.
+
+Clocks, resets and test
+-----------------------
+
+================  ======  ===========  ============
+clock (SDC name)  port    func period  shift period
+================  ======  ===========  ============
+``core_clk``      clk     909 ps       10 ns
+``fabric_clk``    hclk    2,500 ps     10 ns
+================  ======  ===========  ============
+
+The two clocks are asynchronous. Uncertainty is 27 ps for setup and 8 ps for
+hold in both modes. Setup is signed off at SS (0.63 V, 100 C) and hold at FF,
+with 5% on-chip variation and 10% on the typical-only fakeram views. The
+modes are ``func`` and ``shift``, and the shift constraints keep the clock
+names on the same ports.
+
+Every flop has a synchronous reset, because the kit's scan flops have no
+asynchronous one. A clock gate's enable includes its bank's reset, so reset
+reaches gated flops. ``rst_n`` passes through a two-flop synchronizer at the
+top; each engine re-times its ``rst_n`` on the ungated clock, and its idle
+clock gate is open during reset and whenever a port is active. The AHB-Lite
+slave takes ``hresetn`` directly as its synchronous reset, so that a transfer
+in the first cycle after the reset is served; the core's copy of it passes
+through a two-flop synchronizer, and so does the fabric's copy of the core
+reset.
+
+Crossings
+~~~~~~~~~
+
+Both crossings are qualified: a request and an acknowledge, each through a
+two-flop synchronizer, with data held stable from before the request until
+the acknowledge. Both sides' reset state is the idle state (request and
+acknowledge low).
+
+===========  ==================  ===============================================
+crossing     direction           data
+===========  ==================  ===============================================
+table        fabric to core      committed copy, 33 bytes
+status       core to fabric      frame counters and the first frame of the set
+===========  ==================  ===============================================
+
+The fabric side raises a table request only while its synchronized
+acknowledge is low and the core is out of reset. The core raises the
+acknowledge once the set is in force, or at once for a set that it discards.
+The core sends a status snapshot whenever the status has changed and its
+handshake is idle; the fabric answers every status read from its last copy,
+without waiting. Every crossing path is bounded by ``set_max_delay`` of 909
+ps with ``set_false_path -hold``.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset alone drops every frame in flight and holds ``smp_ready`` and
+``bit_valid`` low until the pipeline is out of reset and a table set has been
+received. A frame partly sent on the bit port is abandoned, and the next word
+out carries ``bit_sof``. After the reset, accepted sample beats are discarded
+until a beat with ``smp_sof``. Meanwhile the fabric side answers status reads
+from its own copy with ``CORE_RESET`` set, takes writes without waiting, and
+sends the committed copy once the core is out of reset.
+
+A fabric reset alone returns the registers to their reset values and commits
+them: the committed copy takes the reset values, and a transfer follows once
+the handshake is idle. The core keeps decoding, and every frame keeps the set
+that it is bound to.
+
+Scan
+~~~~
+
+Scan is full. SDFH flops (QN only) are swapped in by an odb script after the
+floorplan and stitched by location after global placement, one set of chains
+per clock domain: 4 chains in each engine, 2 core chains and 1 fabric chain
+at the top. No chain ends on a synchronizer's first stage. Clock gates are ICG
+cells, inferred by Yosys ``clockgate`` for banks of 8 bits or more, plus the
+idle gate of each engine; the scan script connects every gate's SE to
+``scan_en``.
+
+Floorplan
+---------
+
+The outline is a strip with an aspect ratio of 4:1, with north on the DSP
+side. From west to east it holds an input column, ``u_engine0``,
+``u_engine1``, the centre region, ``u_engine2``, ``u_engine3`` and an east
+column. The frame store and the demapper sit in the centre, so the 128-bit
+load links and the decision reads run at most two engines' width, and only
+the 34-bit sample and bit paths run half the length of the strip.
+
+==============  ==============================================================
+item            first estimate
+==============  ==============================================================
+engine          4 x 1,556 um2 (64x256) + 234 um2 (two-port) + 4,900 um2 of
+                cells (27,000 cells at 0.18 um2), at 53%: about 21,400 um2,
+                132 x 162 um
+centre region   3 x 2,793 um2 (256x256) + 2,400 um2 of cells; three macro
+                columns and two 20 um pin channels need 141 um: 141 x 162 um
+channels        12 um or less between neighbours, north and south of engines
+end columns     about 10 um (west, sample port) and 15 um (east, AHB-Lite and
+                bit port)
+die             10 + 4 x 132 + 4 x 12 + 141 + 15 = 742 um by 162 + 2 x 12 =
+                186 um, 4:1
+==============  ==============================================================
+
+Utilization is the cells after scan insertion plus the macros, over the core,
+at the floorplan. These sizes are re-derived from the first synthesis.
+
+Engine pins: ``ld_`` on the north edge; ``dec_``, ``cfg_`` and ``st_`` on the
+south edge; scan on the west edge; all within the engine's centre third. The
+north channel carries the sample path (west half) and the load links, the
+south channel the decision reads, the configuration broadcast and the bit
+path (east half). Every long link is registered at both ends, and every top
+port is registered within 20 um of its pin.
+
+Inside the engine the four 64x256 macros stand in its corners, mirrored so
+that their pin edges face a central logic column. The channel memories are in
+the north corners beside the load pins, the extrinsic memories in the south
+corners, and the two-port beside the decision pins. The frame-store macros
+face the demapper with their pin edges, with at least 20 um of pin channel
+and room for the hold buffers that the macros' 50 ps hold needs.
+
+Layers: engine signals on M1 to M6, with a grid of M1 and M2 rails, M5 and M6
+straps and pins on M6, the macros' M4 supply pins joined through M5; top
+signals on M1 to M7; M8 and M9 carry power. The top joins the engines' M6
+grid from M9 through M8 and M7. The 3% static IR budget is shared: 2.1% for
+the top (bump to engine pin) and 0.8% for the engine (pin to cell), with 5 mW
+per 64x256, 3 mW per two-port and 9 mW per 256x256 macro.
+
+Cell list
+---------
+
+A script derives the approved library at build time from the kit's RVT, LVT
+and SLVT views of the AO, OA, INVBUF, SIMPLE and SEQ libraries. It removes
+every drive below x1 (the xp cells, which include the HB hold buffers), FAx1
+and HAxp5, AO333 and OA333, and every SLVT sequential cell. Synthesis, clock
+tree, repair and ECO read only its output. SLVT is used only by repair and
+stays under 25% of the instances at each level; hold buffers stay under 10%
+of the cell area.
+
+The kit's fakeram7_64x256 has no model, fakeregfile_64x64's has the wrong
+ports and fakeram7_256x256's ORs writes, so the project has a plain model of
+each behind its wrapper.
