@@ -1,0 +1,1 @@
+# Block turbo decoder reference model
