@@ -51,10 +51,12 @@ set_output_delay {*}$core_outside -max 2500 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
 # AHB-Lite and the fabric reset
-# hresetn is deasserted synchronously to hclk, so it is timed as an AHB input.
+# hresetn is deasserted synchronously to hclk, so it is timed as an AHB input;
+# the core takes its copy from a fabric register, not from the pin.
 set fabric_outside [at_mean_arrival fabric_clk]
-set_input_delay {*}$fabric_outside -max 1250 [get_ports {hresetn ahb_*}]
-set_input_delay {*}$fabric_outside -min 0 [get_ports {hresetn ahb_*}]
+set fabric_inputs [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
+set_input_delay {*}$fabric_outside -max 1250 $fabric_inputs
+set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max 1250 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 set_input_delay {*}$fabric_outside -max 2500 [get_ports {scan_in[18]}]

@@ -107,7 +107,7 @@ A transfer gets ERROR when:
 * the address is not aligned to the size;
 * the address is not in the register map;
 * it writes a read-only register;
-* it writes ``COMMIT`` with bit 0 set while a table transfer is in progress.
+* it writes ``COMMIT`` while a table transfer is in progress, whatever its data.
 
 The slave is reset by ``hresetn`` directly, so a transfer whose address phase
 is in the first cycle after ``hresetn`` rises is served.
@@ -152,15 +152,16 @@ core counters, renewed by the status crossing a few cycles after they change,
 and cleared by a core reset (counters wrap, the error counts saturate).
 Frames are numbered from 0 after a core reset, in the order in which their
 last beat arrives. ``STATUS`` is kept in the fabric domain. Its reset value
-has ``COMMIT_PENDING`` set, and ``CORE_RESET`` reflects ``rst_n`` through a
-two-flop synchronizer on ``hclk``.
+has ``COMMIT_PENDING`` set, ``CORE_RESET`` reflects ``rst_n`` through a
+two-flop synchronizer on ``hclk``, and ``COMMIT_PENDING`` also reads 1 while
+``CORE_RESET`` is 1.
 
 Commit
 ~~~~~~
 
 A ``COMMIT`` write with bit 0 set, while no table transfer is in progress,
 copies all shadow registers at once into the committed copy and sets
-``COMMIT_PENDING``. The committed copy is then sent to the core, and
+``COMMIT_PENDING``. A ``COMMIT`` write with bit 0 clear does nothing. The committed copy is then sent to the core, and
 ``COMMIT_PENDING`` clears when the set is in force. A transfer is in progress
 (``TRANSFER_BUSY``) from the request of a transfer until its acknowledge has
 fallen again. A ``COMMIT`` write while ``COMMIT_PENDING`` is set and no

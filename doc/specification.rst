@@ -210,8 +210,10 @@ Data flow
    decision memory is reused. It then releases the level-1 decisions.
 5. After level 2, the slicer reads the frame and the level-2 decisions,
    slices ``b3`` and ``b4``, and the output assembler sends the frame's 439
-   words in the order given in the interface specification. The level-2
-   decisions are then released and the frame's slot is free.
+   words in the order given in the interface specification. Once the slicer
+   has read the last of them, the level-2 decisions are released and the
+   frame's slot is free, while the last words may still wait on the bit
+   port.
 
 Each frame-store memory serves one access a cycle, in the fixed order: input
 write, level-2 write-back, level-2 read, level-1 read, slicer read. Every
@@ -249,11 +251,12 @@ its level-2 decisions are released. The bank in force then changes to the
 spare bank, the transfer completes, and the next frame that starts its
 level-1 load is the first frame of the new set, which status reports.
 
-The core takes a transferred set into a staging register and puts it into
-use only if no synchronized fabric reset is seen in the four core cycles
-after the capture; otherwise the set is discarded and the transfer is
-repeated after the fabric reset. A set captured while the fabric side was
-being reset can therefore never be used.
+The core takes a transferred set into a staging register. It puts the set
+into use only if neither a synchronized fabric reset nor a falling request
+is seen from the capture until the set is in force, which is never sooner
+than four core cycles after the capture. Otherwise the set is discarded, and
+the fabric sends its reset values after its reset. A set captured while the
+fabric side was being reset can therefore never be used.
 
 Engine
 ------
@@ -366,7 +369,8 @@ status       core to fabric      frame counters and the first frame of the set
 ===========  ==================  ===============================================
 
 The fabric side raises a table request only while its synchronized
-acknowledge is low and the core is out of reset. The core raises the
+acknowledge is low and the core is out of reset, and drops it when it sees a
+core reset; the set is then sent again after the core reset. The core raises the
 acknowledge once the set is in force, or at once for a set that it discards.
 The core sends a status snapshot whenever the status has changed and its
 handshake is idle; the fabric answers every status read from its last copy,

@@ -1,0 +1,234 @@
+// Block turbo decoder top testbench
+`timescale 1ns/1ps
+
+module btc_top_tb;
+
+  // frame format
+  localparam integer FRAME_BEATS = 1024;
+  localparam integer FRAME_WORDS = 439;
+  localparam integer TABLE_BYTES = 33;
+  localparam integer MAX_VECTORS = 128;
+  localparam integer FRAME_SLOTS = 256;
+  localparam integer STORE_SLOTS = 6;
+
+  // register map
+  localparam [11:0] ADDR_ID = 12'h000;
+  localparam [11:0] ADDR_STATUS = 12'h004;
+  localparam [11:0] ADDR_COMMIT = 12'h008;
+  localparam [11:0] ADDR_FRAMES_IN = 12'h010;
+  localparam [11:0] ADDR_FRAMES_OUT = 12'h014;
+  localparam [11:0] ADDR_SET_FRAME = 12'h018;
+  localparam [11:0] ADDR_SOF_ERRORS = 12'h01C;
+  localparam [11:0] ADDR_TABLES = 12'h100;
+  localparam [11:0] ADDR_CODE = 12'h120;
+  localparam [31:0] ID_VALUE = 32'h42544331;
+
+  // table sets
+  localparam integer SET_RESET = 0;
+  localparam integer SET_ALT = 1;
+
+  // clocks
+  localparam real HCLK_PERIOD_NS = 2.5;
+  real clk_period_ns;
+  reg clk = 1'b0;
+  reg hclk = 1'b0;
+
+  // core ports
+  reg rst_n = 1'b0;
+  reg smp_valid = 1'b0;
+  wire smp_ready;
+  reg [31:0] smp_data = 32'd0;
+  reg smp_sof = 1'b0;
+  wire bit_valid;
+  reg bit_ready = 1'b0;
+  wire [31:0] bit_data;
+  wire bit_sof;
+  wire bit_last;
+
+  // fabric ports
+  reg hresetn = 1'b0;
+  reg ahb_hsel = 1'b0;
+  reg [11:0] ahb_haddr = 12'd0;
+  reg [1:0] ahb_htrans = 2'd0;
+  reg ahb_hwrite = 1'b0;
+  reg [2:0] ahb_hsize = 3'd0;
+  reg [2:0] ahb_hburst = 3'd0;
+  reg [3:0] ahb_hprot = 4'd0;
+  reg ahb_hmastlock = 1'b0;
+  reg [31:0] ahb_hwdata = 32'd0;
+  wire ahb_hready;
+  wire [31:0] ahb_hrdata;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+
+  // scan ports
+  reg scan_en = 1'b0;
+  reg [18:0] scan_in = 19'd0;
+  wire [18:0] scan_out;
+
+  btc_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .smp_valid(smp_valid),
+    .smp_ready(smp_ready),
+    .smp_data(smp_data),
+    .smp_sof(smp_sof),
+    .bit_valid(bit_valid),
+    .bit_ready(bit_ready),
+    .bit_data(bit_data),
+    .bit_sof(bit_sof),
+    .bit_last(bit_last),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hmastlock(ahb_hmastlock),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // reference vectors
+  reg [31:0] count_file [0:0];
+  reg [31:0] sample_memory [0:MAX_VECTORS*FRAME_BEATS-1];
+  reg [31:0] word_memory [0:MAX_VECTORS*FRAME_WORDS-1];
+  reg [31:0] word_alt_memory [0:MAX_VECTORS*FRAME_WORDS-1];
+  reg [7:0] alt_table [0:TABLE_BYTES-1];
+  integer vector_count;
+
+  // run control
+  string test_name;
+  integer seed;
+  integer watchdog_ns;
+  integer cycle = 0;
+  integer hcycle = 0;
+
+  // report the first failure only, since $finish lets the current time step complete
+  reg failed = 1'b0;
+
+  task automatic fail(input string message);
+    if (!failed) begin
+      $display("BENCH FAIL %s (at %0.1f ns, core cycle %0d)", message, $realtime, cycle);
+    end
+    failed = 1'b1;
+    $finish;
+  endtask
+
+  task automatic note(input string message);
+    $display("[%0.1f ns] %s", $realtime, message);
+  endtask
+
+  function automatic integer vector_of(input integer frame);
+    vector_of = frame % vector_count;
+  endfunction
+
+  `include "btc_top_tb_ahb.sv"
+  `include "btc_top_tb_stream.sv"
+
+  // Keep the run sequences in a class. Verilator inlines a module task at every
+  // call, which makes the bench's C++ too large to compile in reasonable time.
+  class bench_runs;
+    `include "btc_top_tb_access.sv"
+    `include "btc_top_tb_runs.sv"
+  endclass
+
+  bench_runs runs;
+
+  // core clock from the first clock's period
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      clk_period_ns = 0.909;
+    end
+    note($sformatf("core clock period %0.3f ns", clk_period_ns));
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // fabric clock, offset so that the two clocks never share an edge
+  initial begin
+    #0.37;
+    forever begin
+      #(HCLK_PERIOD_NS / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // watchdog
+  initial begin
+    if (!$value$plusargs("watchdog_ns=%d", watchdog_ns)) begin
+      watchdog_ns = 60000;
+    end
+    #(watchdog_ns * 1.0);
+    fail($sformatf("watchdog: run %s did not finish within %0d ns", test_name, watchdog_ns));
+  end
+
+  // load vectors
+  task automatic load_vectors;
+    integer frame;
+    integer word;
+    $readmemh("tests/cases/top/count.hex", count_file);
+    vector_count = count_file[0];
+    if (vector_count < 1 || vector_count > MAX_VECTORS) begin
+      fail($sformatf("tests/cases/top/count.hex gives %0d frames, expected 1 to %0d", vector_count, MAX_VECTORS));
+    end
+    $readmemh("tests/cases/top/samples.hex", sample_memory);
+    $readmemh("tests/cases/top/words.hex", word_memory);
+    $readmemh("tests/cases/top/words_alt.hex", word_alt_memory);
+    $readmemh("tests/cases/top/alt_tables.hex", alt_table);
+
+    // check the stream padding of every last word
+    for (frame = 0; frame < vector_count; frame = frame + 1) begin
+      word = frame * FRAME_WORDS + FRAME_WORDS - 1;
+      if (word_memory[word][31:26] != 6'd0 || word_alt_memory[word][31:26] != 6'd0) begin
+        fail($sformatf("vector frame %0d: last word has padding bits set, the vector files are incomplete", frame));
+      end
+    end
+    note($sformatf("loaded %0d vector frames", vector_count));
+  endtask
+
+  // run dispatch
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    load_vectors();
+    note($sformatf("run %s, seed %0d", test_name, seed));
+    runs = new;
+    case (test_name)
+      "workload": runs.run_workload();
+      "core_reset_traffic": runs.run_core_reset_traffic();
+      "core_reset_output": runs.run_core_reset_output();
+      "fabric_reset": runs.run_fabric_reset();
+      "first_access": runs.run_first_access();
+      "commit": runs.run_commit();
+      "ahb_in_core_reset": runs.run_ahb_in_core_reset();
+      "backpressure": runs.run_backpressure();
+      "sof": runs.run_sof();
+      "ahb_protocol": runs.run_ahb_protocol();
+      "commit_twice": runs.run_commit_twice();
+      "fabric_reset_commit": runs.run_fabric_reset_commit();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,817 @@
+// Table set tracking and the bench runs
+
+  // sets put in force in this core-reset epoch, from SET_FRAME
+  integer track_epoch = -1;
+  reg track_synced = 1'b0;
+  integer set_count = 0;
+  reg set_seen [0:255];
+  integer set_first [0:255];
+  integer set_table [0:255];
+
+  task automatic clear_sets;
+    integer count;
+    for (count = 0; count < 256; count = count + 1) begin
+      set_seen[count] = 1'b0;
+      set_first[count] = 0;
+      set_table[count] = -1;
+    end
+    set_count = 0;
+  endtask
+
+  // read SET_FRAME and record each new set with its first frame
+  task automatic watch_set_frame;
+    reg [31:0] value;
+    integer count;
+    integer first;
+    read_register(ADDR_SET_FRAME, value);
+    if (track_epoch != epoch) begin
+      clear_sets();
+      track_epoch = epoch;
+      track_synced = 1'b0;
+    end
+    count = value[23:16];
+    first = value[15:0];
+
+    // a zero count is a copy not yet renewed; after a core reset the old copy stands until set 1 shows
+    if (count == 0) begin
+      return;
+    end
+    if (!track_synced) begin
+      if (count != 1) begin
+        return;
+      end
+      track_synced = 1'b1;
+    end
+    if (!set_seen[count]) begin
+      if (count < set_count) begin
+        fail($sformatf("SET_FRAME set count went back from %0d to %0d", set_count, count));
+      end
+      if (set_count > 0 && first < set_first[set_count]) begin
+        fail($sformatf("SET_FRAME first frame went back from %0d to %0d", set_first[set_count], first));
+      end
+      if (count > set_count + 1 && set_count > 0) begin
+        note($sformatf("SET_FRAME went from set %0d to set %0d; the sets between are taken as unused", set_count, count));
+      end
+      set_seen[count] = 1'b1;
+      set_first[count] = first;
+      set_count = count;
+      note($sformatf("SET_FRAME: set %0d in force from frame %0d", count, first));
+    end else if (set_first[count] != first) begin
+      fail($sformatf("SET_FRAME first frame of set %0d changed from %0d to %0d", count, set_first[count], first));
+    end else if (count != set_count) begin
+      fail($sformatf("SET_FRAME went back to set %0d after set %0d", count, set_count));
+    end
+  endtask
+
+  // until SET_FRAME reads the given set count
+  task automatic wait_set_count(input integer target, input integer limit_ns);
+    real start;
+    start = $realtime;
+    watch_set_frame();
+    while (set_count < target) begin
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("SET_FRAME stayed at set %0d, waiting for set %0d", set_count, target));
+      end
+      watch_set_frame();
+    end
+    if (set_count != target) begin
+      fail($sformatf("SET_FRAME shows set %0d, expected %0d", set_count, target));
+    end
+  endtask
+
+  // after a core reset: the committed set arrives as set 1, first used by frame 0
+  task automatic wait_first_set(input integer set);
+    reg [31:0] value;
+    wait_status(3'b111, 3'b000, 3000, "the committed tables to reach the core");
+    wait_set_count(1, 1000);
+    read_register(ADDR_SET_FRAME, value);
+    if (value != 32'h0001_0000) begin
+      fail($sformatf("SET_FRAME 0x%08h after the reset, expected 0x00010000", value));
+    end
+    set_table[1] = set;
+  endtask
+
+  // every frame sent in this epoch used the set that SET_FRAME bound it to
+  task automatic check_binding;
+    integer frame;
+    integer count;
+    integer set;
+    for (frame = 0; frame < frames_out; frame = frame + 1) begin
+      set = -1;
+      for (count = 1; count <= set_count; count = count + 1) begin
+        if (set_seen[count] && set_first[count] <= frame) begin
+          set = set_table[count];
+          if (set < 0) begin
+            fail($sformatf("bench: no table set recorded for set %0d", count));
+          end
+        end
+      end
+      if (set < 0) begin
+        fail($sformatf("no SET_FRAME entry covers frame %0d", frame));
+      end
+      if (!frame_match[frame % FRAME_SLOTS][set]) begin
+        fail($sformatf("frame %0d did not decode with table set %0d (0 reset, 1 alternate) that SET_FRAME binds it to", frame, set));
+      end
+    end
+    note($sformatf("table binding of %0d frames checked against SET_FRAME", frames_out));
+  endtask
+
+  // at least one frame of the range decodes differently with the alternate tables
+  task automatic require_difference(input integer first, input integer last);
+    integer frame;
+    reg found;
+    found = 1'b0;
+    for (frame = first; frame <= last; frame = frame + 1) begin
+      if (sets_differ(expected_vector[frame % FRAME_SLOTS])) begin
+        found = 1'b1;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("vectors: frames %0d to %0d give the same words with both table sets, so the check is void", first, last));
+    end
+  endtask
+
+  // counters once the status copies have settled
+  task automatic check_counters;
+    reg [31:0] value;
+    repeat (60) @(negedge hclk);
+    read_register(ADDR_FRAMES_IN, value);
+    if (value[15:0] != frames_in[15:0]) begin
+      fail($sformatf("FRAMES_IN reads %0d, %0d frames were received", value[15:0], frames_in));
+    end
+    read_register(ADDR_FRAMES_OUT, value);
+    if (value[15:0] != frames_out[15:0]) begin
+      fail($sformatf("FRAMES_OUT reads %0d, %0d frames were sent", value[15:0], frames_out));
+    end
+    read_register(ADDR_SOF_ERRORS, value);
+    if (value != {abandoned_frames[15:0], discarded_beats[15:0]}) begin
+      fail($sformatf("SOF_ERRORS reads 0x%08h, expected %0d abandoned frames and %0d discarded beats",
+                     value, abandoned_frames, discarded_beats));
+    end
+    note($sformatf("counters: %0d frames in, %0d out, %0d beats discarded, %0d frames abandoned",
+                   frames_in, frames_out, discarded_beats, abandoned_frames));
+  endtask
+
+  task automatic expect_set_frame(input [31:0] expected);
+    reg [31:0] value;
+    read_register(ADDR_SET_FRAME, value);
+    if (value != expected) begin
+      fail($sformatf("SET_FRAME reads 0x%08h, expected 0x%08h", value, expected));
+    end
+  endtask
+
+  // power-on reset of both domains
+  task automatic startup;
+    note("power-on reset");
+    repeat (8) @(posedge hclk);
+    hresetn <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_first_set(SET_RESET);
+    expect_status(3'b000, "after power-on");
+  endtask
+
+  // Sustained throughput. The figure is taken between the last output words of
+  // frames in the later half of the run, over an even number of intervals so
+  // that both engine pairs count equally.
+  task automatic run_workload;
+    integer frames;
+    integer intervals;
+    integer first;
+    real per_frame;
+    if (!$value$plusargs("frames=%d", frames)) begin
+      frames = 12;
+    end
+    startup();
+    note($sformatf("workload: %0d frames offered whenever smp_ready is high, bit_ready high", frames));
+    push_frames(0, frames);
+    wait_frames_out(frames, 1'b1);
+
+    // report the steady-state frame period
+    intervals = ((frames - 1) / 2) & ~1;
+    if (intervals < 2) begin
+      fail("workload: at least 5 frames are needed to measure the frame period");
+    end
+    first = frames - 1 - intervals;
+    per_frame = (last_word_cycle[frames - 1] - last_word_cycle[first]) * 1.0 / intervals;
+    $display("FIGURE cycles_per_frame %0.1f", per_frame);
+    $display("FIGURE first_frame_latency_cycles %0d", last_word_cycle[0] - first_beat_cycle);
+    check_counters();
+    expect_set_frame(32'h0001_0000);
+    expect_status(3'b000, "after the workload");
+    if (per_frame > 1200.0) begin
+      fail($sformatf("frame period %0.1f cycles is above 1,200", per_frame));
+    end
+  endtask
+
+  task automatic run_core_reset_traffic;
+    startup();
+    gap_percent = 10;
+    push_frames(0, 5);
+    wait_input(2, 300, 8000);
+    note($sformatf("core reset while beat %0d of frame 2 is being taken", receive_count));
+
+    // the rest of frame 2 follows without smp_sof and must be discarded
+    core_reset_pulse(10.5 + $urandom_range(90, 0) / 10.0);
+    wait_first_set(SET_RESET);
+    wait_frames_out(2, 1'b1);
+    if (discarded_beats == 0) begin
+      fail("bench sequence: no beat was offered between the core reset and the next smp_sof");
+    end
+    check_counters();
+    expect_set_frame(32'h0001_0000);
+  endtask
+
+  task automatic run_core_reset_output;
+    integer start;
+    startup();
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    push_frames(0, 4);
+    start = cycle;
+    while (!(frames_out == 0 && out_word >= 200)) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        fail("timeout waiting for frame 0 on the bit port");
+      end
+    end
+
+    // hold a word on the port, then reset
+    ready_mode = READY_HOLD;
+    start = cycle;
+    while (!bit_valid) begin
+      @(negedge clk);
+      if (cycle - start > 200) begin
+        fail("no word offered on the bit port in the middle of frame 0");
+      end
+    end
+    wait_cycles(3);
+    note($sformatf("core reset with word %0d of frame 0 stalled on the bit port", out_word));
+    core_reset_pulse(15.0);
+    ready_mode = READY_RANDOM;
+    flush_samples();
+    push_frames(4, 2);
+    wait_first_set(SET_RESET);
+    wait_frames_out(2, 1'b1);
+    check_counters();
+  endtask
+
+  task automatic run_fabric_reset;
+    integer base_count;
+    reg [31:0] value;
+    startup();
+    gap_percent = 15;
+    push_frames(0, 4);
+
+    // uncommitted shadow writes must vanish with the fabric reset
+    write_tables(SET_ALT, 3'd0);
+    check_shadow_all();
+    wait_input(1, 500, 8000);
+    watch_set_frame();
+    base_count = set_count;
+    note("fabric reset in mid-traffic");
+    fabric_reset_pulse(2 + $urandom_range(2, 0));
+
+    // reset values, with the reset set committed
+    read_register(ADDR_STATUS, value);
+    if (value[1:0] != 2'b10 || value[31:3] != 0) begin
+      fail($sformatf("STATUS 0x%08h after the fabric reset, expected COMMIT_PENDING set and CORE_RESET clear", value));
+    end
+    read_register(ADDR_COMMIT, value);
+    if (value != 32'd1) begin
+      fail($sformatf("COMMIT 0x%08h after the fabric reset, expected 1", value));
+    end
+    check_shadow_all();
+    expect_shadow_set(SET_RESET);
+
+    // the reset set is sent again and becomes one more set
+    wait_status(3'b111, 3'b000, 20000, "the reset set to be put in force");
+    wait_set_count(base_count + 1, 2000);
+    set_table[base_count + 1] = SET_RESET;
+    wait_frames_out(4, 1'b1);
+    check_binding();
+    check_counters();
+    wait_set_count(base_count + 1, 100);
+  endtask
+
+  // a write and a read-back in the first cycle after hresetn rises
+  task automatic fabric_first_access(input integer low_cycles, input [11:0] addr);
+    integer write_id;
+    integer read_id;
+    integer id_id;
+    reg [31:0] value;
+    @(posedge hclk);
+    hresetn <= 1'b0;
+    repeat (low_cycles - 1) @(posedge hclk);
+    @(negedge hclk);
+    value = $urandom();
+    push_access(1'b1, addr, 3'd2, value, write_id);
+    push_access(1'b0, addr, 3'd2, 32'd0, read_id);
+    push_access(1'b0, ADDR_ID, 3'd2, 32'd0, id_id);
+    @(posedge hclk);
+    hresetn <= 1'b1;
+    wait_transfer(write_id);
+    wait_transfer(read_id);
+    wait_transfer(id_id);
+    if (transfer_error[slot_of(write_id)] || transfer_error[slot_of(read_id)]) begin
+      fail("transfer in the first cycle after hresetn rose was not served");
+    end
+    note($sformatf("first-cycle write of 0x%08h to 0x%03h read back", value, addr));
+  endtask
+
+  task automatic run_first_access;
+    note("power-on with an AHB write and read-back in the first cycle after hresetn rises");
+    repeat (4) @(posedge hclk);
+    fabric_first_access(4, 12'h104);
+    check_shadow_all();
+
+    // a sample waits on the port from the first cycle after rst_n rises
+    wait_cycles(5);
+    @(negedge clk);
+    push_frames(0, 2);
+    @(posedge clk);
+    rst_n <= 1'b1;
+    wait_first_set(SET_RESET);
+    expect_status(3'b000, "after power-on");
+
+    // fabric reset in mid-traffic, again with a first-cycle access
+    wait_input(1, 100, 8000);
+    note("fabric reset in mid-traffic");
+    fabric_first_access(2, 12'h118);
+    check_shadow_all();
+    wait_frames_out(1, 1'b1);
+
+    // core reset, with a sample offered in the first cycle after rst_n rises
+    @(negedge clk);
+    rst_n = 1'b0;
+    note("core reset with frame 1 in flight");
+    flush_samples();
+    wait_cycles(14);
+    @(negedge clk);
+    push_frames(2, 1);
+    @(posedge clk);
+    rst_n <= 1'b1;
+    note("core reset released with a sample offered");
+    wait_first_set(SET_RESET);
+    wait_frames_out(1, 1'b1);
+    check_counters();
+  endtask
+
+  task automatic run_commit;
+    integer frames;
+    integer base_count;
+    integer first;
+    reg error;
+    reg [31:0] value;
+    frames = 8;
+    startup();
+    allowed_sets = 2'b11;
+    push_frames(0, frames);
+    wait_input(2, 0, 8000);
+
+    // write and commit the alternate set in mid-traffic
+    write_tables(SET_ALT, 3'd2);
+    check_shadow_all();
+    expect_shadow_set(SET_ALT);
+    watch_set_frame();
+    base_count = set_count;
+    expect_status(3'b000, "before the commit");
+    note("commit of the alternate tables in mid-traffic");
+    commit_tables(RESP_OKAY, error);
+    read_register(ADDR_COMMIT, value);
+    if (value != 32'd1) begin
+      fail($sformatf("COMMIT reads 0x%08h right after the commit, expected COMMIT_PENDING", value));
+    end
+    wait_status(3'b111, 3'b000, 20000, "the alternate set to be put in force");
+    wait_set_count(base_count + 1, 2000);
+    set_table[base_count] = SET_RESET;
+    set_table[base_count + 1] = SET_ALT;
+    first = set_first[base_count + 1];
+    if (first < 1) begin
+      fail("bench sequence: no frame was bound before the commit");
+    end
+
+    // run until two frames after the first one of the new set
+    if (first + 2 > frames) begin
+      push_frames(frames, first + 2 - frames);
+      frames = first + 2;
+    end
+    wait_frames_out(frames, 1'b1);
+    require_difference(first, frames - 1);
+    check_binding();
+    check_counters();
+    expect_set_frame({8'd0, base_count[7:0] + 8'd1, first[15:0]});
+  endtask
+
+  task automatic run_ahb_in_core_reset;
+    reg error;
+    reg [31:0] value;
+    startup();
+    push_frames(0, 3);
+    wait_input(1, 200, 8000);
+    expect_status(3'b000, "before the core reset");
+
+    // core reset held while the fabric side is used
+    @(negedge clk);
+    rst_n = 1'b0;
+    note("core reset asserted for AHB traffic");
+    allowed_sets = 2'b10;
+    wait_status(3'b001, 3'b001, 100, "CORE_RESET");
+
+    // no transfer may start while the core is in reset
+    read_register(ADDR_STATUS, value);
+    if (value[0] != 1'b1 || value[2] != 1'b0) begin
+      fail($sformatf("STATUS 0x%08h in core reset, expected CORE_RESET set and TRANSFER_BUSY clear", value));
+    end
+
+    // a commit that the next one replaces
+    commit_tables(RESP_OKAY, error);
+    expect_status(3'b011, "after a commit in core reset");
+    write_tables(SET_ALT, 3'd0);
+    write_tables(SET_ALT, 3'd1);
+    check_shadow_all();
+    read_register(ADDR_FRAMES_IN, value);
+    read_register(ADDR_FRAMES_OUT, value);
+    read_register(ADDR_SET_FRAME, value);
+    read_register(ADDR_SOF_ERRORS, value);
+    read_register(ADDR_ID, value);
+    read_register(ADDR_COMMIT, value);
+    if (value != 32'd1) begin
+      fail($sformatf("COMMIT reads 0x%08h in core reset, expected COMMIT_PENDING", value));
+    end
+    commit_tables(RESP_OKAY, error);
+    expect_status(3'b011, "after the replacing commit");
+    note("alternate set committed in core reset");
+
+    // release with new frames
+    flush_samples();
+    @(negedge clk);
+    rst_n = 1'b1;
+    note("core reset released");
+    push_frames(3, 2);
+    wait_first_set(SET_ALT);
+    wait_frames_out(2, 1'b1);
+    require_difference(0, 1);
+    check_binding();
+    check_counters();
+  endtask
+
+  task automatic run_backpressure;
+    integer frames;
+    integer start;
+    integer refused;
+    frames = 8;
+    startup();
+    ready_mode = READY_HOLD;
+    push_frames(0, frames);
+    note("bit_ready held low until the frame store is full");
+    refused = refused_cycles;
+    start = cycle;
+    while (refused_cycles - refused < 600) begin
+      @(negedge clk);
+      if (cycle - start > 16000) begin
+        fail($sformatf("smp_ready did not fall with bit_ready held low (%0d frames in)", frames_in));
+      end
+    end
+    note($sformatf("smp_ready low with %0d frames in and none sent", frames_in));
+    if (frames_out != 0) begin
+      fail("bench: a frame was sent while bit_ready was low");
+    end
+
+    // long and short stalls
+    ready_mode = READY_BURSTS;
+    note("bit_ready in random bursts");
+    wait_frames_out(frames - 3, 1'b0);
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    note("bit_ready random, 50%");
+    wait_frames_out(frames, 1'b0);
+    note($sformatf("at most %0d frames held", held_max));
+    check_counters();
+  endtask
+
+  task automatic run_sof;
+    startup();
+    gap_percent = 12;
+    ready_mode = READY_RANDOM;
+    ready_percent = 90;
+    note("smp_sof cases: early, late, missing");
+
+    // frame 0, then an early smp_sof one beat short of a frame
+    push_segment(vector_of(0), 0, FRAME_BEATS, 1'b1);
+    push_segment(vector_of(1), 0, FRAME_BEATS - 1, 1'b1);
+    push_segment(vector_of(2), 0, FRAME_BEATS, 1'b1);
+
+    // late smp_sof: 37 beats past the end
+    push_segment(vector_of(3), 0, FRAME_BEATS, 1'b1);
+    push_segment(vector_of(4), 0, 37, 1'b0);
+
+    // missing smp_sof: a whole frame without it
+    push_segment(vector_of(4), 0, FRAME_BEATS, 1'b0);
+    push_segment(vector_of(5), 0, FRAME_BEATS, 1'b1);
+
+    // early smp_sof restarting the same frame
+    push_segment(vector_of(6), 0, 200, 1'b1);
+    push_segment(vector_of(6), 0, FRAME_BEATS, 1'b1);
+
+    wait_frames_out(5, 1'b1);
+    if (frames_in != 5 || abandoned_frames != 2 || discarded_beats != 37 + FRAME_BEATS) begin
+      fail($sformatf("bench: sample model gives %0d frames, %0d abandoned, %0d discarded", frames_in, abandoned_frames, discarded_beats));
+    end
+    check_counters();
+  endtask
+
+  task automatic run_ahb_protocol;
+    integer index;
+    integer id;
+    integer size;
+    reg [31:0] value;
+    reg [31:0] written;
+    startup();
+    ready_mode = READY_RANDOM;
+    ready_percent = 90;
+    push_frames(0, 1);
+
+    // identification in every size
+    note("AHB: reads of every size and lane");
+    ahb_read(ADDR_ID, 3'd2, value);
+    for (index = 0; index < 4; index = index + 2) begin
+      ahb_read(ADDR_ID + index, 3'd1, value);
+    end
+    for (index = 0; index < 4; index = index + 1) begin
+      ahb_read(ADDR_ID + index, 3'd0, value);
+      ahb_read(ADDR_STATUS + index, 3'd0, value);
+      ahb_read(ADDR_COMMIT + index, 3'd0, value);
+    end
+
+    // ERROR causes
+    note("AHB: ERROR responses");
+    ahb_write(ADDR_ID, 3'd2, 32'hFFFFFFFF);
+    ahb_write(ADDR_STATUS + 1, 3'd0, 32'hFF);
+    ahb_write(ADDR_FRAMES_IN, 3'd1, 32'hFFFF);
+    ahb_write(ADDR_FRAMES_OUT, 3'd2, 32'h1234);
+    ahb_write(ADDR_SET_FRAME + 2, 3'd1, 32'hFFFF);
+    ahb_write(ADDR_SOF_ERRORS + 3, 3'd0, 32'hFF);
+    ahb_read(12'h00C, 3'd2, value);
+    ahb_read(12'h020, 3'd2, value);
+    ahb_read(12'h0FC, 3'd2, value);
+    ahb_read(12'h124, 3'd2, value);
+    ahb_read(12'h200, 3'd0, value);
+    ahb_read(12'hFFC, 3'd2, value);
+    ahb_write(12'h00C, 3'd2, 32'd1);
+    ahb_write(12'h124, 3'd0, 32'hFF);
+    ahb_write(12'h800, 3'd2, 32'hFFFFFFFF);
+    ahb_read(ADDR_TABLES + 2, 3'd2, value);
+    ahb_read(ADDR_TABLES + 1, 3'd1, value);
+    ahb_write(ADDR_TABLES + 1, 3'd2, 32'hFFFFFFFF);
+    ahb_write(ADDR_TABLES + 3, 3'd1, 32'hFFFF);
+    ahb_write(ADDR_CODE + 1, 3'd1, 32'hFFFF);
+    for (size = 3; size < 8; size = size + 1) begin
+      ahb_read(ADDR_TABLES, size, value);
+      ahb_write(ADDR_TABLES + 8, size, 32'hFFFFFFFF);
+    end
+    ahb_read(ADDR_ID, 3'd3, value);
+    if (error_responses < 31) begin
+      fail($sformatf("bench: only %0d ERROR responses seen", error_responses));
+    end
+    check_shadow_all();
+    expect_shadow_set(SET_RESET);
+
+    // byte, halfword and word writes with junk in the unused lanes
+    note("AHB: byte, halfword and word writes");
+    for (index = 0; index < SHADOW_BYTES; index = index + 1) begin
+      ahb_write(ADDR_TABLES + index, 3'd0, $urandom());
+    end
+    check_shadow_all();
+    for (index = 0; index < SHADOW_BYTES; index = index + 2) begin
+      ahb_write(ADDR_TABLES + index, 3'd1, $urandom());
+      ahb_read(ADDR_TABLES + (index ^ 2), 3'd1, value);
+    end
+    for (index = 0; index < SHADOW_BYTES; index = index + 4) begin
+      ahb_write(ADDR_TABLES + index, 3'd2, $urandom());
+      ahb_read(ADDR_TABLES + index + 1, 3'd0, value);
+      ahb_read(ADDR_TABLES + index + 3, 3'd0, value);
+    end
+    check_shadow_all();
+
+    // COMMIT writes without bit 0 do nothing
+    ahb_write(ADDR_COMMIT, 3'd2, 32'hFFFFFFFE);
+    ahb_write(ADDR_COMMIT + 1, 3'd0, 32'hFF);
+    ahb_write(ADDR_COMMIT + 2, 3'd1, 32'hFFFF);
+    expect_status(3'b000, "after COMMIT writes without bit 0");
+
+    // back-to-back write and read of one register
+    note("AHB: pipelined transfers, IDLE, BUSY and other slaves");
+    written = $urandom();
+    push_access(1'b1, ADDR_TABLES + 12, 3'd2, written, id);
+    push_access(1'b0, ADDR_TABLES + 12, 3'd2, 32'd0, id);
+    push_access(1'b1, ADDR_TABLES + 17, 3'd0, $urandom(), id);
+    push_access(1'b0, ADDR_TABLES + 16, 3'd2, 32'd0, id);
+    push_access(1'b1, ADDR_CODE, 3'd0, 32'hFF, id);
+    push_access(1'b0, ADDR_CODE, 3'd2, 32'd0, id);
+    wait_transfer(id);
+
+    // IDLE and BUSY take nothing and answer OKAY even where a transfer would be refused
+    push_transfer(1'b1, HTRANS_IDLE, 1'b1, ADDR_TABLES, 3'd2, 32'hFFFFFFFF, RESP_OKAY, 0, 1'b0, id);
+    push_transfer(1'b1, HTRANS_BUSY, 1'b1, ADDR_TABLES + 4, 3'd2, 32'hFFFFFFFF, RESP_OKAY, 0, 1'b0, id);
+    push_transfer(1'b1, HTRANS_IDLE, 1'b1, 12'hFFF, 3'd7, 32'hFFFFFFFF, RESP_OKAY, 0, 1'b0, id);
+    push_transfer(1'b1, HTRANS_BUSY, 1'b0, ADDR_ID + 1, 3'd2, 32'd0, RESP_OKAY, 0, 1'b0, id);
+    push_transfer(1'b1, HTRANS_IDLE, 1'b1, ADDR_COMMIT, 3'd2, 32'h1, RESP_OKAY, 0, 1'b0, id);
+    push_access(1'b0, ADDR_TABLES, 3'd2, 32'd0, id);
+    push_access(1'b0, ADDR_TABLES + 4, 3'd2, 32'd0, id);
+    wait_transfer(id);
+    expect_status(3'b000, "after an IDLE transfer to COMMIT");
+
+    // transfers to other slaves, with and without wait states
+    push_transfer(1'b0, HTRANS_NONSEQ, 1'b1, ADDR_TABLES, 3'd2, 32'hFFFFFFFF, RESP_OKAY, 0, 1'b0, id);
+    push_transfer(1'b0, HTRANS_NONSEQ, 1'b1, ADDR_COMMIT, 3'd2, 32'h1, RESP_OKAY, 3, 1'b0, id);
+    written = $urandom();
+    push_access(1'b1, ADDR_TABLES + 4, 3'd2, written, id);
+    push_access(1'b0, ADDR_TABLES + 4, 3'd2, 32'd0, id);
+    wait_transfer(id);
+    expect_status(3'b000, "after a COMMIT write to another slave");
+
+    // an address phase seen only while ahb_hready is low must be ignored
+    push_transfer(1'b0, HTRANS_NONSEQ, 1'b0, ADDR_ID, 3'd2, 32'd0, RESP_OKAY, 2, 1'b0, id);
+    push_transfer(1'b1, HTRANS_NONSEQ, 1'b1, ADDR_TABLES + 8, 3'd2, 32'hFFFFFFFF, RESP_EITHER, 0, 1'b1, id);
+    push_access(1'b0, ADDR_TABLES + 8, 3'd2, 32'd0, id);
+    push_transfer(1'b0, HTRANS_NONSEQ, 1'b1, ADDR_TABLES, 3'd2, 32'hFFFFFFFF, RESP_OKAY, 4, 1'b0, id);
+    push_transfer(1'b1, HTRANS_NONSEQ, 1'b1, ADDR_COMMIT, 3'd2, 32'h1, RESP_EITHER, 0, 1'b1, id);
+    push_access(1'b0, ADDR_COMMIT, 3'd2, 32'd0, id);
+    wait_transfer(id);
+    expect_status(3'b000, "after a withdrawn COMMIT address phase");
+
+    // a transfer held through the first ERROR cycle is taken once
+    written = $urandom();
+    push_access(1'b1, 12'h00C, 3'd2, 32'd1, id);
+    push_access(1'b1, ADDR_TABLES + 24, 3'd2, written, id);
+    push_access(1'b0, ADDR_TABLES + 24, 3'd2, 32'd0, id);
+    push_access(1'b0, 12'h300, 3'd2, 32'd0, id);
+    push_access(1'b0, ADDR_ID, 3'd2, 32'd0, id);
+    wait_transfer(id);
+
+    // an incrementing burst with a BUSY cycle
+    push_transfer(1'b1, HTRANS_NONSEQ, 1'b1, ADDR_TABLES + 16, 3'd2, $urandom(), RESP_OKAY, 0, 1'b0, id);
+    push_transfer(1'b1, HTRANS_BUSY, 1'b1, ADDR_TABLES + 20, 3'd2, 32'hFFFFFFFF, RESP_OKAY, 0, 1'b0, id);
+    push_transfer(1'b1, HTRANS_SEQ, 1'b1, ADDR_TABLES + 20, 3'd2, $urandom(), RESP_OKAY, 0, 1'b0, id);
+    push_transfer(1'b1, HTRANS_SEQ, 1'b1, ADDR_TABLES + 24, 3'd2, $urandom(), RESP_OKAY, 0, 1'b0, id);
+    push_transfer(1'b1, HTRANS_SEQ, 1'b1, ADDR_TABLES + 28, 3'd2, $urandom(), RESP_OKAY, 0, 1'b0, id);
+    push_transfer(1'b1, HTRANS_NONSEQ, 1'b0, ADDR_TABLES + 16, 3'd2, 32'd0, RESP_OKAY, 0, 1'b0, id);
+    push_transfer(1'b1, HTRANS_SEQ, 1'b0, ADDR_TABLES + 20, 3'd2, 32'd0, RESP_OKAY, 0, 1'b0, id);
+    push_transfer(1'b1, HTRANS_SEQ, 1'b0, ADDR_TABLES + 24, 3'd2, 32'd0, RESP_OKAY, 0, 1'b0, id);
+    push_transfer(1'b1, HTRANS_SEQ, 1'b0, ADDR_TABLES + 28, 3'd2, 32'd0, RESP_OKAY, 0, 1'b0, id);
+    wait_transfer(id);
+    check_shadow_all();
+
+    // the shadow writes were never committed
+    note("AHB: frame 0 must still use the reset tables");
+    wait_frames_out(1, 1'b1);
+    check_binding();
+    check_counters();
+    expect_set_frame(32'h0001_0000);
+    expect_status(3'b000, "at the end");
+  endtask
+
+  task automatic run_commit_twice;
+    integer frames;
+    integer base_count;
+    integer busy_reads;
+    reg error;
+    reg [31:0] status;
+    frames = 8;
+    startup();
+    allowed_sets = 2'b11;
+    push_frames(0, frames);
+    wait_input(2, 0, 8000);
+    watch_set_frame();
+    base_count = set_count;
+    set_table[base_count] = SET_RESET;
+
+    // set B: the alternate tables
+    write_tables(SET_ALT, 3'd2);
+    expect_status(3'b000, "before the first commit");
+    note("commit of set B (alternate tables)");
+    commit_tables(RESP_OKAY, error);
+    wait_status(3'b111, 3'b000, 20000, "set B to be put in force");
+    wait_set_count(base_count + 1, 2000);
+    set_table[base_count + 1] = SET_ALT;
+
+    // set C: the reset tables, at once
+    write_tables(SET_RESET, 3'd1);
+    expect_status(3'b000, "before the second commit");
+    note("commit of set C (reset tables)");
+    commit_tables(RESP_OKAY, error);
+
+    // a commit while the transfer is busy is refused and changes nothing
+    write_tables(SET_ALT, 3'd2);
+    busy_reads = 0;
+    read_register(ADDR_STATUS, status);
+    while (status[2:1] != 2'b11) begin
+      busy_reads = busy_reads + 1;
+      if (busy_reads > 2000 || status[1] == 1'b0) begin
+        fail($sformatf("set C transfer never seen busy (STATUS 0x%0h)", status));
+      end
+      watch_set_frame();
+      read_register(ADDR_STATUS, status);
+    end
+    commit_tables(RESP_ERROR, error);
+    note("COMMIT during TRANSFER_BUSY refused");
+    expect_shadow_set(SET_ALT);
+    wait_status(3'b111, 3'b000, 30000, "set C to be put in force");
+    wait_set_count(base_count + 2, 2000);
+    set_table[base_count + 2] = SET_RESET;
+    if (set_first[base_count + 2] == set_first[base_count + 1]) begin
+      note("set B was in force for no frame");
+    end
+
+    // run until two frames after the first one of set C
+    if (set_first[base_count + 2] + 2 > frames) begin
+      push_frames(frames, set_first[base_count + 2] + 2 - frames);
+      frames = set_first[base_count + 2] + 2;
+    end
+    wait_frames_out(frames, 1'b1);
+    require_difference(0, frames - 1);
+    check_binding();
+    check_counters();
+    wait_set_count(base_count + 2, 100);
+  endtask
+
+  task automatic run_fabric_reset_commit;
+    integer frames;
+    integer round;
+    integer base_count;
+    integer reads;
+    reg error;
+    reg [31:0] value;
+    frames = 4;
+    startup();
+    allowed_sets = 2'b11;
+    push_frames(0, frames);
+    watch_set_frame();
+    set_table[set_count] = SET_RESET;
+    for (round = 0; round < 3; round = round + 1) begin
+      // let the frames of the spare bank finish so that the next set is taken at once
+      if (round > 0) begin
+        wait_frames_out(set_first[set_count], 1'b1);
+      end
+      if (frames < frames_in + 3) begin
+        push_frames(frames, frames_in + 3 - frames);
+        frames = frames_in + 3;
+      end
+      wait_input(frames_in + 1, 0, 8000);
+      watch_set_frame();
+      base_count = set_count;
+      write_tables(SET_ALT, 3'd2);
+      expect_status(3'b000, "before the commit");
+      commit_tables(RESP_OKAY, error);
+
+      // fabric reset midway through the transfer, at once, or once the set is in force
+      value = 32'd0;
+      if (round == 0) begin
+        repeat ($urandom_range(4, 3)) read_register(ADDR_STATUS, value);
+      end else if (round == 2) begin
+        reads = 0;
+        read_register(ADDR_STATUS, value);
+        while (value[1]) begin
+          reads = reads + 1;
+          if (reads > 200) begin
+            fail("COMMIT_PENDING did not clear after the commit");
+          end
+          read_register(ADDR_STATUS, value);
+        end
+      end
+      note($sformatf("fabric reset after the commit, last STATUS 0x%0h", value));
+      fabric_reset_pulse(2 + $urandom_range(1, 0));
+      read_register(ADDR_COMMIT, value);
+      if (value != 32'd1) begin
+        fail($sformatf("COMMIT 0x%08h after the fabric reset, expected 1", value));
+      end
+      check_shadow_all();
+      expect_shadow_set(SET_RESET);
+
+      // the reset set ends up in force, after the alternate one or instead of it
+      wait_status(3'b111, 3'b000, 30000, "the reset set to be put in force");
+      repeat (30) @(negedge hclk);
+      watch_set_frame();
+      watch_set_frame();
+      if (set_count == base_count + 1) begin
+        set_table[base_count + 1] = SET_RESET;
+        note("the alternate set was discarded");
+      end else if (set_count == base_count + 2) begin
+        set_table[base_count + 1] = SET_ALT;
+        set_table[base_count + 2] = SET_RESET;
+        note($sformatf("the alternate set was used from frame %0d to frame %0d", set_first[base_count + 1], set_first[base_count + 2] - 1));
+      end else begin
+        fail($sformatf("SET_FRAME counts %0d sets after set %0d, expected one or two", set_count, base_count));
+      end
+
+      // keep traffic going past the last set change
+      if (set_first[set_count] + 2 > frames) begin
+        push_frames(frames, set_first[set_count] + 2 - frames);
+        frames = set_first[set_count] + 2;
+      end
+    end
+    wait_frames_out(frames, 1'b1);
+    check_binding();
+    check_counters();
+  endtask
