@@ -1,0 +1,119 @@
+#!/usr/bin/env bash
+# Own checks on their own cases
+
+set -u
+cd "$(dirname "$0")/../.."
+CASES=tests/cases/ownchecks
+WORK=${OWNCHECKS_WORK:-build/ownchecks/selftests}
+KIT_LEF=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
+PYTHON=${PYTHON:-python3}
+passed=0
+failed=0
+mkdir -p "$WORK"
+
+# Run one case and compare its outcome and message with the expected ones
+# run_case NAME pass|fail PATTERN COMMAND...
+run_case() {
+  local name=$1 expected=$2 pattern=$3
+  shift 3
+  local log="$WORK/$name.log"
+  echo "== $name: expected to $expected"
+  "$@" > "$log" 2>&1
+  local status=$?
+  local outcome=pass
+  [ $status -ne 0 ] && outcome=fail
+  if [ "$outcome" = "$expected" ] && grep -Eq -- "$pattern" "$log"; then
+    echo "   ok ($outcome, found '$pattern')"
+    passed=$((passed + 1))
+  else
+    echo "   WRONG: status $status; '$pattern' $(grep -Eq -- "$pattern" "$log" && echo found || echo 'not found'); last lines of $log:"
+    tail -5 "$log" | sed 's/^/     /'
+    failed=$((failed + 1))
+  fi
+}
+
+# Reset simulation
+run_case reset_without_reset fail "dec_valid is x at core cycle" \
+  $PYTHON scripts/reset_xsim.py $CASES/reset_hold_flop_without_reset.v --top btc_engine --work "$WORK/reset_without"
+run_case reset_with_reset pass "reset_xsim: PASS" \
+  $PYTHON scripts/reset_xsim.py $CASES/reset_hold_flop_with_reset.v --top btc_engine --work "$WORK/reset_with"
+run_case reset_missing_netlist fail "netlist not found" \
+  $PYTHON scripts/reset_xsim.py $CASES/no_such_netlist.v --top btc_engine --work "$WORK/reset_missing"
+
+# Scan chains
+run_case scan_engine_intact pass "scan_shift_sim: PASS: 4 chains" \
+  $PYTHON scripts/scan_shift_sim.py $CASES/scan_engine_intact.v --top btc_engine --work "$WORK/scan_intact"
+run_case scan_engine_broken_chain fail "chain 2 broken after u_chain2_flop0" \
+  $PYTHON scripts/scan_shift_sim.py $CASES/scan_engine_broken_chain.v --top btc_engine --work "$WORK/scan_broken"
+run_case scan_engine_falling_edge fail "chain 3 shift: .* follows the pattern after 3 shifts, traced 4" \
+  $PYTHON scripts/scan_shift_sim.py $CASES/scan_engine_falling_edge.v --top btc_engine --work "$WORK/scan_falling"
+run_case scan_engine_sync_end fail "chain 3 ends on a synchronizer's first stage" \
+  $PYTHON scripts/scan_shift_sim.py $CASES/scan_engine_sync_end.v --top btc_engine --work "$WORK/scan_sync"
+run_case scan_top_intact pass "scan_shift_sim: PASS: 19 chains" \
+  $PYTHON scripts/scan_shift_sim.py $CASES/scan_top_intact.v --top btc_top --engine-sim netlist \
+  --engine-netlist $CASES/scan_engine_intact.v --work "$WORK/scan_top_intact"
+run_case scan_top_chain_model pass "scan_shift_sim: PASS: 19 chains" \
+  $PYTHON scripts/scan_shift_sim.py $CASES/scan_top_intact.v --top btc_top \
+  --engine-netlist $CASES/scan_engine_intact.v --work "$WORK/scan_top_model"
+run_case scan_top_sync_end fail "chain 18 ends on a synchronizer's first stage" \
+  $PYTHON scripts/scan_shift_sim.py $CASES/scan_top_sync_end.v --top btc_top \
+  --engine-netlist $CASES/scan_engine_intact.v --work "$WORK/scan_top_sync"
+run_case scan_top_broken_engine fail "engine chain 2 broken" \
+  $PYTHON scripts/scan_shift_sim.py $CASES/scan_top_intact.v --top btc_top \
+  --engine-netlist $CASES/scan_engine_broken_chain.v --work "$WORK/scan_top_broken"
+
+# Hold buffer area, from a netlist and from a database made of it
+run_case hold_area_excess fail "hold buffers are 17.86% of the cell area" \
+  $PYTHON scripts/check_hold_area.py --netlist $CASES/hold_area_excess.v --lef $KIT_LEF/asap7sc7p5t_28_L_1x_220121a.lef
+run_case hold_area_within pass "hold buffers are 2.65% of the cell area" \
+  $PYTHON scripts/check_hold_area.py --netlist $CASES/hold_area_within.v --lef $KIT_LEF/asap7sc7p5t_28_L_1x_220121a.lef
+echo "== making a database of $CASES/hold_area_excess.v"
+cat > "$WORK/hold_area_odb.tcl" <<EOF
+read_lef $KIT_LEF/asap7_tech_1x_201209.lef
+read_lef $KIT_LEF/asap7sc7p5t_28_L_1x_220121a.lef
+read_verilog $CASES/hold_area_excess.v
+link_design hold_area_case
+write_db $WORK/hold_area_excess.odb
+EOF
+rm -f "$WORK/hold_area_excess.odb"
+openroad -no_init -exit "$WORK/hold_area_odb.tcl" > "$WORK/hold_area_odb.log" 2>&1
+run_case hold_area_excess_odb fail "hold buffers are 17.86% of the cell area" \
+  $PYTHON scripts/check_hold_area.py --odb "$WORK/hold_area_excess.odb"
+run_case hold_area_missing_lef fail "masters have no size" \
+  $PYTHON scripts/check_hold_area.py --netlist $CASES/hold_area_excess.v --lef $KIT_LEF/fakeram7_64x256.lef
+
+# IR budget
+run_case ir_within pass "check_ir_budget: PASS" \
+  $PYTHON scripts/check_ir_budget.py --engine-report $CASES/ir_engine_within.json --top-report $CASES/ir_top_within.json
+run_case ir_engine_over_share fail "btc_engine drops 0.97%, over its share of 0.8%" \
+  $PYTHON scripts/check_ir_budget.py --engine-report $CASES/ir_engine_over_share.json --top-report $CASES/ir_top_within.json
+run_case ir_engine_default_limit fail "btc_engine was judged against 5%" \
+  $PYTHON scripts/check_ir_budget.py --engine-report $CASES/ir_engine_default_limit.json --top-report $CASES/ir_top_within.json
+run_case ir_top_no_figure fail "has no figure ir_drop_pct" \
+  $PYTHON scripts/check_ir_budget.py --engine-report $CASES/ir_engine_within.json --top-report $CASES/ir_top_no_figure.json
+run_case ir_reports_swapped fail "is a report of 'btc_top', expected btc_engine" \
+  $PYTHON scripts/check_ir_budget.py --engine-report $CASES/ir_top_within.json --top-report $CASES/ir_engine_within.json
+
+# Flat timing
+run_case flat_long_path fail "slow setup: negative slack" \
+  $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_long_path.v \
+  --top-spef $CASES/timing_top.spef --engine-spef $CASES/timing_engine_long_path.spef \
+  --sdc $CASES/timing.sdc --instances u_engine0 --work "$WORK/flat_long"
+run_case flat_short_path pass "flat_timing: PASS" \
+  $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_short_path.v \
+  --top-spef $CASES/timing_top.spef --engine-spef $CASES/timing_engine_short_path.spef \
+  --sdc $CASES/timing.sdc --instances u_engine0 --work "$WORK/flat_short"
+run_case flat_without_spef fail "SPEF are needed" \
+  $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_short_path.v \
+  --sdc $CASES/timing.sdc --instances u_engine0 --work "$WORK/flat_nospef"
+run_case flat_sdc_warning fail "warnings while reading the constraints" \
+  $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_short_path.v \
+  --top-spef $CASES/timing_top.spef --engine-spef $CASES/timing_engine_short_path.spef \
+  --sdc $CASES/timing_output_as_input.sdc --instances u_engine0 --work "$WORK/flat_sdc"
+run_case flat_wrong_instance fail "no btc_engine instance u_engine1" \
+  $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_short_path.v \
+  --top-spef $CASES/timing_top.spef --engine-spef $CASES/timing_engine_short_path.spef \
+  --sdc $CASES/timing.sdc --instances u_engine0 u_engine1 --work "$WORK/flat_instance"
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
