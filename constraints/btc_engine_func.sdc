@@ -32,6 +32,7 @@ set_load 4.0 [all_outputs]
 
 # Mode
 if {[info exists ::env(SIGNOFF_MODE)]} {
+    # Hold scan shift off, since the functional mode never shifts
     set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -26,6 +26,7 @@ set_load 4.0 [all_outputs]
 
 # Mode
 if {[info exists ::env(SIGNOFF_MODE)]} {
+    # Hold scan shift on, since this mode times the chains alone
     set_case_analysis 1 [get_ports scan_en]
 }
 
