@@ -30,6 +30,7 @@
     "rtl/engine/btc_siso_hold.v",
     "rtl/engine/btc_soft_output.v",
     "rtl/engine/btc_sram_64x256.v",
+    "rtl/engine/btc_summary_competitors.v",
     "rtl/engine/btc_summary_merge.v"
   ],
   "inc": [],

@@ -222,7 +222,8 @@ high until a ``dec_release`` is taken; it falls in the cycle after.
 half-iteration 7 starts only while ``dec_valid`` is low, so the held
 decisions never change. A read with ``dec_rd_en`` high in cycle ``n``
 returns tile word ``dec_rd_addr`` in ``dec_rd_data`` in cycle ``n + 3``, and
-the data is held until the next read returns. Reads may follow each other in
+the data is held until the next read returns. After a reset ``dec_rd_data``
+is 0 until the first read returns. Reads may follow each other in
 consecutive cycles and are valid only while ``dec_valid`` is high.
 
 Configuration

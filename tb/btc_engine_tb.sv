@@ -145,6 +145,12 @@ module btc_engine_tb;
   reg drv_real;
   reg [2:0] pipe_en;
   reg [2:0] pipe_check;
+  reg [2:0] pipe_valid;
+  reg compare_enable;
+  reg [63:0] held_word [0:63];
+  reg [63:0] held_known;
+  integer held_reads;
+  integer held_repeats;
   reg [5:0] pipe_addr [0:2];
   reg [63:0] pipe_expect [0:2];
   reg have_last;
@@ -153,6 +159,9 @@ module btc_engine_tb;
   integer compare_count;
   integer ready_low_waits;
   integer hold_waits;
+  integer read_idle_cycles;
+  reg reset_data_known;
+  reg [63:0] reset_data;
 
   // Report a failure and stop
   task automatic fail(input string reason);
@@ -345,18 +354,29 @@ module btc_engine_tb;
     integer waiting_pre;
     integer h;
     integer start_cycle;
+    integer idle_before;
 
     cycle = cycle + 1;
     if (cycle > watchdog_limit)
       fail($sformatf("watchdog expired after %0d cycles", cycle));
 
+    // Count the cycles since the last decision read
+    idle_before = read_idle_cycles;
+    if (dec_rd_en === 1'b1)
+      read_idle_cycles = 0;
+    else
+      read_idle_cycles = read_idle_cycles + 1;
+
     if (rst_n !== 1'b1) begin
       low_samples = low_samples + 1;
       high_samples = 0;
+
+      // Check ld_ready in every reset cycle
+      // The interface has ld_ready low during reset, so no beat may be taken even in the first cycle of it.
+      if (ld_ready !== 1'b0)
+        fail($sformatf("ld_ready is not low in cycle %0d of reset", low_samples));
       if (low_samples > RESET_GRACE) begin
         reset_seen = 1'b1;
-        if (ld_ready !== 1'b0)
-          fail("ld_ready is not low during reset");
         if (dec_valid !== 1'b0)
           fail("dec_valid is not low during reset");
         if (st_busy !== 1'b0)
@@ -378,7 +398,23 @@ module btc_engine_tb;
       prev_release = 1'b0;
       prev_half = st_half;
       pipe_en = 3'b000;
+      held_known = 64'd0;
       have_last = 1'b0;
+
+      // Check that dec_rd_data has one reset value
+      // The interface gives no value, so the first reset sets it and every later reset must give the same word.
+      // Reads stop well before this point, so none of them can still be returning.
+      if (low_samples > RESET_GRACE && idle_before > RESET_GRACE) begin
+        if (!reset_data_known) begin
+          reset_data = dec_rd_data;
+          reset_data_known = 1'b1;
+          progress($sformatf("dec_rd_data reset value %h", reset_data));
+        end else if (dec_rd_data !== reset_data) begin
+          fail($sformatf("dec_rd_data is %h in reset, %h in the first reset", dec_rd_data, reset_data));
+        end
+        last_data = dec_rd_data;
+        have_last = 1'b1;
+      end
     end else if (!reset_seen) begin
       high_samples = high_samples + 1;
     end else if (high_samples < RESET_GRACE) begin
@@ -511,6 +547,7 @@ module btc_engine_tb;
         valid_pos = valid_pos + 1;
         compared = 64'd0;
         compare_count = 0;
+        held_known = 64'd0;
       end
       if (finish_pos > valid_pos && cycle - finish_sample[finish_pos - 1] > VALID_LIMIT)
         fail($sformatf("dec_valid did not rise within %0d cycles of the end of half-iteration 7", VALID_LIMIT));
@@ -526,13 +563,26 @@ module btc_engine_tb;
           compared[pipe_addr[2]] = 1'b1;
           compare_count = compare_count + 1;
         end
+
+        // Check that a held word reads the same every time
+        if (pipe_valid[2]) begin
+          if (held_known[pipe_addr[2]]) begin
+            held_repeats = held_repeats + 1;
+            if (dec_rd_data !== held_word[pipe_addr[2]])
+              fail($sformatf("held decision word %0d changed from %h to %h", pipe_addr[2], held_word[pipe_addr[2]], dec_rd_data));
+          end
+          held_word[pipe_addr[2]] = dec_rd_data;
+          held_known[pipe_addr[2]] = 1'b1;
+          held_reads = held_reads + 1;
+        end
         last_data = dec_rd_data;
         have_last = 1'b1;
       end else if (have_last && dec_rd_data !== last_data) begin
         fail($sformatf("dec_rd_data changed from %h to %h with no read returning", last_data, dec_rd_data));
       end
       pipe_en = {pipe_en[1:0], dec_rd_en};
-      pipe_check = {pipe_check[1:0], dec_rd_en && dec_valid};
+      pipe_check = {pipe_check[1:0], dec_rd_en && dec_valid && compare_enable};
+      pipe_valid = {pipe_valid[1:0], dec_rd_en && dec_valid};
       pipe_addr[2] = pipe_addr[1];
       pipe_addr[1] = pipe_addr[0];
       pipe_addr[0] = dec_rd_addr;
@@ -594,6 +644,10 @@ module btc_engine_tb;
           cfg_valid = random_below(2);
           dec_rd_en = random_below(2);
           dec_release = random_below(2);
+
+          // Stop reads ten cycles before the release, so that the reset value of dec_rd_data shows
+          if (i >= cycles - 10)
+            dec_rd_en = 1'b0;
         end
       end
       @(negedge clk);
@@ -994,22 +1048,33 @@ module btc_engine_tb;
       load_block(2, 37);
       reset_half = 1 + seed % 7;
       reset_offset = 1 + random_below(280);
+
+      // Read block 0 at random addresses up to the reset
+      // Its decisions come from the poison set, so each read is checked against the first read of its word, not against the vectors.
+      progress("reading block 0 while it is held");
+      compare_enable = 1'b0;
       n = 0;
       while (!(reset_half == 7 ? (start_pos > 1 && next_half == 7 && !st_busy && n > reset_offset)
                                : (st_busy && st_half[2:0] == reset_half && half_len > reset_offset))) begin
         @(negedge clk);
         idle_load;
         idle_config;
+        idle_decisions;
+        dec_rd_en = (random_below(4) != 0);
         n = n + 1;
         if (n > WAIT_LIMIT)
           fail("timeout waiting for the reset point in block 1");
       end
+      progress($sformatf("%0d reads of block 0 returned, %0d of them repeated a word", held_reads, held_repeats));
+      if (held_repeats == 0)
+        fail("no word of the held block 0 was read twice");
       if (reset_half == 7)
-        progress("reset while block 1 waits for the release before half-iteration 7, with block 0 held and block 2 partly loaded");
+        progress("reset while block 1 waits for the release before half-iteration 7, with block 0 held and read and block 2 partly loaded");
       else
-        progress($sformatf("reset in cycle %0d of half-iteration %0d of block 1, with block 0 held and block 2 partly loaded", reset_offset, reset_half));
+        progress($sformatf("reset in cycle %0d of half-iteration %0d of block 1, with block 0 held and read and block 2 partly loaded", reset_offset, reset_half));
       resume_pos = 3;
       apply_reset(RESET_CYCLES, 1'b1);
+      compare_enable = 1'b1;
       if (dec_valid !== 1'b0)
         fail("dec_valid is not low after reset");
 
@@ -1055,8 +1120,16 @@ module btc_engine_tb;
     compare_count = 0;
     pipe_en = 3'b000;
     pipe_check = 3'b000;
+    pipe_valid = 3'b000;
+    compare_enable = 1'b1;
+    held_known = 64'd0;
+    held_reads = 0;
+    held_repeats = 0;
     have_last = 1'b0;
     last_data = 64'd0;
+    read_idle_cycles = 0;
+    reset_data_known = 1'b0;
+    reset_data = 64'd0;
     drv_real = 1'b0;
     gap_mode = 0;
     read_mode = 0;

@@ -42,6 +42,15 @@ if [ ${#design_files[@]} -eq 0 ]; then
   exit 1
 fi
 
+# Add the macro models named in the sign-off configuration
+signoff_config=${BENCH_SIGNOFF:-$root/signoff/btc_engine.toml}
+macro_files=()
+if [ -f "$signoff_config" ]; then
+  mapfile -t macro_files < <(python3 -c 'import sys, tomllib; c=tomllib.load(open(sys.argv[1], "rb")); print("\n".join(m for x in c.get("macro", []) for m in x.get("model", [])))' "$signoff_config")
+else
+  echo "warning: $signoff_config not found, so no macro models are added"
+fi
+
 # Model the kit clock gates that the RTL instantiates
 mkdir -p "$build/cells"
 cell_files=()
@@ -59,10 +68,10 @@ CELL
 done
 
 # Build the bench with the design
-echo "building btc_engine_tb with ${#design_files[@]} design files and ${#cell_files[@]} cell models in $build"
+echo "building btc_engine_tb with ${#design_files[@]} design files, ${#macro_files[@]} macro models and ${#cell_files[@]} cell models in $build"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
     --top-module btc_engine_tb -Mdir "$build/obj" \
-    "${design_files[@]}" "${cell_files[@]}" tb/btc_engine_tb.sv > "$build/build.log" 2>&1; then
+    "${macro_files[@]}" "${design_files[@]}" "${cell_files[@]}" tb/btc_engine_tb.sv > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "build failed, see $build/build.log"
   echo "0 passed, ${#runs[@]} failed"
