@@ -61,9 +61,13 @@ module btc_packer (
     // The write request leaves from registers a cycle after the eighth
     // beat. The memory input registers take the word at the next edge,
     // before the next word's first beat can replace its lane.
+    integer lane;
+
     always @(posedge clk) begin
-        if (in_valid) begin
-            write_data[32 * beat_index[2:0] +: 32] <= in_data;
+        for (lane = 0; lane < 8; lane = lane + 1) begin
+            if (in_valid && (beat_index[2:0] == lane)) begin
+                write_data[32 * lane +: 32] <= in_data;
+            end
         end
     end
 

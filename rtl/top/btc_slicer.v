@@ -243,9 +243,13 @@ module btc_slicer (
     end
 
     always @(posedge clk) begin
-        if (rdata_valid) begin
-            level1_row[32 * return_half +: 32] <= level1_half;
-            upper_row[64 * return_half +: 64] <= upper_half;
+        if (rdata_valid && !return_half) begin
+            level1_row[31:0] <= level1_half;
+            upper_row[63:0] <= upper_half;
+        end
+        if (rdata_valid && return_half) begin
+            level1_row[63:32] <= level1_half;
+            upper_row[127:64] <= upper_half;
         end
     end
 
