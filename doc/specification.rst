@@ -308,19 +308,26 @@ overrides no parameter. P changes only the timing, never the result.
 Cycle budget
 ~~~~~~~~~~~~
 
-At P = 4 each codeword takes 16 / 4 = 4 cycles of scoring.
+At P = 4 each codeword takes 16 / 4 = 4 cycles of scoring. The engine bench
+measures 290 cycles for every half-iteration and 2,329 for a block.
 
 ========================================================  ==========
 item                                                      cycles
 ========================================================  ==========
-scoring: 64 codewords x 16 patterns / 4                   256
-fill: first tile group read into the corner turn          10 or fewer
-fill: decoder latency, last input to last extrinsic       14 or fewer
-fill: write-back of the last tile group                   9 or fewer
-half-iteration, first read to last write (bound 290)      289 or fewer
-block: 8 half-iterations plus swap (40)                   2,352 or fewer
-frame period with paired engines: block / 2 (bound 1,200)  1,176 or fewer
+fill: first group read, lanes selected, R + E formed       10
+scoring: 63 codewords x 16 patterns / 4 to the last one   252
+decoder latency, last codeword taken to its extrinsic      18
+write-back of the last tile group                          10
+half-iteration, first read to last write (bound 290)      290
+block: 8 half-iterations plus swap                        2,329
+frame period with paired engines: block / 2 (bound 1,200)  1,165
 ========================================================  ==========
+
+The input corner turn keeps two codewords of a group on each pass over its
+8 tile words, so a half-iteration reads every word four times. This keeps the
+corner-turn buffers at 1,280 bits, against about 5,000 for a double buffer of
+8 codewords, at four times the read activity of the channel and extrinsic
+memories.
 
 At the line rate of 1.86 Gsymbol/s a frame arrives every 1,211 cycles of
 1.1 GHz. A frame's slot is busy for about 1,211 (input) + 140 (level-1 load)

@@ -110,8 +110,27 @@ module btc_input_corner_turn #(
         end
     end
 
+    // Register the selected lanes
+    // The memory read, the selection and the wire from the corner macros
+    // fill a cycle, so the sum R + E follows a cycle later.
+    reg       slice_valid;
+    reg       slice_buffer;
+    reg [2:0] slice_index;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            slice_valid <= 1'b0;
+            slice_buffer <= 1'b0;
+            slice_index <= 3'd0;
+        end else begin
+            slice_valid <= word_valid;
+            slice_buffer <= word_buffer;
+            slice_index <= word_index;
+        end
+    end
+
     // Track the buffers
-    wire [1:0] filled = {2{word_valid & (word_index == 3'd7)}} & {word_buffer, !word_buffer};
+    wire [1:0] filled = {2{slice_valid & (slice_index == 3'd7)}} & {slice_buffer, !slice_buffer};
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -177,7 +196,17 @@ module btc_input_corner_turn #(
                     .result (extrinsic_value)
                 );
 
-                assign slice_line[40*codeword+5*offset +: 5] = {channel_value[3], channel_value} + {extrinsic_value[3], extrinsic_value};
+                reg [3:0] channel_selected;
+                reg [3:0] extrinsic_selected;
+
+                always @(posedge clk) begin
+                    if (word_valid) begin
+                        channel_selected <= channel_value;
+                        extrinsic_selected <= extrinsic_value;
+                    end
+                end
+
+                assign slice_line[40*codeword+5*offset +: 5] = {channel_selected[3], channel_selected} + {extrinsic_selected[3], extrinsic_selected};
             end
         end
     endgenerate
@@ -193,8 +222,8 @@ module btc_input_corner_turn #(
 
             for (element = 0; element < 8; element = element + 1) begin : g_element
                 reg [39:0] value;
-                wire buffer_match = (BUFFER == 1) ? word_buffer : !word_buffer;
-                wire write = word_valid & buffer_match & (word_index == element);
+                wire buffer_match = (BUFFER == 1) ? slice_buffer : !slice_buffer;
+                wire write = slice_valid & buffer_match & (slice_index == element);
 
                 always @(posedge clk) begin
                     if (write) begin
