@@ -195,12 +195,12 @@ almost no errors, so the impulses are what exercise level-2 decoding.
 frame  channel                                   level 1      level 2      alternate
                                                  hard, dec.   hard, dec.   set
 =====  ========================================  ===========  ===========  =========
-0      sigma 3.5                                 95, 0        0, 0         same
+0      sigma 3.5                                 95, 0        0, 0         differs
 1      sigma 4.0                                 173, 0       0, 0         differs
 2      sigma 4.3                                 266, 0       2, 0         differs
 3      sigma 4.5                                 322, 304     2, 112       differs
-4      noiseless                                 0, 0         0, 0         same
-5      sigma 3.0, 2% impulses                    68, 0        57, 0        same
+4      noiseless                                 0, 0         0, 0         differs
+5      sigma 3.0, 2% impulses                    68, 0        57, 0        differs
 6      sigma 3.5, 3% impulses                    149, 0       110, 28      differs
 7      boundaries and thresholds                 251, 0       91, 0        differs
 8      sigma 4.8                                 382, 530     5, 288       differs
@@ -214,10 +214,10 @@ beside them. After decoding it has 154 samples exactly on level-1 boundaries,
 28 on level-2 boundaries of the decoded ``b1`` and 50 stored samples on
 slicing thresholds of the decoded ``b1`` and ``b2``.
 
-The alternate set decodes level 1 with ``t = 1`` (``CODE`` 0x03) and changes
-every ``alpha`` and ``beta``. Seven of the ten frames decode differently with
-it. Frames with little noise decode correctly with both sets and stay the
-same.
+The alternate set swaps the codes (``CODE`` 0x01: level 1 decoded with
+``t = 1``, level 2 with ``t = 2``) and changes every ``alpha`` and ``beta``,
+so that each engine of the top runs the decoder that its level does not
+normally use. All ten frames decode differently with it.
 
 Known limits
 ------------

@@ -304,7 +304,7 @@ def engine_files():
 def alternate_tables():
     return TableSet(alpha=[[32, 36, 44, 52, 60, 68, 76, 84], [48, 56, 64, 72, 80, 88, 96, 96]],
                     beta=[[16, 24, 32, 40, 48, 56, 64, 72], [32, 40, 48, 56, 64, 72, 80, 88]],
-                    code=0b11)
+                    code=0b01)
 
 
 def impulses(rng, samples, rate, low, high):
