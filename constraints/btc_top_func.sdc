@@ -44,11 +44,14 @@ set_output_delay {*}$core_outside -max 400 [get_ports {bit_valid bit_sof bit_las
 set_output_delay {*}$core_outside -min 0 [get_ports {bit_valid bit_sof bit_last bit_data[*]}]
 
 # Scan ports, chains 0 to 17 on the core clock and chain 18 on the fabric clock
+# In this mode the chains only have to meet the core clock with scan_en
+# free, so their ports get the budget of the functional ports; the shift
+# constraints give them a quarter of the shift period.
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17]}]
-set_input_delay {*}$core_outside -max 2500 $core_scan_inputs
+set_input_delay {*}$core_outside -max 300 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 2500 $core_scan_outputs
+set_output_delay {*}$core_outside -max 300 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
 # AHB-Lite and the fabric reset
@@ -60,14 +63,16 @@ set_input_delay {*}$fabric_outside -max 1250 $fabric_inputs
 set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max 1250 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
-set_input_delay {*}$fabric_outside -max 2500 [get_ports {scan_in[18]}]
+set_input_delay {*}$fabric_outside -max 300 [get_ports {scan_in[18]}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[18]}]
-set_output_delay {*}$fabric_outside -max 2500 [get_ports {scan_out[18]}]
+set_output_delay {*}$fabric_outside -max 300 [get_ports {scan_out[18]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[18]}]
 
 # Core reset pin
-# rst_n is asynchronous and only feeds two-flop synchronizers, one a clock;
-# the bound keeps its wire short, and hold has no meaning for it.
+# rst_n is asynchronous and only feeds two-flop synchronizers, one on each
+# clock. The zero input delay only gives the timer a start for the bound,
+# which keeps its wire short; hold has no meaning for it.
+set_input_delay 0 -clock core_clk [get_ports rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

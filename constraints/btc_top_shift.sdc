@@ -66,8 +66,10 @@ set_output_delay {*}$fabric_outside -max 2500 [get_ports {scan_out[18]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[18]}]
 
 # Core reset pin
-# rst_n is asynchronous and only feeds two-flop synchronizers, one a clock;
-# the bound keeps its wire short, and hold has no meaning for it.
+# rst_n is asynchronous and only feeds two-flop synchronizers, one on each
+# clock. The zero input delay only gives the timer a start for the bound,
+# which keeps its wire short; hold has no meaning for it.
+set_input_delay 0 -clock core_clk [get_ports rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -210,7 +210,10 @@ carries half ``b mod 2`` of tile word ``b / 2`` as given in the
 specification's memory layout. ``ld_level`` and ``ld_bank`` are taken with
 beat 0 and must not change within the block. Gaps between beats are allowed.
 ``ld_ready`` is high while the engine's next channel memory is free, that is
-while no complete block is waiting to start, and low during reset. The block
+while no complete block is waiting to start. It comes from a register: it
+falls in the cycle after beat 127 is taken, and it is low from the cycle
+after ``rst_n`` is first low until the engine is out of reset. A beat taken
+in the first cycle of a reset is dropped by the reset. The block
 starts once its beat 127 is taken and the block before it has finished.
 
 Decisions

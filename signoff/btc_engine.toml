@@ -2,9 +2,9 @@ include = "signoff/btc_engine.limits.toml"
 design = "designs/btc_engine.json"
 
 [files]
-synth = "build/btc_engine/results/1_synth.v"
-odb = "build/btc_engine/results/6_final.odb"
-gds = "build/btc_engine/results/6_final.gds"
+synth = "build/btc_engine/results/asap7/btc_engine/base/1_2_yosys.v"
+odb = "build/btc_engine/results/asap7/btc_engine/base/6_final.odb"
+gds = "build/btc_engine/results/asap7/btc_engine/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -2,9 +2,9 @@ include = "signoff/btc_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/btc_top/results/1_synth.v"
-odb = "build/btc_top/results/6_final.odb"
-gds = "build/btc_top/results/6_final.gds"
+synth = "build/btc_top/results/asap7/btc_top/base/1_2_yosys.v"
+odb = "build/btc_top/results/asap7/btc_top/base/6_final.odb"
+gds = "build/btc_top/results/asap7/btc_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -31,3 +31,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and enters a two-flop synchronizer on each clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift mode the synchronizer flops take their scan input, so the reset pin reaches no chain"

@@ -24,14 +24,27 @@ module btc_loader (
     reg         waiting;
     reg         level;
     reg         bank;
+    reg         ready;
 
     // Accept beats while the next channel memory is free
-    // ld_ready also follows the port reset at once, so that no beat is
-    // taken in the cycle before the re-timed reset arrives.
-    assign ld_ready = port_rst_n & rst_n & !waiting;
     wire take = ld_valid & ld_ready;
     wire first_beat = ld_addr == 7'd0;
     wire last_beat = ld_addr == 7'd127;
+    wire waiting_next = (take & last_beat) | (waiting & !block_start);
+
+    // Register ld_ready
+    // It takes the port reset rather than the re-timed one, so it is low
+    // from the cycle after rst_n falls and high again at the last edge of the
+    // reset, while the idle gate is still open.
+    always @(posedge clk) begin
+        if (!port_rst_n) begin
+            ready <= 1'b0;
+        end else begin
+            ready <= !waiting_next;
+        end
+    end
+
+    assign ld_ready = ready;
 
     // Hold the even half, write the word with the odd half
     always @(posedge clk) begin
