@@ -14,6 +14,16 @@ sdc = ["constraints/btc_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/btc_top_shift.sdc"]
 
+# Ports that the specification gives no budget in a mode: the fabric reset,
+# the scan ports in func mode, every functional port in shift mode, and the
+# clock pins' drivers. They get the engine's port budget of 300 ps.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["rtl/macros/fakeram7_256x256.v"]
@@ -43,3 +53,9 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in shift mode the synchronizer flops take their scan input, so the reset pin reaches no chain"
+
+# Hardened engine
+# Its views join here once the engine is routed; until then the early run
+# takes its RTL ports.
+[[macro]]
+name = "btc_engine"
