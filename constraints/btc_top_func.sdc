@@ -28,6 +28,12 @@ set_load 4.0 [all_outputs]
 if {[info exists ::env(SIGNOFF_MODE)]} {
     # Hold scan shift off, since the functional mode never shifts
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Leave the setup of scan_en to the shift mode in the flow
+    # scan_en is held at 0 in the functional mode and settles over whole
+    # 10 ns shift cycles, where the shift constraints time it; the flow still
+    # repairs hold on every shift path. Sign-off never reads this line.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Sample port

@@ -28,8 +28,8 @@ First review
      - The loader holds the even beat and writes the whole word on the odd
        beat; the demapper sends both beats of a word back to back from an
        8-row double buffer. Plain memory models behind wrappers.
-     - Engine bench runs ``test=gaps`` (random gaps between load beats) and
-       ``test=blocks``; gate simulation with the project's memory models.
+     - Engine bench runs ``test=load_gaps`` (random gaps between load beats) and
+       ``test=back_to_back``; gate simulation with the project's memory models.
    * - R2
      - Table entries crossed one at a time, so a block could decode with
        half of an old and half of a new set, and a frame's two levels with

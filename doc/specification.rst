@@ -437,7 +437,35 @@ die             10 + 4 x 132 + 4 x 12 + 141 + 15 = 742 um by 162 + 2 x 12 =
 ==============  ==============================================================
 
 Utilization is the cells after scan insertion plus the macros, over the core,
-at the floorplan. These sizes are re-derived from the first synthesis.
+at the floorplan. These sizes are re-derived from each synthesis by the
+floorplan scripts, as follows.
+
+Sizes from synthesis
+~~~~~~~~~~~~~~~~~~~~
+
+The engine synthesizes to about 59,700 cells at P = 4, the smallest
+setting, which is more than twice the 27,000 of the first estimate: the SISO
+alone takes about 30,000 cells to score four patterns a cycle with its
+per-position competitor minima and the soft-output stage. A larger P only
+adds cells, so P stays at 4. The engine is derived as follows:
+
+* cell area with every flop counted as its scan twin: 8,046 um2
+  (8,485 scan flops); macro area 4 x 1,556 + 234 = 6,458 um2;
+* core area at 53%: (8,046 + 6,458) / 0.53 = 27,370 um2;
+* the strip fixes how width and height relate: four engines, four channels,
+  the end columns and the centre region are four times one engine plus two
+  channels high, which makes the engine about 29.5 um narrower than high;
+  solving ``h * (h - 29.5) = 27,370`` gives a core of about 150 x 180 um;
+* with a 1.08 um margin and whole 1.08 um steps the engine is
+  154.44 x 183.60 um at 52.5% utilization.
+
+The top is then 10 (west column) + 4 x 154.44 + 4 x 11.88 + 139.75
+(three 33.25 um frame-store columns and two 20 um pin channels) + 15
+(east column), with its margins, by 183.60 + 2 x 11.88 and margins:
+832.68 x 209.52 um, an aspect ratio of 3.97. The top's own logic
+synthesizes to about 35,800 cells against 15,000 estimated, most of it in
+the demapper's double buffer, the frame-store registers, the slicer's
+decision store and the load links.
 
 Engine pins: ``ld_`` on the north edge; ``dec_``, ``cfg_`` and ``st_`` on the
 south edge; scan on the west edge; all within the engine's centre third. The

@@ -1,0 +1,49 @@
+# Continuous integration checks
+
+.PHONY: ci ci-tests ci-function ci-flow model-test siso-test ownchecks-selftest \
+        signoff-function-engine signoff-function-top signoff-early-engine signoff-early-top
+
+SIGNOFF_CORES ?= 4
+
+# Run the quick tests, then the function checks and the flow side by side
+ci: ci-tests
+	@echo "ci: function checks and flow side by side"
+	@$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	@echo "ci: PASS"
+
+ci-tests: model-test siso-test ownchecks-selftest check-cells-selftest
+
+ci-function: signoff-function-engine signoff-function-top
+
+ci-flow: engine-ci signoff-early-engine signoff-early-top
+
+# Model and vectors
+model-test:
+	$(PYTHON) -m unittest discover -s model/tests -v
+	$(PYTHON) -m model.btc.vectors --check
+
+# SISO unit bench at the design's P
+siso-test:
+	BUILD_DIR=$(BUILD)/siso JOBS=$(SIGNOFF_CORES) bash tests/siso/run.sh 4
+
+# Own checks on their bad cases
+ownchecks-selftest:
+	OWNCHECKS_WORK=$(BUILD)/ownchecks/selftests bash tests/ownchecks/run_selftests.sh
+
+# Lock, design, bench and mutants of each level
+signoff-function-engine:
+	signoff run signoff/btc_engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/ci_function_engine
+
+signoff-function-top:
+	signoff run signoff/btc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/ci_function_top
+
+# Constraints and taps before routing
+signoff-early-engine: engine-place
+	signoff run signoff/btc_engine.toml --early $(ENGINE_RESULTS)/3_5_place_dp.odb -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/ci_early_engine
+
+signoff-early-top: top-synth
+	signoff run signoff/btc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/ci_early_top

@@ -1,0 +1,24 @@
+# Engine power grid
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the cell grid
+# M1 and M2 follow the rails, M5 straps run north and M6 straps east; the
+# M6 straps are the block's supply pins, where the top lands its M7.
+define_pdn_grid -name engine -voltage_domains CORE -pins M6
+add_pdn_stripe -grid engine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid engine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid engine -layers {M1 M2}
+add_pdn_connect -grid engine -layers {M2 M5}
+add_pdn_connect -grid engine -layers {M5 M6}
+
+# Join the memories' M4 supply pins through the M5 straps
+define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
+  -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_connect -grid memories -layers {M4 M5}

@@ -1,0 +1,17 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
+lib-01,2026-12-21,library,lib,,,,,,,375,uncommitted
+engine-01,2026-12-21,btc_engine,synthesis,,,,,,7235,59578,uncommitted
+engine-02,2026-12-21,btc_engine,global placement,-50.0,-1104,-14.4,,,8133,59547,uncommitted
+engine-02,2026-12-21,btc_engine,detailed placement,-52.1,-820,-14.3,,,8133,59547,uncommitted
+ci-fail-01,2026-12-21,btc_engine,ci checks,,,,,,,,uncommitted
+engine-03,2026-12-21,btc_engine,global placement,3.2,0,-14.3,,,8062,58269,uncommitted
+engine-03,2026-12-21,btc_engine,detailed placement,0.7,0,-14.5,,,8062,58269,uncommitted
+engine-04,2026-12-21,btc_engine,global placement,-222.4,-11478,-15.0,,,8206,60013,uncommitted
+engine-04,2026-12-21,btc_engine,detailed placement,-73.2,-2471,-15.2,,,8207,60013,uncommitted
+top-01,2026-12-21,btc_top,global placement,-2726,-23616200,-11.7,,,6203,35789,uncommitted
+top-01,2026-12-21,btc_top,detailed placement,-2738,-23813200,-12.0,,,6214,35789,uncommitted
+engine-05,2026-12-21,btc_engine,global placement,-0.9,-0.9,-14.4,,,8168,59815,uncommitted
+engine-05,2026-12-21,btc_engine,detailed placement,-3.6,-3.6,-14.5,,,8168,59815,uncommitted
+engine-06,2026-12-21,btc_engine,global placement,-17.5,-40.0,-14.7,,,8184,59697,uncommitted
+engine-06,2026-12-21,btc_engine,detailed placement,-18.9,-45.1,-14.3,,,8184,59697,uncommitted
+top-01-sta,2026-12-21,btc_top,detailed placement re-timed,-120.2,-1527,,,,6214,35789,uncommitted
