@@ -27,7 +27,7 @@ siso-test:
 	BUILD_DIR=$(BUILD)/siso JOBS=$(SIGNOFF_CORES) bash tests/siso/run.sh 4
 
 # Own checks on their bad cases
-ownchecks-selftest:
+ownchecks-selftest: lib
 	OWNCHECKS_WORK=$(BUILD)/ownchecks/selftests bash tests/ownchecks/run_selftests.sh
 
 # Lock, design, bench and mutants of each level
