@@ -116,6 +116,7 @@
   "spec": "doc/specification.rst",
   "model": "model/btc/frame.py",
   "macros": [
+    "btc_engine",
     "fakeram7_256x256",
     "fakeram7_64x256",
     "fakeregfile_64x64"
