@@ -34,3 +34,15 @@ counted (SDFHx1 is 0.073 um2 larger than DFFHQNx1) and the five memories,
 the engine's core at 53% is 26,800 um2, and the 4:1 strip of the top makes
 it 29.5 um narrower than high. The die came out at 153.36 x 183.60 um
 against the first estimate of 132 x 162 um, so the top grows with it.
+
+Choice of PATTERNS_PER_CYCLE
+----------------------------
+
+P sets how many test patterns the SISO scores a cycle, from 4 to 8. A
+separate synthesis of the SISO alone, with the same clock gating and cell
+list but not through this flow, gave 47,431 cells at P = 4 and 74,815 at
+P = 8, so a larger P only moves the engine further from the 27,000 of the
+estimate. P stays at 4, the setting nearest to it, and the engine remains
+about 2.2 times the estimate. The function is not cut to reach the
+estimate. The top's own logic came to 35,789 cells at its first synthesis
+(run top-01) against 15,000 estimated.
