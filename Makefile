@@ -33,7 +33,7 @@ define stage
 endef
 
 # ORFS for one level: $(call orfs,level,targets)
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
   BTC_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) $(2)
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -137,6 +137,9 @@ top-ci: top-place
 	$(call orfs,btc_top,run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan)
 	$(PYTHON) scripts/check_cells.py $(TOP_RESULTS)/3_5_place_dp.v --allow 'fake*' --allow btc_engine \
 	  --approved $(BUILD)/lib/approved_cells.txt --withdrawn $(BUILD)/lib/withdrawn_cells.txt
+
+# Clock tree, routing, hand-off views and sign-off of the engine
+include flow/backend.mk
 
 # Continuous integration
 include ci.mk

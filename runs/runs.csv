@@ -15,3 +15,7 @@ engine-05,2026-12-21,btc_engine,detailed placement,-3.6,-3.6,-14.5,,,8168,59815,
 engine-06,2026-12-21,btc_engine,global placement,-17.5,-40.0,-14.7,,,8184,59697,uncommitted
 engine-06,2026-12-21,btc_engine,detailed placement,-18.9,-45.1,-14.3,,,8184,59697,uncommitted
 top-01-sta,2026-12-21,btc_top,detailed placement re-timed,-120.2,-1527,,,,6214,35789,uncommitted
+backend-01,2026-12-21,btc_engine,clock tree,-103.2,-143,14.5,,,8937,68591,uncommitted
+backend-01,2026-12-21,btc_engine,global route,-102.4,-137,14.8,0,,8968,68966,uncommitted
+top-02,2026-12-21,btc_top,global placement,-136.5,-1586,-11.9,,,6181,35313,d3af6cf
+top-02,2026-12-21,btc_top,detailed placement,-156.9,-1885,-12.3,,,6192,35313,d3af6cf

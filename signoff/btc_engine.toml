@@ -1,10 +1,14 @@
 include = "signoff/btc_engine.limits.toml"
 design = "designs/btc_engine.json"
 
+# The flow's results; a build elsewhere is judged with -D results=FOLDER
+[vars]
+results = "build/btc_engine/results/asap7/btc_engine/base"
+
 [files]
-synth = "build/btc_engine/results/asap7/btc_engine/base/1_2_yosys.v"
-odb = "build/btc_engine/results/asap7/btc_engine/base/6_final.odb"
-gds = "build/btc_engine/results/asap7/btc_engine/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
