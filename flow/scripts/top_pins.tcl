@@ -35,16 +35,37 @@ set samples [ports_matching $block {smp_*}]
 set bits [ports_matching $block {bit_*}]
 set fabric [ports_matching $block {ahb_* hclk hresetn}]
 set resets [ports_matching $block {rst_n}]
-set scan [ports_matching $block {scan_*}]
 set_io_pin_constraint -pin_names $samples -region [format "top:0-%.3f" $engine_end]
 set_io_pin_constraint -pin_names $bits -region [format "bottom:%.3f-%.3f" [expr {$die_width - $engine_end}] $die_width]
 set_io_pin_constraint -pin_names $fabric -region [format "right:0-%.3f" $die_height]
 set_io_pin_constraint -pin_names $resets -region [format "bottom:%.3f-%.3f" [expr {$clock_x - 20}] [expr {$clock_x + 20}]]
+
+# Put each engine's four chains on the south edge below that engine
+# Chains 0 to 15 run inside the engines, which lie up to 700 um from the
+# west edge, so their ports stay beside them.
+set engine_scan 0
+foreach name $::env(ENGINES) {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set first [expr {4 * $engine_scan}]
+  set names {}
+  for {set chain $first} {$chain < $first + 4} {incr chain} {
+    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  set_io_pin_constraint -pin_names $names -region [format "bottom:%.3f-%.3f" \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  incr engine_scan
+}
+
+# Keep the scan enable and the top's own chains on the west edge
+set scan [ports_matching $block {scan_en scan_in?1[678]? scan_out?1[678]?}]
 set_io_pin_constraint -pin_names $scan -region [format "left:0-%.3f" $die_height]
 
-set placed [expr {[llength $samples] + [llength $bits] + [llength $fabric] + [llength $resets] + [llength $scan] + 1}]
+set placed [expr {[llength $samples] + [llength $bits] + [llength $fabric] + [llength $resets] +
+                  [llength $scan] + 8 * $engine_scan + 1}]
 set total [llength [ports_matching $block {*}]]
 if {$placed != $total} {
   utl::error FLW 913 "pin groups hold $placed of $total signal pins"
 }
-puts "Pins: [llength $samples] samples north, [llength $bits] bits south, [llength $fabric] fabric east, [llength $scan] scan west"
+puts "Pins: [llength $samples] samples north, [llength $bits] bits south, [llength $fabric] fabric east,\
+  [expr {8 * $engine_scan}] engine scan south, [llength $scan] scan west"

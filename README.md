@@ -21,19 +21,21 @@ tree, routing, GDS and the full sign-off run are the open work.
 | half-iteration | at most 290 cycles | 290 cycles | engine bench, all runs | 17892c1 |
 | block | 2,352 cycles (plan) | 2,329 cycles | engine bench | 17892c1 |
 | engine size | about 27,000 cells | 59,697 cells after synthesis, at P = 4 (the smallest setting) | engine-06 | 17892c1 |
-| top's own logic | about 15,000 cells | 35,789 cells after synthesis | top-01 | 683a095 |
+| top's own logic | about 15,000 cells | 35,313 cells after synthesis | top-02 | d3af6cf |
 | placed setup, engine | WNS no worse than -45 ps | -18.9 ps | engine-06 | 17892c1 |
-| placed setup, top | WNS no worse than -45 ps | -120.2 ps (missed) | top-01-sta | 683a095 |
-| SLVT share | under 25% per level | 0% after placement at both levels | engine-06, top-01 | 17892c1, 683a095 |
-| withdrawn cells | none in any netlist | none in the synthesized netlists | engine-06, top-01 | 17892c1, 683a095 |
+| placed setup, top | WNS no worse than -45 ps | -38.9 ps after detailed placement, -45.9 ps after global placement | top-03 | TOP03_COMMIT |
+| SLVT share | under 25% per level | 0% after placement at both levels | engine-06, top-03 | 17892c1, TOP03_COMMIT |
+| withdrawn cells | none in any netlist | none in the synthesized netlists | engine-06, top-02 | 17892c1, d3af6cf |
 | sign-off | SIGNOFF PASS at every level | not run yet | | |
 
-The commit column gives the RTL that each run was made from; the flow
-scripts of these runs are those committed in d3af6cf. Slack at placement
-rests on ideal clocks and on the typical-only fakeram views with a 10%
-derate, so it is an estimate. The top's figure is the top-01 placement timed
-again with the present constraints (runs/top-01-sta.rst); it misses the
-target at the sample port's inputs.
+The commit column gives the RTL and constraints that each run used; the
+flow scripts of engine-06 were committed unchanged in d3af6cf. Slack at
+placement rests on ideal clocks and on the typical-only fakeram views with a
+10% derate, so it is an estimate. The top's last failing paths start at the
+sample and bit port inputs, which are not yet registered at their pins
+(runs/top-03.rst).
+The engine's clock tree and global route (runs/backend-01.rst) met setup
+everywhere but on the idle clock gate's enable (-102.4 ps).
 
 ## Verification status
 
@@ -42,12 +44,15 @@ target at the sample port's inputs.
 | model tests (`make model-test`) | 32 pass | |
 | SISO unit bench, 400 codewords | pass at P = 4 to 8 | |
 | signoff `bench`, 12 runs each | 12 pass | 12 pass |
-| signoff `mutants` | ENGINE_MUTANTS | 90% of 30, 100% of 20 control |
+| signoff `mutants` | passes: 6 control survivors of 20 (70%, at the bar) | passes: 3 survivors of 30 (90%), 1 control survivor of 20 |
 | own checks on their bad cases | 25 pass | |
-| signoff `--early` | ENGINE_EARLY | TOP_EARLY |
+| signoff `--early` | lock, placement (taps), sdc, constrained and exceptions pass on the placed engine | lock, sdc, constrained and exceptions pass on the synthesized top |
 
-Surviving mutants, open items and their figures are listed in
-`signoff/pending` and in the run records under `runs/`.
+These figures come from `make ci` on a clean checkout of commit 2ed6d34.
+Coverage, gate simulation, equivalence, crossings, timing with parasitics,
+layout, DRC, LVS and IR have not been run at either level. The surviving
+mutants have no catching test yet. Open items and their figures are listed
+in `signoff/pending` and in the run records under `runs/`.
 
 ## Using the repository
 
