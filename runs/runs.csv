@@ -19,5 +19,5 @@ backend-01,2026-12-21,btc_engine,clock tree,-103.2,-143,14.5,,,8937,68591,uncomm
 backend-01,2026-12-21,btc_engine,global route,-102.4,-137,14.8,0,,8968,68966,uncommitted
 top-02,2026-12-21,btc_top,global placement,-136.5,-1586,-11.9,,,6181,35313,d3af6cf
 top-02,2026-12-21,btc_top,detailed placement,-156.9,-1885,-12.3,,,6192,35313,d3af6cf
-top-03,2026-12-21,btc_top,global placement,-45.9,-1127,-12.0,,,6167,35313,uncommitted
-top-03,2026-12-21,btc_top,detailed placement,-38.9,-718,-12.3,,,6172,35313,uncommitted
+top-03,2026-12-21,btc_top,global placement,-45.9,-1127,-12.0,,,6167,35313,74e62c1
+top-03,2026-12-21,btc_top,detailed placement,-38.9,-718,-12.3,,,6172,35313,74e62c1

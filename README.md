@@ -23,8 +23,8 @@ tree, routing, GDS and the full sign-off run are the open work.
 | engine size | about 27,000 cells | 59,697 cells after synthesis, at P = 4 (the smallest setting) | engine-06 | 17892c1 |
 | top's own logic | about 15,000 cells | 35,313 cells after synthesis | top-02 | d3af6cf |
 | placed setup, engine | WNS no worse than -45 ps | -18.9 ps | engine-06 | 17892c1 |
-| placed setup, top | WNS no worse than -45 ps | -38.9 ps after detailed placement, -45.9 ps after global placement | top-03 | TOP03_COMMIT |
-| SLVT share | under 25% per level | 0% after placement at both levels | engine-06, top-03 | 17892c1, TOP03_COMMIT |
+| placed setup, top | WNS no worse than -45 ps | -38.9 ps after detailed placement, -45.9 ps after global placement | top-03 | 74e62c1 |
+| SLVT share | under 25% per level | 0% after placement at both levels | engine-06, top-03 | 17892c1, 74e62c1 |
 | withdrawn cells | none in any netlist | none in the synthesized netlists | engine-06, top-02 | 17892c1, d3af6cf |
 | sign-off | SIGNOFF PASS at every level | not run yet | | |
 
