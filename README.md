@@ -68,7 +68,7 @@ with NumPy.
 | `make engine-place`, `make top-place` | one level through placement |
 | `python3 -m model.btc.vectors` | writes the vectors in `tests/cases` from the reference model |
 
-`make ci` took 71 minutes on a clean checkout on this 15-core machine while other runs shared it; the mutation checks and the engine's placement take most of it.
+`make ci` took 47 minutes on a clean checkout on this 15-core machine while other runs shared it; the mutation checks and the engine's placement take most of it.
 
 `build/` holds every result and is rebuilt by content: a stage runs again
 when the hash of its inputs changes. The documents are in `doc/`: the
