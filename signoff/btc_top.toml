@@ -105,79 +105,79 @@ lib = { slow = "$engine_views/btc_engine_slow.lib", typical = "$engine_views/btc
 report = "$engine_signoff/report.json"
 
 # Supply bumps
-# Each rail has bumps at a 50 um pitch on its M9 straps, the rails staggered
-# by 25 um, and each bump feeds the strap over 16 um. Written by
-# flow/scripts/top_bumps.tcl from the floorplan's straps.
+# Each rail has bumps at a 50 um pitch on the M9 straps under the bump
+# columns, the rails staggered by 25 um, and each bump feeds the strap over
+# 16 um. Written by flow/scripts/top_bumps.tcl from the floorplan's straps.
 [power]
 sources.VDD = [
-  ["M9", 13.08, 9.26], ["M9", 13.08, 13.26], ["M9", 13.08, 17.26], ["M9", 13.08, 21.26], ["M9", 13.08, 25.26],
-  ["M9", 13.08, 59.26], ["M9", 13.08, 63.26], ["M9", 13.08, 67.26], ["M9", 13.08, 71.26], ["M9", 13.08, 75.26],
-  ["M9", 13.08, 109.26], ["M9", 13.08, 113.26], ["M9", 13.08, 117.26], ["M9", 13.08, 121.26], ["M9", 13.08, 125.26],
-  ["M9", 13.08, 159.26], ["M9", 13.08, 163.26], ["M9", 13.08, 167.26], ["M9", 13.08, 171.26], ["M9", 13.08, 175.26],
-  ["M9", 63.08, 9.26], ["M9", 63.08, 13.26], ["M9", 63.08, 17.26], ["M9", 63.08, 21.26], ["M9", 63.08, 25.26],
-  ["M9", 63.08, 59.26], ["M9", 63.08, 63.26], ["M9", 63.08, 67.26], ["M9", 63.08, 71.26], ["M9", 63.08, 75.26],
-  ["M9", 63.08, 109.26], ["M9", 63.08, 113.26], ["M9", 63.08, 117.26], ["M9", 63.08, 121.26], ["M9", 63.08, 125.26],
-  ["M9", 63.08, 159.26], ["M9", 63.08, 163.26], ["M9", 63.08, 167.26], ["M9", 63.08, 171.26], ["M9", 63.08, 175.26],
-  ["M9", 113.08, 9.26], ["M9", 113.08, 13.26], ["M9", 113.08, 17.26], ["M9", 113.08, 21.26], ["M9", 113.08, 25.26],
-  ["M9", 113.08, 59.26], ["M9", 113.08, 63.26], ["M9", 113.08, 67.26], ["M9", 113.08, 71.26], ["M9", 113.08, 75.26],
-  ["M9", 113.08, 109.26], ["M9", 113.08, 113.26], ["M9", 113.08, 117.26], ["M9", 113.08, 121.26], ["M9", 113.08, 125.26],
-  ["M9", 113.08, 159.26], ["M9", 113.08, 163.26], ["M9", 113.08, 167.26], ["M9", 113.08, 171.26], ["M9", 113.08, 175.26],
-  ["M9", 163.08, 9.26], ["M9", 163.08, 13.26], ["M9", 163.08, 17.26], ["M9", 163.08, 21.26], ["M9", 163.08, 25.26],
-  ["M9", 163.08, 59.26], ["M9", 163.08, 63.26], ["M9", 163.08, 67.26], ["M9", 163.08, 71.26], ["M9", 163.08, 75.26],
-  ["M9", 163.08, 109.26], ["M9", 163.08, 113.26], ["M9", 163.08, 117.26], ["M9", 163.08, 121.26], ["M9", 163.08, 125.26],
-  ["M9", 163.08, 159.26], ["M9", 163.08, 163.26], ["M9", 163.08, 167.26], ["M9", 163.08, 171.26], ["M9", 163.08, 175.26],
-  ["M9", 213.08, 9.26], ["M9", 213.08, 13.26], ["M9", 213.08, 17.26], ["M9", 213.08, 21.26], ["M9", 213.08, 25.26],
-  ["M9", 213.08, 59.26], ["M9", 213.08, 63.26], ["M9", 213.08, 67.26], ["M9", 213.08, 71.26], ["M9", 213.08, 75.26],
-  ["M9", 213.08, 109.26], ["M9", 213.08, 113.26], ["M9", 213.08, 117.26], ["M9", 213.08, 121.26], ["M9", 213.08, 125.26],
-  ["M9", 213.08, 159.26], ["M9", 213.08, 163.26], ["M9", 213.08, 167.26], ["M9", 213.08, 171.26], ["M9", 213.08, 175.26],
-  ["M9", 263.08, 9.26], ["M9", 263.08, 13.26], ["M9", 263.08, 17.26], ["M9", 263.08, 21.26], ["M9", 263.08, 25.26],
-  ["M9", 263.08, 59.26], ["M9", 263.08, 63.26], ["M9", 263.08, 67.26], ["M9", 263.08, 71.26], ["M9", 263.08, 75.26],
-  ["M9", 263.08, 109.26], ["M9", 263.08, 113.26], ["M9", 263.08, 117.26], ["M9", 263.08, 121.26], ["M9", 263.08, 125.26],
-  ["M9", 263.08, 159.26], ["M9", 263.08, 163.26], ["M9", 263.08, 167.26], ["M9", 263.08, 171.26], ["M9", 263.08, 175.26],
-  ["M9", 313.08, 9.26], ["M9", 313.08, 13.26], ["M9", 313.08, 17.26], ["M9", 313.08, 21.26], ["M9", 313.08, 25.26],
-  ["M9", 313.08, 59.26], ["M9", 313.08, 63.26], ["M9", 313.08, 67.26], ["M9", 313.08, 71.26], ["M9", 313.08, 75.26],
-  ["M9", 313.08, 109.26], ["M9", 313.08, 113.26], ["M9", 313.08, 117.26], ["M9", 313.08, 121.26], ["M9", 313.08, 125.26],
-  ["M9", 313.08, 159.26], ["M9", 313.08, 163.26], ["M9", 313.08, 167.26], ["M9", 313.08, 171.26], ["M9", 313.08, 175.26],
-  ["M9", 363.08, 9.26], ["M9", 363.08, 13.26], ["M9", 363.08, 17.26], ["M9", 363.08, 21.26], ["M9", 363.08, 25.26],
-  ["M9", 363.08, 59.26], ["M9", 363.08, 63.26], ["M9", 363.08, 67.26], ["M9", 363.08, 71.26], ["M9", 363.08, 75.26],
-  ["M9", 363.08, 109.26], ["M9", 363.08, 113.26], ["M9", 363.08, 117.26], ["M9", 363.08, 121.26], ["M9", 363.08, 125.26],
-  ["M9", 363.08, 159.26], ["M9", 363.08, 163.26], ["M9", 363.08, 167.26], ["M9", 363.08, 171.26], ["M9", 363.08, 175.26],
-  ["M9", 413.08, 9.26], ["M9", 413.08, 13.26], ["M9", 413.08, 17.26], ["M9", 413.08, 21.26], ["M9", 413.08, 25.26],
-  ["M9", 413.08, 59.26], ["M9", 413.08, 63.26], ["M9", 413.08, 67.26], ["M9", 413.08, 71.26], ["M9", 413.08, 75.26],
-  ["M9", 413.08, 109.26], ["M9", 413.08, 113.26], ["M9", 413.08, 117.26], ["M9", 413.08, 121.26], ["M9", 413.08, 125.26],
-  ["M9", 413.08, 159.26], ["M9", 413.08, 163.26], ["M9", 413.08, 167.26], ["M9", 413.08, 171.26], ["M9", 413.08, 175.26],
-  ["M9", 463.08, 9.26], ["M9", 463.08, 13.26], ["M9", 463.08, 17.26], ["M9", 463.08, 21.26], ["M9", 463.08, 25.26],
-  ["M9", 463.08, 59.26], ["M9", 463.08, 63.26], ["M9", 463.08, 67.26], ["M9", 463.08, 71.26], ["M9", 463.08, 75.26],
-  ["M9", 463.08, 109.26], ["M9", 463.08, 113.26], ["M9", 463.08, 117.26], ["M9", 463.08, 121.26], ["M9", 463.08, 125.26],
-  ["M9", 463.08, 159.26], ["M9", 463.08, 163.26], ["M9", 463.08, 167.26], ["M9", 463.08, 171.26], ["M9", 463.08, 175.26],
-  ["M9", 513.08, 9.26], ["M9", 513.08, 13.26], ["M9", 513.08, 17.26], ["M9", 513.08, 21.26], ["M9", 513.08, 25.26],
-  ["M9", 513.08, 59.26], ["M9", 513.08, 63.26], ["M9", 513.08, 67.26], ["M9", 513.08, 71.26], ["M9", 513.08, 75.26],
-  ["M9", 513.08, 109.26], ["M9", 513.08, 113.26], ["M9", 513.08, 117.26], ["M9", 513.08, 121.26], ["M9", 513.08, 125.26],
-  ["M9", 513.08, 159.26], ["M9", 513.08, 163.26], ["M9", 513.08, 167.26], ["M9", 513.08, 171.26], ["M9", 513.08, 175.26],
-  ["M9", 563.08, 9.26], ["M9", 563.08, 13.26], ["M9", 563.08, 17.26], ["M9", 563.08, 21.26], ["M9", 563.08, 25.26],
-  ["M9", 563.08, 59.26], ["M9", 563.08, 63.26], ["M9", 563.08, 67.26], ["M9", 563.08, 71.26], ["M9", 563.08, 75.26],
-  ["M9", 563.08, 109.26], ["M9", 563.08, 113.26], ["M9", 563.08, 117.26], ["M9", 563.08, 121.26], ["M9", 563.08, 125.26],
-  ["M9", 563.08, 159.26], ["M9", 563.08, 163.26], ["M9", 563.08, 167.26], ["M9", 563.08, 171.26], ["M9", 563.08, 175.26],
-  ["M9", 613.08, 9.26], ["M9", 613.08, 13.26], ["M9", 613.08, 17.26], ["M9", 613.08, 21.26], ["M9", 613.08, 25.26],
-  ["M9", 613.08, 59.26], ["M9", 613.08, 63.26], ["M9", 613.08, 67.26], ["M9", 613.08, 71.26], ["M9", 613.08, 75.26],
-  ["M9", 613.08, 109.26], ["M9", 613.08, 113.26], ["M9", 613.08, 117.26], ["M9", 613.08, 121.26], ["M9", 613.08, 125.26],
-  ["M9", 613.08, 159.26], ["M9", 613.08, 163.26], ["M9", 613.08, 167.26], ["M9", 613.08, 171.26], ["M9", 613.08, 175.26],
-  ["M9", 663.08, 9.26], ["M9", 663.08, 13.26], ["M9", 663.08, 17.26], ["M9", 663.08, 21.26], ["M9", 663.08, 25.26],
-  ["M9", 663.08, 59.26], ["M9", 663.08, 63.26], ["M9", 663.08, 67.26], ["M9", 663.08, 71.26], ["M9", 663.08, 75.26],
-  ["M9", 663.08, 109.26], ["M9", 663.08, 113.26], ["M9", 663.08, 117.26], ["M9", 663.08, 121.26], ["M9", 663.08, 125.26],
-  ["M9", 663.08, 159.26], ["M9", 663.08, 163.26], ["M9", 663.08, 167.26], ["M9", 663.08, 171.26], ["M9", 663.08, 175.26],
-  ["M9", 713.08, 9.26], ["M9", 713.08, 13.26], ["M9", 713.08, 17.26], ["M9", 713.08, 21.26], ["M9", 713.08, 25.26],
-  ["M9", 713.08, 59.26], ["M9", 713.08, 63.26], ["M9", 713.08, 67.26], ["M9", 713.08, 71.26], ["M9", 713.08, 75.26],
-  ["M9", 713.08, 109.26], ["M9", 713.08, 113.26], ["M9", 713.08, 117.26], ["M9", 713.08, 121.26], ["M9", 713.08, 125.26],
-  ["M9", 713.08, 159.26], ["M9", 713.08, 163.26], ["M9", 713.08, 167.26], ["M9", 713.08, 171.26], ["M9", 713.08, 175.26],
-  ["M9", 763.08, 9.26], ["M9", 763.08, 13.26], ["M9", 763.08, 17.26], ["M9", 763.08, 21.26], ["M9", 763.08, 25.26],
-  ["M9", 763.08, 59.26], ["M9", 763.08, 63.26], ["M9", 763.08, 67.26], ["M9", 763.08, 71.26], ["M9", 763.08, 75.26],
-  ["M9", 763.08, 109.26], ["M9", 763.08, 113.26], ["M9", 763.08, 117.26], ["M9", 763.08, 121.26], ["M9", 763.08, 125.26],
-  ["M9", 763.08, 159.26], ["M9", 763.08, 163.26], ["M9", 763.08, 167.26], ["M9", 763.08, 171.26], ["M9", 763.08, 175.26],
-  ["M9", 813.08, 9.26], ["M9", 813.08, 13.26], ["M9", 813.08, 17.26], ["M9", 813.08, 21.26], ["M9", 813.08, 25.26],
-  ["M9", 813.08, 59.26], ["M9", 813.08, 63.26], ["M9", 813.08, 67.26], ["M9", 813.08, 71.26], ["M9", 813.08, 75.26],
-  ["M9", 813.08, 109.26], ["M9", 813.08, 113.26], ["M9", 813.08, 117.26], ["M9", 813.08, 121.26], ["M9", 813.08, 125.26],
-  ["M9", 813.08, 159.26], ["M9", 813.08, 163.26], ["M9", 813.08, 167.26], ["M9", 813.08, 171.26], ["M9", 813.08, 175.26],
+  ["M9", 13.88, 9.26], ["M9", 13.88, 13.26], ["M9", 13.88, 17.26], ["M9", 13.88, 21.26], ["M9", 13.88, 25.26],
+  ["M9", 13.88, 59.26], ["M9", 13.88, 63.26], ["M9", 13.88, 67.26], ["M9", 13.88, 71.26], ["M9", 13.88, 75.26],
+  ["M9", 13.88, 109.26], ["M9", 13.88, 113.26], ["M9", 13.88, 117.26], ["M9", 13.88, 121.26], ["M9", 13.88, 125.26],
+  ["M9", 13.88, 159.26], ["M9", 13.88, 163.26], ["M9", 13.88, 167.26], ["M9", 13.88, 171.26], ["M9", 13.88, 175.26],
+  ["M9", 63.88, 9.26], ["M9", 63.88, 13.26], ["M9", 63.88, 17.26], ["M9", 63.88, 21.26], ["M9", 63.88, 25.26],
+  ["M9", 63.88, 59.26], ["M9", 63.88, 63.26], ["M9", 63.88, 67.26], ["M9", 63.88, 71.26], ["M9", 63.88, 75.26],
+  ["M9", 63.88, 109.26], ["M9", 63.88, 113.26], ["M9", 63.88, 117.26], ["M9", 63.88, 121.26], ["M9", 63.88, 125.26],
+  ["M9", 63.88, 159.26], ["M9", 63.88, 163.26], ["M9", 63.88, 167.26], ["M9", 63.88, 171.26], ["M9", 63.88, 175.26],
+  ["M9", 113.88, 9.26], ["M9", 113.88, 13.26], ["M9", 113.88, 17.26], ["M9", 113.88, 21.26], ["M9", 113.88, 25.26],
+  ["M9", 113.88, 59.26], ["M9", 113.88, 63.26], ["M9", 113.88, 67.26], ["M9", 113.88, 71.26], ["M9", 113.88, 75.26],
+  ["M9", 113.88, 109.26], ["M9", 113.88, 113.26], ["M9", 113.88, 117.26], ["M9", 113.88, 121.26], ["M9", 113.88, 125.26],
+  ["M9", 113.88, 159.26], ["M9", 113.88, 163.26], ["M9", 113.88, 167.26], ["M9", 113.88, 171.26], ["M9", 113.88, 175.26],
+  ["M9", 163.88, 9.26], ["M9", 163.88, 13.26], ["M9", 163.88, 17.26], ["M9", 163.88, 21.26], ["M9", 163.88, 25.26],
+  ["M9", 163.88, 59.26], ["M9", 163.88, 63.26], ["M9", 163.88, 67.26], ["M9", 163.88, 71.26], ["M9", 163.88, 75.26],
+  ["M9", 163.88, 109.26], ["M9", 163.88, 113.26], ["M9", 163.88, 117.26], ["M9", 163.88, 121.26], ["M9", 163.88, 125.26],
+  ["M9", 163.88, 159.26], ["M9", 163.88, 163.26], ["M9", 163.88, 167.26], ["M9", 163.88, 171.26], ["M9", 163.88, 175.26],
+  ["M9", 213.88, 9.26], ["M9", 213.88, 13.26], ["M9", 213.88, 17.26], ["M9", 213.88, 21.26], ["M9", 213.88, 25.26],
+  ["M9", 213.88, 59.26], ["M9", 213.88, 63.26], ["M9", 213.88, 67.26], ["M9", 213.88, 71.26], ["M9", 213.88, 75.26],
+  ["M9", 213.88, 109.26], ["M9", 213.88, 113.26], ["M9", 213.88, 117.26], ["M9", 213.88, 121.26], ["M9", 213.88, 125.26],
+  ["M9", 213.88, 159.26], ["M9", 213.88, 163.26], ["M9", 213.88, 167.26], ["M9", 213.88, 171.26], ["M9", 213.88, 175.26],
+  ["M9", 263.88, 9.26], ["M9", 263.88, 13.26], ["M9", 263.88, 17.26], ["M9", 263.88, 21.26], ["M9", 263.88, 25.26],
+  ["M9", 263.88, 59.26], ["M9", 263.88, 63.26], ["M9", 263.88, 67.26], ["M9", 263.88, 71.26], ["M9", 263.88, 75.26],
+  ["M9", 263.88, 109.26], ["M9", 263.88, 113.26], ["M9", 263.88, 117.26], ["M9", 263.88, 121.26], ["M9", 263.88, 125.26],
+  ["M9", 263.88, 159.26], ["M9", 263.88, 163.26], ["M9", 263.88, 167.26], ["M9", 263.88, 171.26], ["M9", 263.88, 175.26],
+  ["M9", 313.88, 9.26], ["M9", 313.88, 13.26], ["M9", 313.88, 17.26], ["M9", 313.88, 21.26], ["M9", 313.88, 25.26],
+  ["M9", 313.88, 59.26], ["M9", 313.88, 63.26], ["M9", 313.88, 67.26], ["M9", 313.88, 71.26], ["M9", 313.88, 75.26],
+  ["M9", 313.88, 109.26], ["M9", 313.88, 113.26], ["M9", 313.88, 117.26], ["M9", 313.88, 121.26], ["M9", 313.88, 125.26],
+  ["M9", 313.88, 159.26], ["M9", 313.88, 163.26], ["M9", 313.88, 167.26], ["M9", 313.88, 171.26], ["M9", 313.88, 175.26],
+  ["M9", 363.88, 9.26], ["M9", 363.88, 13.26], ["M9", 363.88, 17.26], ["M9", 363.88, 21.26], ["M9", 363.88, 25.26],
+  ["M9", 363.88, 59.26], ["M9", 363.88, 63.26], ["M9", 363.88, 67.26], ["M9", 363.88, 71.26], ["M9", 363.88, 75.26],
+  ["M9", 363.88, 109.26], ["M9", 363.88, 113.26], ["M9", 363.88, 117.26], ["M9", 363.88, 121.26], ["M9", 363.88, 125.26],
+  ["M9", 363.88, 159.26], ["M9", 363.88, 163.26], ["M9", 363.88, 167.26], ["M9", 363.88, 171.26], ["M9", 363.88, 175.26],
+  ["M9", 413.88, 9.26], ["M9", 413.88, 13.26], ["M9", 413.88, 17.26], ["M9", 413.88, 21.26], ["M9", 413.88, 25.26],
+  ["M9", 413.88, 59.26], ["M9", 413.88, 63.26], ["M9", 413.88, 67.26], ["M9", 413.88, 71.26], ["M9", 413.88, 75.26],
+  ["M9", 413.88, 109.26], ["M9", 413.88, 113.26], ["M9", 413.88, 117.26], ["M9", 413.88, 121.26], ["M9", 413.88, 125.26],
+  ["M9", 413.88, 159.26], ["M9", 413.88, 163.26], ["M9", 413.88, 167.26], ["M9", 413.88, 171.26], ["M9", 413.88, 175.26],
+  ["M9", 463.88, 9.26], ["M9", 463.88, 13.26], ["M9", 463.88, 17.26], ["M9", 463.88, 21.26], ["M9", 463.88, 25.26],
+  ["M9", 463.88, 59.26], ["M9", 463.88, 63.26], ["M9", 463.88, 67.26], ["M9", 463.88, 71.26], ["M9", 463.88, 75.26],
+  ["M9", 463.88, 109.26], ["M9", 463.88, 113.26], ["M9", 463.88, 117.26], ["M9", 463.88, 121.26], ["M9", 463.88, 125.26],
+  ["M9", 463.88, 159.26], ["M9", 463.88, 163.26], ["M9", 463.88, 167.26], ["M9", 463.88, 171.26], ["M9", 463.88, 175.26],
+  ["M9", 513.88, 9.26], ["M9", 513.88, 13.26], ["M9", 513.88, 17.26], ["M9", 513.88, 21.26], ["M9", 513.88, 25.26],
+  ["M9", 513.88, 59.26], ["M9", 513.88, 63.26], ["M9", 513.88, 67.26], ["M9", 513.88, 71.26], ["M9", 513.88, 75.26],
+  ["M9", 513.88, 109.26], ["M9", 513.88, 113.26], ["M9", 513.88, 117.26], ["M9", 513.88, 121.26], ["M9", 513.88, 125.26],
+  ["M9", 513.88, 159.26], ["M9", 513.88, 163.26], ["M9", 513.88, 167.26], ["M9", 513.88, 171.26], ["M9", 513.88, 175.26],
+  ["M9", 563.88, 9.26], ["M9", 563.88, 13.26], ["M9", 563.88, 17.26], ["M9", 563.88, 21.26], ["M9", 563.88, 25.26],
+  ["M9", 563.88, 59.26], ["M9", 563.88, 63.26], ["M9", 563.88, 67.26], ["M9", 563.88, 71.26], ["M9", 563.88, 75.26],
+  ["M9", 563.88, 109.26], ["M9", 563.88, 113.26], ["M9", 563.88, 117.26], ["M9", 563.88, 121.26], ["M9", 563.88, 125.26],
+  ["M9", 563.88, 159.26], ["M9", 563.88, 163.26], ["M9", 563.88, 167.26], ["M9", 563.88, 171.26], ["M9", 563.88, 175.26],
+  ["M9", 613.88, 9.26], ["M9", 613.88, 13.26], ["M9", 613.88, 17.26], ["M9", 613.88, 21.26], ["M9", 613.88, 25.26],
+  ["M9", 613.88, 59.26], ["M9", 613.88, 63.26], ["M9", 613.88, 67.26], ["M9", 613.88, 71.26], ["M9", 613.88, 75.26],
+  ["M9", 613.88, 109.26], ["M9", 613.88, 113.26], ["M9", 613.88, 117.26], ["M9", 613.88, 121.26], ["M9", 613.88, 125.26],
+  ["M9", 613.88, 159.26], ["M9", 613.88, 163.26], ["M9", 613.88, 167.26], ["M9", 613.88, 171.26], ["M9", 613.88, 175.26],
+  ["M9", 663.88, 9.26], ["M9", 663.88, 13.26], ["M9", 663.88, 17.26], ["M9", 663.88, 21.26], ["M9", 663.88, 25.26],
+  ["M9", 663.88, 59.26], ["M9", 663.88, 63.26], ["M9", 663.88, 67.26], ["M9", 663.88, 71.26], ["M9", 663.88, 75.26],
+  ["M9", 663.88, 109.26], ["M9", 663.88, 113.26], ["M9", 663.88, 117.26], ["M9", 663.88, 121.26], ["M9", 663.88, 125.26],
+  ["M9", 663.88, 159.26], ["M9", 663.88, 163.26], ["M9", 663.88, 167.26], ["M9", 663.88, 171.26], ["M9", 663.88, 175.26],
+  ["M9", 713.88, 9.26], ["M9", 713.88, 13.26], ["M9", 713.88, 17.26], ["M9", 713.88, 21.26], ["M9", 713.88, 25.26],
+  ["M9", 713.88, 59.26], ["M9", 713.88, 63.26], ["M9", 713.88, 67.26], ["M9", 713.88, 71.26], ["M9", 713.88, 75.26],
+  ["M9", 713.88, 109.26], ["M9", 713.88, 113.26], ["M9", 713.88, 117.26], ["M9", 713.88, 121.26], ["M9", 713.88, 125.26],
+  ["M9", 713.88, 159.26], ["M9", 713.88, 163.26], ["M9", 713.88, 167.26], ["M9", 713.88, 171.26], ["M9", 713.88, 175.26],
+  ["M9", 763.88, 9.26], ["M9", 763.88, 13.26], ["M9", 763.88, 17.26], ["M9", 763.88, 21.26], ["M9", 763.88, 25.26],
+  ["M9", 763.88, 59.26], ["M9", 763.88, 63.26], ["M9", 763.88, 67.26], ["M9", 763.88, 71.26], ["M9", 763.88, 75.26],
+  ["M9", 763.88, 109.26], ["M9", 763.88, 113.26], ["M9", 763.88, 117.26], ["M9", 763.88, 121.26], ["M9", 763.88, 125.26],
+  ["M9", 763.88, 159.26], ["M9", 763.88, 163.26], ["M9", 763.88, 167.26], ["M9", 763.88, 171.26], ["M9", 763.88, 175.26],
+  ["M9", 813.88, 9.26], ["M9", 813.88, 13.26], ["M9", 813.88, 17.26], ["M9", 813.88, 21.26], ["M9", 813.88, 25.26],
+  ["M9", 813.88, 59.26], ["M9", 813.88, 63.26], ["M9", 813.88, 67.26], ["M9", 813.88, 71.26], ["M9", 813.88, 75.26],
+  ["M9", 813.88, 109.26], ["M9", 813.88, 113.26], ["M9", 813.88, 117.26], ["M9", 813.88, 121.26], ["M9", 813.88, 125.26],
+  ["M9", 813.88, 159.26], ["M9", 813.88, 163.26], ["M9", 813.88, 167.26], ["M9", 813.88, 171.26], ["M9", 813.88, 175.26],
 ]
 sources.VSS = [
   ["M9", 11.08, 34.26], ["M9", 11.08, 38.26], ["M9", 11.08, 42.26], ["M9", 11.08, 46.26], ["M9", 11.08, 50.26],

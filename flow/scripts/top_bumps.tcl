@@ -1,9 +1,9 @@
 # Bump feed points for the top's drop analysis
 
-# Each rail has bumps at a 50 um pitch along its M9 straps, the two rails
-# staggered by half a pitch, and each bump feeds five points along 16 um of
-# the strap beneath it. Writes the [power] sources of signoff/btc_top.toml
-# to BUMP_SOURCES.
+# Each rail has bumps at a 50 um pitch on the M9 straps under the bump
+# columns, the two rails staggered by half a pitch, and each bump feeds five
+# points along 16 um of the strap beneath it. Writes the [power] sources of
+# signoff/btc_top.toml to BUMP_SOURCES.
 read_db $::env(BUMP_DATABASE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -24,8 +24,15 @@ foreach {name first} [list VDD [expr {$middle - 3.5 * $pitch / 2}] VSS [expr {$m
       }
     }
   }
-  foreach strap [lsort -real -index 0 $straps] {
+  # Keep the straps that lie under the bump columns
+  set straps [lsort -real -index 0 $straps]
+  set origin [lindex $straps 0 0]
+  foreach strap $straps {
     lassign $strap x low high
+    set offset [expr {fmod($x - $origin + 1.0, $pitch)}]
+    if {$offset > 2.0} {
+      continue
+    }
     for {set y $first} {$y + 8 <= $high} {set y [expr {$y + $pitch}]} {
       if {$y - 8 < $low} {
         continue
