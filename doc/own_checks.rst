@@ -43,15 +43,17 @@ target                     inputs
 ``own-cells-engine``,      ``1_2_yosys.v``, ``4_cts.odb`` and ``6_final.v`` of
 ``own-cells-top``          the level, and the ``6_final.v`` of any other flow
                            variant (an ECO) beside ``base``
-``own-scan-engine``        the engine's ``6_final.v``
-``own-scan-top``           the top's ``6_final.v`` and the engine netlist of
-                           the hand-off
+``own-scan-engine``        the engine's final ``6_final.v``, from the ECO
+                           variant ``eco``
+``own-scan-top``           the top's final ``6_final.v`` and the engine
+                           netlist of the hand-off
 ``own-reset-engine``,      as for the scan targets
 ``own-reset-top``
-``own-hold-engine``,       the level's ``6_final.odb``
+``own-hold-engine``,       the level's final ``6_final.odb``
 ``own-hold-top``
-``own-floorplan-engine``,  the level's ``2_floorplan.odb`` and ``6_final.odb``,
-``own-floorplan-top``      with the settings of its flow configuration
+``own-floorplan-engine``,  the level's ``2_floorplan.odb`` and final
+``own-floorplan-top``      ``6_final.odb``, with the settings of its flow
+                           configuration
 ``own-ir``                 ``report.json`` of each level's sign-off run
 ``own-flat-func``,         ``layout/final.v`` and ``parasitics/SS.spef`` and
 ``own-flat-shift``         ``FF.spef`` of each level's sign-off run
@@ -65,6 +67,8 @@ variable                default
 ======================  ======================================================
 ``OWN_ENGINE_RESULTS``  ``build/btc_engine/results/asap7/btc_engine/base``
 ``OWN_TOP_RESULTS``     ``build/btc_top/results/asap7/btc_top/base``
+``OWN_ENGINE_FINAL``    ``build/btc_engine/results/asap7/btc_engine/eco``
+``OWN_TOP_FINAL``       ``build/btc_top/results/asap7/btc_top/eco``
 ``OWN_ENGINE_HANDOFF``  ``build/btc_engine/handoff``
 ``OWN_ENGINE_SIGNOFF``  ``build/signoff/btc_engine``
 ``OWN_TOP_SIGNOFF``     ``build/signoff/btc_top``

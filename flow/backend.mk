@@ -5,6 +5,7 @@
 ENGINE_BACKEND_BUILD ?= $(BUILD)
 ENGINE_BACKEND_WORK = $(ENGINE_BACKEND_BUILD)/btc_engine
 ENGINE_BACKEND_RESULTS = $(ENGINE_BACKEND_WORK)/results/asap7/btc_engine/base
+ENGINE_FINAL_RESULTS = $(ENGINE_BACKEND_WORK)/results/asap7/btc_engine/eco
 ENGINE_BACKEND_STAMPS = $(ENGINE_BACKEND_BUILD)/stamps
 ENGINE_BACKEND_CONFIG = flow/common.mk flow/btc_engine/config.mk flow/btc_engine/backend.mk
 ENGINE_HANDOFF = $(ENGINE_BACKEND_WORK)/handoff
@@ -12,7 +13,7 @@ ENGINE_HANDOFF = $(ENGINE_BACKEND_WORK)/handoff
 # The placed engine comes from engine-place in the project's own build folder.
 ENGINE_PLACED ?= $(if $(filter $(BUILD),$(ENGINE_BACKEND_BUILD)),engine-place)
 
-.PHONY: engine-cts engine-route engine-final engine-handoff engine-signoff
+.PHONY: engine-cts engine-route engine-final engine-eco engine-handoff engine-signoff
 
 # ORFS on the back-end configuration: $(call backend,targets)
 backend = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -41,21 +42,40 @@ engine-final: engine-route
 	$(PYTHON) scripts/check_cells.py $(ENGINE_BACKEND_RESULTS)/6_final.v --allow 'fake*' \
 	  --approved $(BUILD)/lib/approved_cells.txt --withdrawn $(BUILD)/lib/withdrawn_cells.txt
 
+# Timing ECO on the routed database, as the flow variant eco
+# Clock cells are upsized where a register's clock edge at the slow corner is
+# slower than the typical corner's limit, which then holds with margin, and
+# port registers are brought within 35 ps of the mean against the 45.45 ps
+# limit. The hold margin of the engine is its flow's, for its views at the
+# top.
+ECO_SETTINGS = ECO_CLOCK_SLEW_PS=55 ECO_PORT_SKEW_PS=35 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
+  ECO_SETUP_MARGIN=10
+ENGINE_ECO_SETTINGS = $(ECO_SETTINGS) ECO_HOLD_MARGIN=15
+
+engine-eco: engine-final
+	$(call stage,$(ENGINE_BACKEND_STAMPS)/engine-eco,$(ENGINE_FINAL_RESULTS)/6_final.gds,\
+	  $(ENGINE_BACKEND_STAMPS)/engine-final flow/scripts/eco.tcl flow/scripts/clock_tree_tune.tcl flow/backend.mk,\
+	  $(call backend,FLOW_VARIANT=eco $(ENGINE_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	    RUN_LOG_NAME_STEM=eco) && \
+	  $(call backend,FLOW_VARIANT=eco do-6_report do-gds))
+	$(PYTHON) scripts/check_cells.py $(ENGINE_FINAL_RESULTS)/6_final.v --allow 'fake*' \
+	  --approved $(BUILD)/lib/approved_cells.txt --withdrawn $(BUILD)/lib/withdrawn_cells.txt
+
 # Views for the top, one corner a session
-engine-handoff: engine-final
+engine-handoff: engine-eco
 	$(call stage,$(ENGINE_BACKEND_STAMPS)/engine-handoff,$(ENGINE_HANDOFF)/btc_engine_fast.lib,\
-	  $(ENGINE_BACKEND_STAMPS)/engine-final flow/scripts/engine_handoff.tcl flow/scripts/abstract_pins.py scripts/check_abstract.py,\
+	  $(ENGINE_BACKEND_STAMPS)/engine-eco flow/scripts/engine_handoff.tcl flow/scripts/abstract_pins.py scripts/check_abstract.py,\
 	  for corner in slow typical fast; do \
 	    echo "engine-handoff: $$corner corner"; \
-	    $(call backend,run RUN_SCRIPT=$(CURDIR)/flow/scripts/engine_handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+	    $(call backend,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/engine_handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
 	      HANDOFF_CORNER=$$corner HANDOFF_DIR=$(ENGINE_HANDOFF)) || exit 1; \
 	  done && \
-	  cp $(ENGINE_BACKEND_RESULTS)/6_final.v $(ENGINE_HANDOFF)/btc_engine.v)
+	  cp $(ENGINE_FINAL_RESULTS)/6_final.v $(ENGINE_HANDOFF)/btc_engine.v)
 
 # Sign-off
 # A dev build elsewhere is judged by pointing the sign-off files at it.
 ENGINE_SIGNOFF_OUT ?= $(BUILD)/signoff/btc_engine
-ENGINE_SIGNOFF_VARS = $(if $(filter $(BUILD),$(ENGINE_BACKEND_BUILD)),,-D results=$(ENGINE_BACKEND_RESULTS))
+ENGINE_SIGNOFF_VARS = $(if $(filter $(BUILD),$(ENGINE_BACKEND_BUILD)),,-D results=$(ENGINE_FINAL_RESULTS) -D synthesis=$(ENGINE_BACKEND_RESULTS))
 
-engine-signoff: engine-final
+engine-signoff: engine-eco
 	signoff run signoff/btc_engine.toml -j $(NUM_CORES) --out $(ENGINE_SIGNOFF_OUT) $(ENGINE_SIGNOFF_VARS)

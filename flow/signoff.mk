@@ -8,6 +8,8 @@
 # Each path can be pointed at a build elsewhere on the command line.
 OWN_ENGINE_RESULTS ?= $(or $(ENGINE_BACKEND_RESULTS),$(BUILD)/btc_engine/results/asap7/btc_engine/base)
 OWN_TOP_RESULTS ?= $(or $(TOP_BACKEND_RESULTS),$(BUILD)/btc_top/results/asap7/btc_top/base)
+OWN_ENGINE_FINAL ?= $(or $(ENGINE_FINAL_RESULTS),$(BUILD)/btc_engine/results/asap7/btc_engine/eco)
+OWN_TOP_FINAL ?= $(or $(TOP_FINAL_RESULTS),$(BUILD)/btc_top/results/asap7/btc_top/eco)
 OWN_ENGINE_HANDOFF ?= $(or $(ENGINE_HANDOFF),$(BUILD)/btc_engine/handoff)
 OWN_ENGINE_SIGNOFF ?= $(or $(ENGINE_SIGNOFF_OUT),$(BUILD)/signoff/btc_engine)
 OWN_TOP_SIGNOFF ?= $(or $(TOP_SIGNOFF_OUT),$(BUILD)/signoff/btc_top)
@@ -26,7 +28,7 @@ OWN_CHECKS = own-cells-engine own-cells-top own-scan-engine own-scan-top own-res
 # Build both levels to GDS, run sign-off on each, then the own checks
 # A failing sign-off verdict still lets the own checks run, so that one
 # pass shows every result; the target fails if either part failed.
-signoff: engine-final engine-handoff top-final
+signoff: engine-eco engine-handoff top-eco
 	@status=0; \
 	$(MAKE) --no-print-directory -k engine-signoff top-signoff || { echo "signoff: a sign-off run FAILED"; status=1; }; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -86,40 +88,40 @@ own-cells-top:
 # At the top the engines' chains are traced in the engine's netlist and
 # shifted through a model of them; the engine run shifts the netlist itself.
 own-scan-engine:
-	$(call own_check,$@,$(PYTHON) scripts/scan_shift_sim.py $(OWN_ENGINE_RESULTS)/6_final.v --top btc_engine \
+	$(call own_check,$@,$(PYTHON) scripts/scan_shift_sim.py $(OWN_ENGINE_FINAL)/6_final.v --top btc_engine \
 	  --work $(OWN_WORK)/scan_engine)
 
 own-scan-top:
-	$(call own_check,$@,$(PYTHON) scripts/scan_shift_sim.py $(OWN_TOP_RESULTS)/6_final.v --top btc_top \
+	$(call own_check,$@,$(PYTHON) scripts/scan_shift_sim.py $(OWN_TOP_FINAL)/6_final.v --top btc_top \
 	  --engine-netlist $(OWN_ENGINE_HANDOFF)/btc_engine.v --work $(OWN_WORK)/scan_top)
 
 # Four-state reset
 own-reset-engine:
-	$(call own_check,$@,$(PYTHON) scripts/reset_xsim.py $(OWN_ENGINE_RESULTS)/6_final.v --top btc_engine \
+	$(call own_check,$@,$(PYTHON) scripts/reset_xsim.py $(OWN_ENGINE_FINAL)/6_final.v --top btc_engine \
 	  --work $(OWN_WORK)/reset_engine)
 
 own-reset-top:
-	$(call own_check,$@,$(PYTHON) scripts/reset_xsim.py $(OWN_TOP_RESULTS)/6_final.v --top btc_top \
+	$(call own_check,$@,$(PYTHON) scripts/reset_xsim.py $(OWN_TOP_FINAL)/6_final.v --top btc_top \
 	  --engine-netlist $(OWN_ENGINE_HANDOFF)/btc_engine.v --work $(OWN_WORK)/reset_top)
 
 # Hold buffer area
 own-hold-engine:
-	$(call own_check,$@,$(PYTHON) scripts/check_hold_area.py --odb $(OWN_ENGINE_RESULTS)/6_final.odb --require-buffers)
+	$(call own_check,$@,$(PYTHON) scripts/check_hold_area.py --odb $(OWN_ENGINE_FINAL)/6_final.odb --require-buffers)
 
 own-hold-top:
-	$(call own_check,$@,$(PYTHON) scripts/check_hold_area.py --odb $(OWN_TOP_RESULTS)/6_final.odb --require-buffers)
+	$(call own_check,$@,$(PYTHON) scripts/check_hold_area.py --odb $(OWN_TOP_FINAL)/6_final.odb --require-buffers)
 
 # Utilization, pins, macros, channels and chains of the final database
 # The flow's run target supplies the level's settings.
 own-floorplan-engine:
 	$(call own_check,$@,$(call orfs,btc_engine,run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py \
 	  RUN_LOG_NAME_STEM=own_floorplan CHECK_FLOORPLAN_ODB=$(OWN_ENGINE_RESULTS)/2_floorplan.odb \
-	  CHECK_LAYOUT_ODB=$(OWN_ENGINE_RESULTS)/6_final.odb))
+	  CHECK_LAYOUT_ODB=$(OWN_ENGINE_FINAL)/6_final.odb))
 
 own-floorplan-top:
 	$(call own_check,$@,$(call orfs,btc_top,run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py \
 	  RUN_LOG_NAME_STEM=own_floorplan CHECK_FLOORPLAN_ODB=$(OWN_TOP_RESULTS)/2_floorplan.odb \
-	  CHECK_LAYOUT_ODB=$(OWN_TOP_RESULTS)/6_final.odb))
+	  CHECK_LAYOUT_ODB=$(OWN_TOP_FINAL)/6_final.odb))
 
 # Shared IR budget from both sign-off reports
 own-ir:

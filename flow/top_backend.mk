@@ -5,6 +5,7 @@
 TOP_BACKEND_BUILD ?= $(BUILD)
 TOP_BACKEND_WORK = $(TOP_BACKEND_BUILD)/btc_top
 TOP_BACKEND_RESULTS = $(TOP_BACKEND_WORK)/results/asap7/btc_top/base
+TOP_FINAL_RESULTS = $(TOP_BACKEND_WORK)/results/asap7/btc_top/eco
 TOP_BACKEND_STAMPS = $(TOP_BACKEND_BUILD)/stamps
 TOP_BACKEND_CONFIG = flow/common.mk flow/btc_top/config.mk flow/btc_top/backend.mk
 
@@ -17,11 +18,11 @@ TOP_PLACED ?= $(if $(filter $(BUILD),$(TOP_BACKEND_BUILD)),top-place)
 # early ones from the engine's tree database (engine-tree-views). Views of
 # the placed engine are refused by top-cts.
 TOP_ENGINE_VIEWS ?= $(ENGINE_HANDOFF)
-TOP_ENGINE_GDS ?= $(ENGINE_BACKEND_RESULTS)/6_final.gds
+TOP_ENGINE_GDS ?= $(ENGINE_FINAL_RESULTS)/6_final.gds
 TOP_ENGINE_READY ?= $(if $(filter $(ENGINE_HANDOFF),$(TOP_ENGINE_VIEWS)),engine-handoff)
 TOP_ENGINE_FILES = $(addprefix $(TOP_ENGINE_VIEWS)/,btc_engine.lef btc_engine_slow.lib btc_engine_fast.lib)
 
-.PHONY: engine-tree-views top-cts top-grt top-route top-final top-signoff
+.PHONY: engine-tree-views top-cts top-grt top-route top-final top-eco top-signoff
 
 # ORFS on the top's back-end configuration: $(call top_backend,targets)
 top_backend = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -75,12 +76,24 @@ top-final: top-route
 	$(PYTHON) scripts/check_cells.py $(TOP_BACKEND_RESULTS)/6_final.v --allow 'fake*' --allow btc_engine \
 	  --approved $(BUILD)/lib/approved_cells.txt --withdrawn $(BUILD)/lib/withdrawn_cells.txt
 
+# Timing ECO on the routed database, as the flow variant eco
+TOP_ECO_SETTINGS = $(ECO_SETTINGS) ECO_HOLD_MARGIN=10
+
+top-eco: top-final
+	$(call stage,$(TOP_BACKEND_STAMPS)/top-eco,$(TOP_FINAL_RESULTS)/6_final.gds,\
+	  $(TOP_BACKEND_STAMPS)/top-final flow/scripts/eco.tcl flow/scripts/clock_tree_tune.tcl flow/top_backend.mk,\
+	  $(call top_backend,FLOW_VARIANT=eco $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	    RUN_LOG_NAME_STEM=eco) && \
+	  $(call top_backend,FLOW_VARIANT=eco do-6_report do-gds))
+	$(PYTHON) scripts/check_cells.py $(TOP_FINAL_RESULTS)/6_final.v --allow 'fake*' --allow btc_engine \
+	  --approved $(BUILD)/lib/approved_cells.txt --withdrawn $(BUILD)/lib/withdrawn_cells.txt
+
 # Sign-off
 # A dev build elsewhere is judged by pointing the sign-off files at it.
 TOP_SIGNOFF_OUT ?= $(BUILD)/signoff/btc_top
-TOP_SIGNOFF_VARS = $(if $(filter $(BUILD),$(TOP_BACKEND_BUILD)),,-D results=$(TOP_BACKEND_RESULTS)) \
+TOP_SIGNOFF_VARS = $(if $(filter $(BUILD),$(TOP_BACKEND_BUILD)),,-D results=$(TOP_FINAL_RESULTS) -D synthesis=$(TOP_BACKEND_RESULTS)) \
   $(if $(filter $(ENGINE_HANDOFF),$(TOP_ENGINE_VIEWS)),,-D engine_views=$(TOP_ENGINE_VIEWS)) \
-  $(if $(filter $(BUILD),$(ENGINE_BACKEND_BUILD)),,-D engine_results=$(ENGINE_BACKEND_RESULTS))
+  $(if $(filter $(BUILD),$(ENGINE_BACKEND_BUILD)),,-D engine_results=$(ENGINE_FINAL_RESULTS))
 
-top-signoff: top-final
+top-signoff: top-eco
 	signoff run signoff/btc_top.toml -j $(NUM_CORES) --out $(TOP_SIGNOFF_OUT) $(TOP_SIGNOFF_VARS)

@@ -6,12 +6,15 @@ design = "designs/btc_engine.json"
 # the usual minute while CI runs other checks beside it.
 patience = 3
 
-# The flow's results; a build elsewhere is judged with -D results=FOLDER
+# The flow's results: the synthesized netlist from the base variant, the
+# layout from the ECO variant. A build elsewhere is judged with
+# -D results=FOLDER -D synthesis=FOLDER
 [vars]
-results = "build/btc_engine/results/asap7/btc_engine/base"
+results = "build/btc_engine/results/asap7/btc_engine/eco"
+synthesis = "build/btc_engine/results/asap7/btc_engine/base"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$synthesis/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 

@@ -6,17 +6,19 @@ design = "design.json"
 # each inside it.
 patience = 3
 
-# The flow's results; a build elsewhere is judged with -D results=FOLDER, and
-# other engine views or layout with -D engine_views=, engine_results= and
-# engine_signoff=
+# The flow's results: the synthesized netlist from the base variant, the
+# layout from the ECO variant. A build elsewhere is judged with
+# -D results=FOLDER -D synthesis=FOLDER, and other engine views or layout
+# with -D engine_views=, engine_results= and engine_signoff=
 [vars]
-results = "build/btc_top/results/asap7/btc_top/base"
+results = "build/btc_top/results/asap7/btc_top/eco"
+synthesis = "build/btc_top/results/asap7/btc_top/base"
 engine_views = "build/btc_engine/handoff"
-engine_results = "build/btc_engine/results/asap7/btc_engine/base"
+engine_results = "build/btc_engine/results/asap7/btc_engine/eco"
 engine_signoff = "build/signoff/btc_engine"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$synthesis/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 

@@ -36,7 +36,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(BTC_SCRIPTS)/top_grt_pre.tcl
 # Final layout
 # The engines' layout comes from their own GDS. A top built before the engine
 # is routed names the engine in ENGINE_GDS_EMPTY and streams it as an outline.
-ENGINE_GDS ?= $(BTC_BUILD)/btc_engine/results/asap7/btc_engine/base/6_final.gds
+ENGINE_GDS ?= $(BTC_BUILD)/btc_engine/results/asap7/btc_engine/eco/6_final.gds
 export ADDITIONAL_GDS = $(wildcard $(ENGINE_GDS))
 export GDS_ALLOW_EMPTY = fake.*$(if $(ENGINE_GDS_EMPTY),|btc_engine)
 

@@ -1,0 +1,210 @@
+# Timing ECO on the routed database
+
+# Load the routed base
+# The ECO runs as its own flow variant and reads the base variant's final
+# database, so the base stays as it was routed.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../base/6_final.odb ../base/6_final.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Read the base's extracted wires at each corner
+# Extraction in this session would drop the router's patches from the
+# wires that are kept, so the final report's parasitics are read.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/../base/6_final.spef
+}
+
+# Read the constraints again on the routed tree
+# The port delays then count from the routed mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(BTC_CTS_SDC)
+set_propagated_clock [all_clocks]
+
+proc eco_report {stage} {
+  puts "ECO $stage"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+}
+eco_report "before repair"
+
+# Note each cell's master and place, and each net's pins
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc eco_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connections [$net getName] [eco_pins $net]
+  }
+}
+
+# Open the routing for changes
+# The global routes of unchanged nets stay, and the nets that the repairs
+# touch are routed again at the end.
+remove_fillers
+source_step_tcl PRE GLOBAL_ROUTE
+log_cmd global_route -start_incremental
+
+# Upsize clock cells with slow edges
+# The clock tree's own cells are left alone by repair_design, and the
+# typical-corner clock slew limit binds after routing (engine-10).
+source $::env(BTC_ROOT)/flow/scripts/clock_tree_tune.tcl
+proc btc_estimate {} {}
+
+# Number new clock cells after those of the tree stage
+foreach {counter prefix} {::btc_clock_splits clkbuf_split_ ::btc_port_leaves clkbuf_port_} {
+  foreach inst [$block getInsts] {
+    if {[regexp "^${prefix}(\\d+)\$" [$inst getName] -> number]} {
+      set $counter [expr {max([set $counter], $number)}]
+    }
+  }
+}
+btc_repair_clock_slew $::env(ECO_CLOCK_SLEW_PS)
+
+# Take buffers out of the delay chains above late port registers
+# The tree builder's delay chains clock the free-running port registers 50
+# to 80 ps after the mean of all registers (engine-10 and its tree). Each
+# chain, nearest the root first, loses the buffers that bring the port
+# registers below it to the mean, as long as none of them then comes earlier
+# than the limit.
+set mean [mean_clock_arrival core_clk slow]
+set port_pins {}
+foreach pin [btc_port_register_clock_pins core_clk] {
+  dict set port_pins [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] $pin
+}
+set removed 0
+set order {}
+foreach chain [btc_delay_chains $block] {
+  lappend order [list [get_property [get_pins "[[lindex $chain 0] getName]/A"] arrival_max_rise] $chain]
+}
+foreach item [lsort -real -index 0 $order] {
+  set chain [lindex $item 1]
+  set nets [list [[[lindex $chain end] findITerm Y] getNet]]
+  set offsets {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match "BUF*" $master] || [string match "ICG*" $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] != "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[dict exists $port_pins [string map {\\ {}} [$inst getName]]]} {
+        set pin [dict get $port_pins [string map {\\ {}} [$inst getName]]]
+        lappend offsets [expr {[get_property $pin arrival_max_rise] - $mean}]
+      }
+    }
+  }
+  if {![llength $offsets]} {
+    continue
+  }
+  set start [get_property [get_pins "[[lindex $chain 0] getName]/A"] arrival_max_rise]
+  set end [get_property [get_pins "[[lindex $chain end] getName]/Y"] arrival_max_rise]
+  set step [expr {($end - $start) / [llength $chain]}]
+  set late [btc_mean $offsets]
+  set earliest [tcl::mathfunc::min {*}$offsets]
+  set count [expr {min([llength $chain], int(floor($late / $step + 0.5)),
+    int(floor(($earliest + $::env(ECO_PORT_SKEW_PS)) / $step)))}]
+  puts [format "Delay chain %s: %d buffers of %.1f ps, %d port registers %.1f ps after the mean (earliest %.1f), %d removed" \
+    [[lindex $chain 0] getName] [llength $chain] $step [llength $offsets] $late $earliest [expr {max($count, 0)}]]
+  for {set index 0} {$index < $count} {incr index} {
+    btc_remove_buffer [lindex $chain end-$index]
+    incr removed
+  }
+}
+puts "Delay buffers removed above port registers: $removed"
+
+# Delay the port registers clocked early
+# The procedure refuses a tree with over 100 early registers before it
+# changes anything, and the ECO then goes on without it.
+if {[catch {btc_balance_port_registers core_clk slow $::env(ECO_PORT_SKEW_PS) BUFx2_ASAP7_75t_L} message]} {
+  puts "ECO port registers left as they are: $message"
+}
+
+# Repair slew, capacitance, setup and hold
+log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+eco_report "after repair"
+
+# Legalize the new and resized cells only
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] &&
+      [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Count the changed cells and nets
+set touched 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && (![dict exists $connections [$net getName]] ||
+      [dict get $connections [$net getName]] ne [eco_pins $net])} {
+    incr touched
+  }
+}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name] ||
+      [dict get $cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    incr changed
+  }
+}
+puts "ECO cells new, moved or resized: $changed; nets with new pins: $touched"
+
+# Route every signal net again from its guides
+# Extraction in the same session dropped the router's patches and the
+# router then crashed with 984,597 violations; with the base's parasitics
+# and only the touched nets taken up, it stopped in its third pass on two
+# untouched pins that had lost their access points (DRT-1231), both in
+# engine-11. So every signal wire is taken up and the guides are kept.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+log_cmd detailed_route {*}$route_args
+if {![design_is_routed]} {
+  error "ECO left unrouted nets"
+}
+
+# Fill and connect
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# Hand over as the fill stage of the variant
+# The constraints are the base's, unchanged. The final report extracts the
+# new wires and reports the timing.
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+foreach stage {6_1_fill 6_final} {
+  file copy -force $::env(RESULTS_DIR)/../base/6_final.sdc $::env(RESULTS_DIR)/$stage.sdc
+}

@@ -92,7 +92,7 @@ with NumPy.
 | `make engine-place`, `make top-place` | one level through placement |
 | `make engine-cts engine-route engine-final engine-handoff` | the engine's clock tree, route, GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF) |
 | `make top-cts top-grt top-route top-final` | the top's clock tree, route and GDS against the engine's views |
-| `make engine-eco`, `make top-eco` | the routed level repaired for slew, setup and hold, its changed nets routed again, and finished to GDS as the flow variant `eco` beside `base` |
+| `make engine-eco`, `make top-eco` | the routed level's ECO (`flow/scripts/eco.tcl`): clock cells upsized for clock slew, buffers taken out of the delay chains above late port registers, slew, setup and hold repaired, the changed nets routed again, and the result finished to GDS as the flow variant `eco` beside `base`; the hand-off views, sign-off and own checks read `eco` |
 | `make engine-signoff`, `make top-signoff` | the whole `signoff run` of one level |
 | `make own-checks` | the project's own checks on the routed levels (`doc/own_checks.rst`) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels and the own checks |
