@@ -73,3 +73,9 @@ top-09,2026-12-22,btc_top,global route (no repair),,,,0,,,,5bef9c6
 top-09,2026-12-22,btc_top,detailed route,,,,,0,,,5bef9c6
 top-09,2026-12-22,btc_top,sign-off (SIGNOFF FAIL),-70.4,-5521,-29.6,,4,173558,,5bef9c6
 top-10-trial,2026-12-22,btc_top,clock tree after repair (port registers moved; not routed),-0.9,,9.6,,,,,bceeeba
+engine-11,2026-12-22,btc_engine,final report (routed base),-25.6,-72,,,0,,72195,4f6d799
+engine-11,2026-12-22,btc_engine,ECO detailed route (all signal nets),,,,0,0,,73512,2e52b85
+engine-11,2026-12-22,btc_engine,sign-off with pending rows (SIGNOFF FAIL),6.5,0,5.9,,0,28157,73512,2e52b85
+top-10-trial,2026-12-22,btc_top,clock tree after repair (new grid; tree-stage engine views),-8.1,-8,9.8,,,,,52b1bf3
+top-10-trial,2026-12-22,btc_top,global route (new grid),,,,0,,,,52b1bf3
+engine-11,2026-12-22,btc_engine,sign-off (SIGNOFF PASS),6.5,0,5.9,,0,28157,73512,2e52b85

@@ -14,20 +14,20 @@ framer. Tables and code selection are programmed over AHB-Lite.
 
 The design is **not signed off**. The RTL is frozen at commit 4d87f8b
 (engine RTL from 59eabc1): later RTL changes need a reason from a report, a
-review or a failing test. One `make signoff` from a clean checkout of
-commit 5bef9c6 rebuilt both levels to GDS in 4 h 27 min and ended FAIL
-(runs/top-09.rst). The engine routed to no marker, and its whole sign-off
-run passed 24 checks, IR drop (0.41%) and the control mutants among them,
-with setup (-10.7 ps), port-register skew, clock slew and scan-enable slew
-still open (runs/engine-10.rst). The top routed to no marker and its run
-failed on IR drop (4.96% at one engine, not yet analysed), its power
+review or a failing test. The engine gives **SIGNOFF PASS**: with the ECO
+stage on its routed database it closed setup (+6.5 ps), hold (+5.9 ps),
+port-register skew (29.1 ps), clock slew and signal slew, and its own
+checks pass (runs/engine-11.rst, a build of commit 2e52b85, not yet a
+clean-checkout `make signoff`). The top is open. Its last sign-off run
+(runs/top-09.rst) failed on IR drop (4.96% at one engine), its power
 record, setup (-70.4 ps) and hold, slew, clock skew and slew, the engine
-LEF match, DRC at one engine corner, LVS shorts, the levels check and the
-gate-level bench and crossing list. The bench and crossing fixes, the
-engine abstract that is the same at every stage and the top's clock tree
-changes came after that rebuild: the first two were shown on the
-synthesized and placed top, the abstract on its own test top, and the tree
-changes at the tree's estimate only. Open items stand in `signoff/pending`.
+LEF match, DRC at one engine corner, LVS shorts and the levels check. Its
+grid has since been made dense on M7 to M9, which a grid-only analysis
+puts at 1.75% (runs/top-10.rst), and the ECO stage, the engine abstract
+that is the same at every stage, the bench and crossing fixes and the tree
+changes all wait for a routed top: its detailed route takes about 3 hours
+and has not been run on the new grid. Open items stand in
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -39,22 +39,23 @@ changes at the tree's estimate only. Open items stand in `signoff/pending`.
 | engine size | about 27,000 cells | 59,355 cells and 8,502 flops after synthesis, at P = 4 (the smallest setting) | engine-08 | 59eabc1 |
 | engine outline | at most 28,400 um2 | 153.36 x 183.60 um (28,157 um2) at 53% | engine-08 | 59eabc1 |
 | top outline | at most 175,000 um2 | 828.36 x 209.52 um (173,558 um2) | top-05 | 4d87f8b |
-| engine setup | no violation at sign-off | -10.7 ps at the slow corner, extracted (4 endpoints) | engine-10 | 59eabc1 |
-| engine hold | no violation at sign-off | +10.4 ps at the fast corner, extracted | engine-08 | 59eabc1 |
-| engine routing | no DRC marker | 0 markers after detailed route; signoff drc and lvs pass | engine-08 | 59eabc1 |
-| engine IR drop | at most 0.8% | 0.41% on VDD, 0.34% on VSS | engine-10 | 59eabc1 |
-| engine power | | 62.0 mW on the bench workload (estimate: typical-only memory views) | engine-08 | 59eabc1 |
-| hold buffers | under 10% of cell area | 8.46% in the routed engine | engine-08 | 59eabc1 |
-| SLVT share | under 25% per level | 2.0% in the routed engine | engine-08 | 59eabc1 |
-| withdrawn cells | none in any netlist | none in the synthesized, tree and routed engine netlists | engine-08 | 59eabc1 |
+| engine setup | no violation at sign-off | +6.5 ps at the slow corner, extracted, after the ECO | engine-11 | 2e52b85 |
+| engine hold | no violation at sign-off | +5.9 ps at the fast corner, extracted, after the ECO | engine-11 | 2e52b85 |
+| engine clocks | port registers within 45.45 ps of the mean, clock slew at most 60 ps | 29.1 ps, 42.6 ps at the typical corner | engine-11 | 2e52b85 |
+| engine routing | no DRC marker | 0 markers after the ECO's detailed route; signoff drc and lvs pass | engine-11 | 2e52b85 |
+| engine IR drop | at most 0.8% | 0.41% on VDD, 0.34% on VSS | engine-11 | 2e52b85 |
+| engine power | | 61.8 mW on the bench workload (estimate: typical-only memory views) | engine-11 | 2e52b85 |
+| hold buffers | under 10% of cell area | 9.37% in the engine after the ECO (11,962 buffers) | engine-11 | 2e52b85 |
+| SLVT share | under 25% per level | 1.2% in the engine after the ECO | engine-11 | 2e52b85 |
+| withdrawn cells | none in any netlist | none in the synthesized, tree, routed and ECO engine netlists | engine-11 | 2e52b85 |
 | top setup after the tree | | -3.8 ps, hold +9.7 ps (placement parasitics, routed engine views), 8,458 hold buffers | top-08 | 4d87f8b |
 | top global route | no overflow | no overflow, 706,896 um of wire | top-08 | 4d87f8b |
 | top detailed route | no DRC marker | 0 markers after 7 passes (3 h 8 min on 8 threads, 26 GB peak) | top-08 | 4d87f8b |
 | top timing after routing | no violation at sign-off | setup -113.6 ps (TNS -19.5 ns), hold -30.8 ps, 393 slew violations, flow's final report, no repair after routing | top-08 | 4d87f8b |
-| top IR drop | at most 2.1% | passes with the bump sources | top-08 | 4d87f8b |
+| top IR drop | at most 2.1% | 4.96% at sign-off on the old grid (top-09); 1.75% in a grid-only analysis of the new grid, not signed off | top-09, top-10 | 5bef9c6, 52b1bf3 |
 | top hold buffers | under 10% of cell area | 8.95% in the routed top | top-08 | 4d87f8b |
 | flat timing of the top with four engines | no violation | func: setup -147.8 ps, hold -33.2 ps; shift: hold -10.1 ps | top-08 with engine-08 | 4d87f8b |
-| sign-off | SIGNOFF PASS at every level | engine SIGNOFF FAIL (24 checks pass; slack, clocks, electrical open); top SIGNOFF FAIL (18 pass; ir, record failed, 9 open) | engine-10, top-09 (make signoff, clean checkout) | 5bef9c6 |
+| sign-off | SIGNOFF PASS at every level | engine SIGNOFF PASS (29 checks) with its own checks passing; top SIGNOFF FAIL on the old grid (18 pass; ir, record failed, 9 open), not yet rerun | engine-11, top-09 | 2e52b85, 5bef9c6 |
 
 The commit column gives the RTL and constraints that each run used. Slack
 before extraction rests on estimated parasitics and on the typical-only
@@ -68,7 +69,7 @@ fakeram views with a 10% derate, so it is an estimate.
 | SISO unit bench, 400 codewords | pass at P = 4 to 8 | |
 | signoff `bench`, 12 runs each | 12 pass | 12 pass |
 | signoff `coverage` | 600 of 600 lines, 359 of 359 branches | 99.8% of lines, 99.9% of branches (one exclusion with its reason) |
-| signoff `mutants` | passes in CI: 29 of 30; control 14 of 20 (70%, at the bar), each of the 6 survivors argued equivalent in `tb/btc_engine_tb.rst`; fails in the whole run of engine-08 (13 of 20), where the proof for one survivor did not finish | passes: 28 of 30, control 19 of 20 |
+| signoff `mutants` | passes in CI: 29 of 30; control 14 of 20 (70%, at the bar), each of the 6 survivors argued equivalent in `tb/btc_engine_tb.rst`; passes in the whole runs of engine-11 (control 75%) | passes: 28 of 30, control 19 of 20 |
 | idle gate enable from flops only (`scripts/check_gate_enable.py`) | pass | |
 | top ports at most 2 gates before a flop (`scripts/port_depth.py`) | | pass |
 | own checks on their bad cases | 30 pass | |
