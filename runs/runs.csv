@@ -79,3 +79,5 @@ engine-11,2026-12-22,btc_engine,sign-off with pending rows (SIGNOFF FAIL),6.5,0,
 top-10-trial,2026-12-22,btc_top,clock tree after repair (new grid; tree-stage engine views),-8.1,-8,9.8,,,,,52b1bf3
 top-10-trial,2026-12-22,btc_top,global route (new grid),,,,0,,,,52b1bf3
 engine-11,2026-12-22,btc_engine,sign-off (SIGNOFF PASS),6.5,0,5.9,,0,28157,73512,2e52b85
+top-10,2026-12-22,btc_top,clock tree after repair (engine-11 views),-50.4,-52,9.9,,,,,7188433
+top-10,2026-12-22,btc_top,global route,,,,0,,,,7188433

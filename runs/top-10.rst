@@ -71,6 +71,30 @@ port registers took four rounds and about 50 minutes, and left 35 of the 72
 port registers more than 25 ps after the mean (worst 90.4 ps at the
 estimate, from 85.0 ps and all 72 late before them).
 
+Tree and global route against the engine's ECO views
+----------------------------------------------------
+
+Once engine-11's hand-off views existed, the committed flow built the top's
+tree and global route in the project's build folder (commit 7188433)::
+
+   [INFO RSZ-0032] Inserted 8695 hold buffers.
+   [INFO GRT-0018] Total wirelength: 705128 um
+   Total          8792943       1075144           12.23%             0 /  0 /  0
+
+=================================  ==========  ==========  ==========
+stage                              WNS (ps)    TNS (ps)    hold (ps)
+=================================  ==========  ==========  ==========
+clock tree, before repair          -206.1      -6,315      -86.0
+clock tree, after repair           -50.4       -52         +9.9
+global route                       no overflow, 705,128 um
+=================================  ==========  ==========  ==========
+
+Setup after the tree's repair misses by 50.4 ps on what the TNS shows to be
+one or two endpoints; the path was not read in this session, and no
+repair runs at global route (the ECO stage repairs the routed top). The port
+registers again ended with 35 of 72 more than 25 ps after the mean (worst
+86.8 ps at the estimate).
+
 Not done
 --------
 
