@@ -47,10 +47,11 @@ engine-final: engine-route
 # slower than the typical corner's limit, which then holds with margin, and
 # port registers are brought within 35 ps of the mean against the 45.45 ps
 # limit. The hold margin of the engine is its flow's, for its views at the
-# top.
+# top. The engine takes up every signal wire, as in engine-11, whose
+# incremental route stopped on two pins without access points.
 ECO_SETTINGS = ECO_CLOCK_SLEW_PS=55 ECO_PORT_SKEW_PS=35 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
   ECO_SETUP_MARGIN=10
-ENGINE_ECO_SETTINGS = $(ECO_SETTINGS) ECO_HOLD_MARGIN=15
+ENGINE_ECO_SETTINGS = $(ECO_SETTINGS) ECO_HOLD_MARGIN=15 ECO_ROUTE=full
 
 engine-eco: engine-final
 	$(call stage,$(ENGINE_BACKEND_STAMPS)/engine-eco,$(ENGINE_FINAL_RESULTS)/6_final.gds,\
@@ -64,13 +65,15 @@ engine-eco: engine-final
 # Views for the top, one corner a session
 engine-handoff: engine-eco
 	$(call stage,$(ENGINE_BACKEND_STAMPS)/engine-handoff,$(ENGINE_HANDOFF)/btc_engine_fast.lib,\
-	  $(ENGINE_BACKEND_STAMPS)/engine-eco flow/scripts/engine_handoff.tcl flow/scripts/abstract_pins.py scripts/check_abstract.py,\
+	  $(ENGINE_BACKEND_STAMPS)/engine-eco flow/scripts/engine_handoff.tcl flow/scripts/abstract_pins.py \
+	  scripts/check_abstract.py flow/backend.mk,\
 	  for corner in slow typical fast; do \
 	    echo "engine-handoff: $$corner corner"; \
 	    $(call backend,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/engine_handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
 	      HANDOFF_CORNER=$$corner HANDOFF_DIR=$(ENGINE_HANDOFF)) || exit 1; \
 	  done && \
-	  cp $(ENGINE_FINAL_RESULTS)/6_final.v $(ENGINE_HANDOFF)/btc_engine.v)
+	  cp $(ENGINE_FINAL_RESULTS)/6_final.v $(ENGINE_HANDOFF)/btc_engine.v && \
+	  cp $(ENGINE_FINAL_RESULTS)/6_final.sdc $(ENGINE_HANDOFF)/btc_engine.sdc)
 
 # Sign-off
 # A dev build elsewhere is judged by pointing the sign-off files at it.

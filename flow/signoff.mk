@@ -1,6 +1,6 @@
 # Sign-off of both levels and own checks on the routed results
 
-.PHONY: signoff own-checks own-cells-engine own-cells-top own-scan-engine own-scan-top \
+.PHONY: signoff pictures own-checks own-cells-engine own-cells-top own-scan-engine own-scan-top \
         own-reset-engine own-reset-top own-hold-engine own-hold-top own-floorplan-engine \
         own-floorplan-top own-ir own-flat-func own-flat-shift
 
@@ -34,6 +34,16 @@ signoff: engine-eco engine-handoff top-eco
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
 	echo "signoff: PASS"
+
+# Draw the routed layouts that runs/ and the README show
+PICTURES = $(BUILD)/pictures
+
+pictures:
+	mkdir -p $(PICTURES)
+	$(PYTHON_EXE) -c "in_gds, out_png, width, height = '$(OWN_ENGINE_FINAL)/6_final.gds', \
+	  '$(PICTURES)/engine-routed.png', 700, 840; exec(open('flow/scripts/engine_picture.py').read())"
+	$(PYTHON_EXE) -c "in_gds, out_png, width, height = '$(OWN_TOP_FINAL)/6_final.gds', \
+	  '$(PICTURES)/top-routed.png', 1800, 460; exec(open('flow/scripts/top_picture.py').read())"
 
 # Run every own check, even after one fails, and list the verdicts
 # A check with no verdict did not run to its end and counts as failed.

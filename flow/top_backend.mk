@@ -77,7 +77,9 @@ top-final: top-route
 	  --approved $(BUILD)/lib/approved_cells.txt --withdrawn $(BUILD)/lib/withdrawn_cells.txt
 
 # Timing ECO on the routed database, as the flow variant eco
-TOP_ECO_SETTINGS = $(ECO_SETTINGS) ECO_HOLD_MARGIN=10
+# The top routes only the nets at the changed cells again, since taking up
+# every wire would repeat its three-hour detailed route.
+TOP_ECO_SETTINGS = $(ECO_SETTINGS) ECO_HOLD_MARGIN=10 ECO_ROUTE=incremental
 
 top-eco: top-final
 	$(call stage,$(TOP_BACKEND_STAMPS)/top-eco,$(TOP_FINAL_RESULTS)/6_final.gds,\

@@ -158,41 +158,112 @@ foreach inst $unchanged {
 }
 check_placement -verbose
 
-# Count the changed cells and nets
-set touched 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && (![dict exists $connections [$net getName]] ||
-      [dict get $connections [$net getName]] ne [eco_pins $net])} {
-    incr touched
-  }
-}
-set changed 0
+# Find the changed cells and the nets with new pins
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells $name] ||
       [dict get $cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    incr changed
+    lappend changed $inst
   }
 }
-puts "ECO cells new, moved or resized: $changed; nets with new pins: $touched"
-
-# Route every signal net again from its guides
-# Extraction in the same session dropped the router's patches and the
-# router then crashed with 984,597 violations; with the base's parasitics
-# and only the touched nets taken up, it stopped in its third pass on two
-# untouched pins that had lost their access points (DRT-1231), both in
-# engine-11. So every signal wire is taken up and the guides are kept.
+set reroute {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {![$net isSpecial] && (![dict exists $connections [$net getName]] ||
+      [dict get $connections [$net getName]] ne [eco_pins $net])} {
+    dict set reroute $net 1
   }
 }
+puts "ECO cells new, moved or resized: [llength $changed]; nets with new pins: [dict size $reroute]"
+
+# Add the nets of the standard cells beside each changed cell
+# A new or moved cell can take the access points of the pins next to it.
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {int(0.3 * $dbu)}]
+set bin_size [expr {5 * $dbu}]
+set bins {}
+foreach inst [$block getInsts] {
+  if {![string match "CORE*" [[$inst getMaster] getType]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin_size}]} {$x <= [$box xMax] / $bin_size} {incr x} {
+    for {set y [expr {[$box yMin] / $bin_size}]} {$y <= [$box yMax] / $bin_size} {incr y} {
+      dict lappend bins "$x,$y" $inst
+    }
+  }
+}
+proc eco_neighbour_nets {inst} {
+  upvar bins bins bin_size bin_size halo halo
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  set nets {}
+  for {set x [expr {$x0 / $bin_size}]} {$x <= $x1 / $bin_size} {incr x} {
+    for {set y [expr {$y0 / $bin_size}]} {$y <= $y1 / $bin_size} {incr y} {
+      if {![dict exists $bins "$x,$y"]} {
+        continue
+      }
+      foreach other [dict get $bins "$x,$y"] {
+        set near [$other getBBox]
+        if {[$near xMin] < $x1 && [$near xMax] > $x0 && [$near yMin] < $y1 && [$near yMax] > $y0} {
+          foreach iterm [$other getITerms] {
+            if {[$iterm getNet] != "NULL"} {
+              lappend nets [$iterm getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+foreach inst $changed {
+  foreach net [eco_neighbour_nets $inst] {
+    dict set reroute $net 1
+  }
+}
+proc eco_take_up {nets} {
+  set count 0
+  foreach net $nets {
+    if {![$net isSpecial] && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+# Take up the wires and route them again from their guides
+# In full mode every signal wire is taken up. In incremental mode only the
+# nets found above are, and a pin that the router still finds without an
+# access point (DRT-1231) has its net and neighbours taken up for one more
+# attempt. Extraction in the same session dropped the router's patches, so
+# the base's parasitics are the ones read above (engine-11).
+if {$::env(ECO_ROUTE) eq "full"} {
+  set reroute [$block getNets]
+} else {
+  set reroute [dict keys $reroute]
+}
+puts "ECO route $::env(ECO_ROUTE): [eco_take_up $reroute] of [llength [$block getNets]] nets taken up"
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-log_cmd detailed_route {*}$route_args
+for {set attempt 1} {[catch {log_cmd detailed_route {*}$route_args} message]} {incr attempt} {
+  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    error $message
+  }
+  set iterm [$block findITerm $pin]
+  if {$iterm == "NULL"} {
+    error "ECO route: no pin $pin in the block ($message)"
+  }
+  set nets [eco_neighbour_nets [$iterm getInst]]
+  puts "ECO route attempt $attempt stopped at $pin: [eco_take_up $nets] more nets taken up"
+}
 if {![design_is_routed]} {
   error "ECO left unrouted nets"
 }
