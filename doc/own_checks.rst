@@ -79,8 +79,8 @@ variable                default
 ``OWN_JOBS``            ``NUM_CORES``, checks run side by side
 ======================  ======================================================
 
-``make signoff`` builds both levels to GDS from the checkout
-(``engine-final``, ``engine-handoff`` and ``top-final``), then runs the
+``make signoff`` builds both levels to GDS from the checkout, through the
+timing ECO of each (``engine-eco``, ``engine-handoff`` and ``top-eco``), then runs the
 ``signoff`` command on each level (``engine-signoff`` and ``top-signoff``)
 and ``own-checks``. A failing sign-off verdict does not stop the own checks,
 so that one pass shows every result, and the target fails if either part
@@ -329,15 +329,37 @@ IR, missing figure            fail
 Runs so far
 -----------
 
-No level has a routed database yet, so no check has been run on routed data
-and no ``signoff`` run has written a report with IR figures or parasitics.
-The checks were run through ``make own-checks`` on stand-ins: the engine's
-placed netlist (``3_5_place_dp.v``) for ``6_final.v``, its global-routed
-database (``5_1_grt.odb``, from an earlier placement of the same floorplan)
-for ``6_final.odb``, and the top's placed netlist and database.
+The checks ran on routed data in the whole build of commit f549532 (runs
+engine-10 and top-09) and, for the engine, again on its ECO result (run
+engine-11). The top has not yet been through its ECO, so the top's ECO
+netlist has not been checked.
 
-The run took 11 minutes with two checks side by side (``OWN_JOBS=2``,
-``NUM_CORES=2``).
+========================  ======================================  ==============================================
+target                    last routed run                         result
+========================  ======================================  ==============================================
+``own-cells-engine``      engine-11, ECO result                   pass: synthesized, tree, routed and ECO
+                                                                  netlists, SLVT at most 1.2%
+``own-cells-top``         top-09                                  pass: synthesized, tree and routed netlists
+``own-scan-engine``       engine-11                               pass: every chain shifts
+``own-scan-top``          top-09                                  pass: every chain shifts
+``own-reset-engine``      engine-11                               pass
+``own-reset-top``         top-09                                  pass
+``own-hold-engine``       engine-11                               pass: 11,962 hold buffers, 9.37% of the cell
+                                                                  area
+``own-hold-top``          top-09                                  pass
+``own-floorplan-engine``  engine-11                               pass
+``own-floorplan-top``     top-09                                  pass
+``own-ir``                top-09                                  fail: the top's drop of 4.96% against its 2.1%
+``own-flat-func``         top-09                                  fail: setup -80.6 ps, hold -14.3 ps
+``own-flat-shift``        top-09                                  fail: hold -9.7 ps
+========================  ======================================  ==============================================
+
+Before any level was routed, the checks were run through ``make own-checks``
+on stand-ins: the engine's placed netlist (``3_5_place_dp.v``) for
+``6_final.v``, its global-routed database (``5_1_grt.odb``) for
+``6_final.odb``, and the top's placed netlist and database. That run took 11
+minutes with two checks side by side (``OWN_JOBS=2``, ``NUM_CORES=2``), and
+its figures follow.
 
 ========================  ==================================  ==============================================
 target                    stand-in inputs                     result

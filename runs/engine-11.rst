@@ -102,6 +102,6 @@ a clean checkout, which also needs the top. Hold buffers stand at 9.37% of
 the cell area, close to the 10% limit. Hold inside the engine is +5.9 ps at the fast corner. Flat timing at the
 top has read hold inside a block 4 to 6 ps worse than the block alone, so
 the margin is thin; it is judged only once the top is routed against these
-views. The layout picture in ``runs/`` is engine-10's, not redrawn from the
-ECO result. The ECO adds about an hour to the engine's build, most of it
+views. The layout picture in ``runs/`` was drawn from this ECO result
+afterwards, with ``make pictures``. The ECO adds about an hour to the engine's build, most of it
 the full detailed route.

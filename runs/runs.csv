@@ -1,83 +1,83 @@
-run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
-lib-01,2026-12-21,library,lib,,,,,,,375,uncommitted
-engine-01,2026-12-21,btc_engine,synthesis,,,,,,7235,59578,uncommitted
-engine-02,2026-12-21,btc_engine,global placement,-50.0,-1104,-14.4,,,8133,59547,uncommitted
-engine-02,2026-12-21,btc_engine,detailed placement,-52.1,-820,-14.3,,,8133,59547,uncommitted
-ci-fail-01,2026-12-21,btc_engine,ci checks,,,,,,,,uncommitted
-engine-03,2026-12-21,btc_engine,global placement,3.2,0,-14.3,,,8062,58269,uncommitted
-engine-03,2026-12-21,btc_engine,detailed placement,0.7,0,-14.5,,,8062,58269,uncommitted
-engine-04,2026-12-21,btc_engine,global placement,-222.4,-11478,-15.0,,,8206,60013,uncommitted
-engine-04,2026-12-21,btc_engine,detailed placement,-73.2,-2471,-15.2,,,8207,60013,uncommitted
-top-01,2026-12-21,btc_top,global placement,-2726,-23616200,-11.7,,,6203,35789,uncommitted
-top-01,2026-12-21,btc_top,detailed placement,-2738,-23813200,-12.0,,,6214,35789,uncommitted
-engine-05,2026-12-21,btc_engine,global placement,-0.9,-0.9,-14.4,,,8168,59815,uncommitted
-engine-05,2026-12-21,btc_engine,detailed placement,-3.6,-3.6,-14.5,,,8168,59815,uncommitted
-engine-06,2026-12-21,btc_engine,global placement,-17.5,-40.0,-14.7,,,8184,59697,uncommitted
-engine-06,2026-12-21,btc_engine,detailed placement,-18.9,-45.1,-14.3,,,8184,59697,uncommitted
-top-01-sta,2026-12-21,btc_top,detailed placement re-timed,-120.2,-1527,,,,6214,35789,uncommitted
-backend-01,2026-12-21,btc_engine,clock tree,-103.2,-143,14.5,,,8937,68591,uncommitted
-backend-01,2026-12-21,btc_engine,global route,-102.4,-137,14.8,0,,8968,68966,uncommitted
-top-02,2026-12-21,btc_top,global placement,-136.5,-1586,-11.9,,,6181,35313,d3af6cf
-top-02,2026-12-21,btc_top,detailed placement,-156.9,-1885,-12.3,,,6192,35313,d3af6cf
-top-03,2026-12-21,btc_top,global placement,-45.9,-1127,-12.0,,,6167,35313,74e62c1
-top-03,2026-12-21,btc_top,detailed placement,-38.9,-718,-12.3,,,6172,35313,74e62c1
-engine-07,2026-12-21,btc_engine,clock tree,-74.9,-122.7,14.7,,,,,00df94a
-engine-07,2026-12-21,btc_engine,global route,-78.4,-81.0,14.1,0,,,72935,00df94a
-engine-07,2026-12-21,btc_engine,detailed route pass 1,,,,,18454,,,00df94a
-top-04,2026-12-21,btc_top,detailed placement on early engine views,-58.9,-977,-52.0,,,6168,35313,uncommitted
-top-04,2026-12-21,btc_top,clock tree A (engines on tree) before repair,-339.4,-54241,-149.3,,,,,uncommitted
-top-04,2026-12-21,btc_top,clock tree B (engine feed) before repair,-292.9,-26015,-97.5,,,,,uncommitted
-top-04,2026-12-21,btc_top,clock tree C (engine and frame store feed) before repair,-296.0,-24118,-69.9,,,,,uncommitted
-top-04,2026-12-21,btc_top,clock tree C after repair,-270.3,-3576,9.8,,,,,uncommitted
-engine-08,2026-12-21,btc_engine,synthesis,,,,,,,59355,59eabc1
-engine-08,2026-12-21,btc_engine,detailed placement,-16.3,-75.2,,,,,,59eabc1
-engine-08,2026-12-21,btc_engine,clock tree,-19.9,-27.4,14.7,,,,,59eabc1
-engine-08,2026-12-21,btc_engine,global route,-34.4,-614.7,14.5,0,,,,59eabc1
-engine-08,2026-12-21,btc_engine,detailed route pass 1,,,,,18324,,,59eabc1
-engine-08,2026-12-21,btc_engine,detailed route,,,,,0,,72353,59eabc1
-engine-08,2026-12-21,btc_engine,hand-off views (extracted slow/fast),-26.5,-395.2,10.8,,0,,72353,59eabc1
-top-05,2026-12-21,btc_top,synthesis,,,,,,,35496,4d87f8b
-top-05,2026-12-21,btc_top,detailed placement,-117.4,-595.7,,,,,,4d87f8b
-top-05,2026-12-21,btc_top,clock tree before repair,-168.9,-20239,-76.8,,,,,4d87f8b
-top-05,2026-12-21,btc_top,clock tree after repair,4.9,0,9.7,,,,,4d87f8b
-top-05,2026-12-21,btc_top,global route (allow congestion; stopped in incremental route GRT-0232),,,,878,,,,4d87f8b
-top-06,2026-12-21,btc_top,detailed placement,-70.2,-106.8,,,,,,4d87f8b
-top-06,2026-12-21,btc_top,clock tree after repair,-89.6,-265,8.6,,,,,4d87f8b
-top-06,2026-12-21,btc_top,global route round 5 (stopped; report capped at 10000 gcells),,,,10000,,,,4d87f8b
-top-07,2026-12-21,btc_top,detailed placement,-119.0,-1699,,,,,,4d87f8b
-top-07,2026-12-21,btc_top,clock tree after repair (hold repair stopped RSZ-0060),-87.0,-14536,,,,,,4d87f8b
-engine-09,2026-12-21,btc_engine,synthesis,,,,,,,59360,59eabc1
-engine-09,2026-12-21,btc_engine,detailed placement,14.0,0,,,,,,59eabc1
-engine-09,2026-12-21,btc_engine,clock tree before repair,-299.2,-10815,-93.2,,,,,59eabc1
-engine-09,2026-12-21,btc_engine,clock tree after repair,-11.6,-404,14.3,,,,,59eabc1
-engine-09,2026-12-21,btc_engine,global route attempt 1 (M5-M6 0.25),,,,67,,,,59eabc1
-engine-09,2026-12-21,btc_engine,global route after repair,5.0,0,14.3,0,,,72195,59eabc1
-top-08,2026-12-21,btc_top,detailed placement,-117.4,-595.7,,,,,,4d87f8b
-top-08,2026-12-21,btc_top,clock tree after repair,-3.8,-3.8,9.7,,,,,4d87f8b
-top-08,2026-12-21,btc_top,global route (no repair),,,,0,,,,4d87f8b
-top-08,2026-12-21,btc_top,detailed route pass 1,,,,,18980,,,4d87f8b
-top-08,2026-12-21,btc_top,detailed route pass 6,,,,,9,,,4d87f8b
-top-08,2026-12-21,btc_top,detailed route,,,,,0,,,4d87f8b
-top-08,2026-12-21,btc_top,final report (no repair after routing),-113.6,-19533,-30.8,,0,128227,,4d87f8b
-top-08,2026-12-22,btc_top,sign-off (renamed copy; SIGNOFF FAIL),-80.7,,-33.2,,8,173560,35489,4d87f8b
-engine-09,2026-12-22,btc_engine,detailed route pass 1,,,,,18724,,,59eabc1
-engine-09,2026-12-22,btc_engine,detailed route pass 2,,,,,2439,,,59eabc1
-engine-10,2026-12-22,btc_engine,detailed placement,14.0,0,,,,,,5bef9c6
-engine-10,2026-12-22,btc_engine,clock tree after repair,-11.6,-404,14.3,,,,,5bef9c6
-engine-10,2026-12-22,btc_engine,global route after repair,4.7,0,15.0,0,,,72196,5bef9c6
-engine-10,2026-12-22,btc_engine,detailed route,,,,,0,,,5bef9c6
-engine-10,2026-12-22,btc_engine,final report,-10.7,-21,,,0,,,5bef9c6
-engine-10,2026-12-22,btc_engine,sign-off (SIGNOFF FAIL; open slack clocks electrical),-10.7,-21,2.4,,0,28157,59355,5bef9c6
-top-09,2026-12-22,btc_top,clock tree after repair,2.6,0,9.7,,,,,5bef9c6
-top-09,2026-12-22,btc_top,global route (no repair),,,,0,,,,5bef9c6
-top-09,2026-12-22,btc_top,detailed route,,,,,0,,,5bef9c6
-top-09,2026-12-22,btc_top,sign-off (SIGNOFF FAIL),-70.4,-5521,-29.6,,4,173558,,5bef9c6
-top-10-trial,2026-12-22,btc_top,clock tree after repair (port registers moved; not routed),-0.9,,9.6,,,,,bceeeba
-engine-11,2026-12-22,btc_engine,final report (routed base),-25.6,-72,,,0,,72195,4f6d799
-engine-11,2026-12-22,btc_engine,ECO detailed route (all signal nets),,,,0,0,,73512,2e52b85
-engine-11,2026-12-22,btc_engine,sign-off with pending rows (SIGNOFF FAIL),6.5,0,5.9,,0,28157,73512,2e52b85
-top-10-trial,2026-12-22,btc_top,clock tree after repair (new grid; tree-stage engine views),-8.1,-8,9.8,,,,,52b1bf3
-top-10-trial,2026-12-22,btc_top,global route (new grid),,,,0,,,,52b1bf3
-engine-11,2026-12-22,btc_engine,sign-off (SIGNOFF PASS),6.5,0,5.9,,0,28157,73512,2e52b85
-top-10,2026-12-22,btc_top,clock tree after repair (engine-11 views),-50.4,-52,9.9,,,,,7188433
-top-10,2026-12-22,btc_top,global route,,,,0,,,,7188433
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,die_area_um2,cells,commit
+lib-01,2026-12-21,library,lib,,,,,,,,375,uncommitted
+engine-01,2026-12-21,btc_engine,synthesis,,,,,,7235,,59578,uncommitted
+engine-02,2026-12-21,btc_engine,global placement,-50.0,-1104,-14.4,,,8133,,59547,uncommitted
+engine-02,2026-12-21,btc_engine,detailed placement,-52.1,-820,-14.3,,,8133,,59547,uncommitted
+ci-fail-01,2026-12-21,btc_engine,ci checks,,,,,,,,,uncommitted
+engine-03,2026-12-21,btc_engine,global placement,3.2,0,-14.3,,,8062,,58269,uncommitted
+engine-03,2026-12-21,btc_engine,detailed placement,0.7,0,-14.5,,,8062,,58269,uncommitted
+engine-04,2026-12-21,btc_engine,global placement,-222.4,-11478,-15.0,,,8206,,60013,uncommitted
+engine-04,2026-12-21,btc_engine,detailed placement,-73.2,-2471,-15.2,,,8207,,60013,uncommitted
+top-01,2026-12-21,btc_top,global placement,-2726,-23616200,-11.7,,,6203,,35789,uncommitted
+top-01,2026-12-21,btc_top,detailed placement,-2738,-23813200,-12.0,,,6214,,35789,uncommitted
+engine-05,2026-12-21,btc_engine,global placement,-0.9,-0.9,-14.4,,,8168,,59815,uncommitted
+engine-05,2026-12-21,btc_engine,detailed placement,-3.6,-3.6,-14.5,,,8168,,59815,uncommitted
+engine-06,2026-12-21,btc_engine,global placement,-17.5,-40.0,-14.7,,,8184,,59697,uncommitted
+engine-06,2026-12-21,btc_engine,detailed placement,-18.9,-45.1,-14.3,,,8184,,59697,uncommitted
+top-01-sta,2026-12-21,btc_top,detailed placement re-timed,-120.2,-1527,,,,6214,,35789,uncommitted
+backend-01,2026-12-21,btc_engine,clock tree,-103.2,-143,14.5,,,8937,,68591,uncommitted
+backend-01,2026-12-21,btc_engine,global route,-102.4,-137,14.8,0,,8968,,68966,uncommitted
+top-02,2026-12-21,btc_top,global placement,-136.5,-1586,-11.9,,,6181,,35313,d3af6cf
+top-02,2026-12-21,btc_top,detailed placement,-156.9,-1885,-12.3,,,6192,,35313,d3af6cf
+top-03,2026-12-21,btc_top,global placement,-45.9,-1127,-12.0,,,6167,,35313,74e62c1
+top-03,2026-12-21,btc_top,detailed placement,-38.9,-718,-12.3,,,6172,,35313,74e62c1
+engine-07,2026-12-21,btc_engine,clock tree,-74.9,-122.7,14.7,,,,,,00df94a
+engine-07,2026-12-21,btc_engine,global route,-78.4,-81.0,14.1,0,,,,72935,00df94a
+engine-07,2026-12-21,btc_engine,detailed route pass 1,,,,,18454,,,,00df94a
+top-04,2026-12-21,btc_top,detailed placement on early engine views,-58.9,-977,-52.0,,,6168,,35313,uncommitted
+top-04,2026-12-21,btc_top,clock tree A (engines on tree) before repair,-339.4,-54241,-149.3,,,,,,uncommitted
+top-04,2026-12-21,btc_top,clock tree B (engine feed) before repair,-292.9,-26015,-97.5,,,,,,uncommitted
+top-04,2026-12-21,btc_top,clock tree C (engine and frame store feed) before repair,-296.0,-24118,-69.9,,,,,,uncommitted
+top-04,2026-12-21,btc_top,clock tree C after repair,-270.3,-3576,9.8,,,,,,uncommitted
+engine-08,2026-12-21,btc_engine,synthesis,,,,,,,,59355,59eabc1
+engine-08,2026-12-21,btc_engine,detailed placement,-16.3,-75.2,,,,,,,59eabc1
+engine-08,2026-12-21,btc_engine,clock tree,-19.9,-27.4,14.7,,,,,,59eabc1
+engine-08,2026-12-21,btc_engine,global route,-34.4,-614.7,14.5,0,,,,,59eabc1
+engine-08,2026-12-21,btc_engine,detailed route pass 1,,,,,18324,,,,59eabc1
+engine-08,2026-12-21,btc_engine,detailed route,,,,,0,,,72353,59eabc1
+engine-08,2026-12-21,btc_engine,hand-off views (extracted slow/fast),-26.5,-395.2,10.8,,0,,,72353,59eabc1
+top-05,2026-12-21,btc_top,synthesis,,,,,,,,35496,4d87f8b
+top-05,2026-12-21,btc_top,detailed placement,-117.4,-595.7,,,,,,,4d87f8b
+top-05,2026-12-21,btc_top,clock tree before repair,-168.9,-20239,-76.8,,,,,,4d87f8b
+top-05,2026-12-21,btc_top,clock tree after repair,4.9,0,9.7,,,,,,4d87f8b
+top-05,2026-12-21,btc_top,global route (allow congestion; stopped in incremental route GRT-0232),,,,878,,,,,4d87f8b
+top-06,2026-12-21,btc_top,detailed placement,-70.2,-106.8,,,,,,,4d87f8b
+top-06,2026-12-21,btc_top,clock tree after repair,-89.6,-265,8.6,,,,,,4d87f8b
+top-06,2026-12-21,btc_top,global route round 5 (stopped; report capped at 10000 gcells),,,,10000,,,,,4d87f8b
+top-07,2026-12-21,btc_top,detailed placement,-119.0,-1699,,,,,,,4d87f8b
+top-07,2026-12-21,btc_top,clock tree after repair (hold repair stopped RSZ-0060),-87.0,-14536,,,,,,,4d87f8b
+engine-09,2026-12-21,btc_engine,synthesis,,,,,,,,59360,59eabc1
+engine-09,2026-12-21,btc_engine,detailed placement,14.0,0,,,,,,,59eabc1
+engine-09,2026-12-21,btc_engine,clock tree before repair,-299.2,-10815,-93.2,,,,,,59eabc1
+engine-09,2026-12-21,btc_engine,clock tree after repair,-11.6,-404,14.3,,,,,,59eabc1
+engine-09,2026-12-21,btc_engine,global route attempt 1 (M5-M6 0.25),,,,67,,,,,59eabc1
+engine-09,2026-12-21,btc_engine,global route after repair,5.0,0,14.3,0,,,,72195,59eabc1
+top-08,2026-12-21,btc_top,detailed placement,-117.4,-595.7,,,,,,,4d87f8b
+top-08,2026-12-21,btc_top,clock tree after repair,-3.8,-3.8,9.7,,,,,,4d87f8b
+top-08,2026-12-21,btc_top,global route (no repair),,,,0,,,,,4d87f8b
+top-08,2026-12-21,btc_top,detailed route pass 1,,,,,18980,,,,4d87f8b
+top-08,2026-12-21,btc_top,detailed route pass 6,,,,,9,,,,4d87f8b
+top-08,2026-12-21,btc_top,detailed route,,,,,0,,,,4d87f8b
+top-08,2026-12-21,btc_top,final report (no repair after routing),-113.6,-19533,-30.8,,0,128227,,,4d87f8b
+top-08,2026-12-22,btc_top,sign-off (renamed copy; SIGNOFF FAIL),-80.7,,-33.2,,8,,173560,35489,4d87f8b
+engine-09,2026-12-22,btc_engine,detailed route pass 1,,,,,18724,,,,59eabc1
+engine-09,2026-12-22,btc_engine,detailed route pass 2,,,,,2439,,,,59eabc1
+engine-10,2026-12-22,btc_engine,detailed placement,14.0,0,,,,,,,5bef9c6
+engine-10,2026-12-22,btc_engine,clock tree after repair,-11.6,-404,14.3,,,,,,5bef9c6
+engine-10,2026-12-22,btc_engine,global route after repair,4.7,0,15.0,0,,,,72196,5bef9c6
+engine-10,2026-12-22,btc_engine,detailed route,,,,,0,,,,5bef9c6
+engine-10,2026-12-22,btc_engine,final report,-10.7,-21,,,0,,,,5bef9c6
+engine-10,2026-12-22,btc_engine,sign-off (SIGNOFF FAIL; open slack clocks electrical),-10.7,-21,2.4,,0,,28157,59355,5bef9c6
+top-09,2026-12-22,btc_top,clock tree after repair,2.6,0,9.7,,,,,,5bef9c6
+top-09,2026-12-22,btc_top,global route (no repair),,,,0,,,,,5bef9c6
+top-09,2026-12-22,btc_top,detailed route,,,,,0,,,,5bef9c6
+top-09,2026-12-22,btc_top,sign-off (SIGNOFF FAIL),-70.4,-5521,-29.6,,4,,173558,,5bef9c6
+top-10-trial,2026-12-22,btc_top,clock tree after repair (port registers moved; not routed),-0.9,,9.6,,,,,,bceeeba
+engine-11,2026-12-22,btc_engine,final report (routed base),-25.6,-72,,,0,15758,,72195,4f6d799
+engine-11,2026-12-22,btc_engine,ECO detailed route (all signal nets),,,,0,0,15854,,73512,2e52b85
+engine-11,2026-12-22,btc_engine,sign-off with pending rows (SIGNOFF FAIL),6.5,0,5.9,,0,,28157,73512,2e52b85
+top-10-trial,2026-12-22,btc_top,clock tree after repair (new grid; tree-stage engine views),-8.1,-8,9.8,,,,,,52b1bf3
+top-10-trial,2026-12-22,btc_top,global route (new grid),,,,0,,,,,52b1bf3
+engine-11,2026-12-22,btc_engine,sign-off (SIGNOFF PASS),6.5,0,5.9,,0,,28157,73512,2e52b85
+top-10,2026-12-22,btc_top,clock tree after repair (engine-11 views),-50.4,-52,9.9,,,127590,,,7188433
+top-10,2026-12-22,btc_top,global route,,,,0,,128248,,,7188433

@@ -91,9 +91,9 @@ with NumPy.
 | `make ci` | the test command that CI runs: model tests, SISO unit bench, own-check and cell-check self-tests, the idle-gate and port-depth checks, signoff `lock,design,bench,coverage,mutants` at both levels, the engine flow through global placement with its checks, and signoff `--early` at both levels |
 | `make` | the approved library, both levels through placement, and the CI checks of the flow |
 | `make engine-place`, `make top-place` | one level through placement |
-| `make engine-cts engine-route engine-final engine-handoff` | the engine's clock tree, route, GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF) |
+| `make engine-cts engine-route engine-final engine-handoff` | the engine's clock tree, route, GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make top-cts top-grt top-route top-final` | the top's clock tree, route and GDS against the engine's views |
-| `make engine-eco`, `make top-eco` | the routed level's ECO (`flow/scripts/eco.tcl`): clock cells upsized for clock slew, buffers taken out of the delay chains above late port registers, slew, setup and hold repaired, the changed nets routed again, and the result finished to GDS as the flow variant `eco` beside `base`; the hand-off views, sign-off and own checks read `eco` |
+| `make engine-eco`, `make top-eco` | the routed level's ECO (`flow/scripts/eco.tcl`): clock cells upsized for clock slew, buffers taken out of the delay chains above late port registers, slew, setup and hold repaired, the nets routed again (every signal net at the engine, the nets at the changed cells at the top), and the result finished to GDS as the flow variant `eco` beside `base`; the hand-off views, sign-off and own checks read `eco` |
 | `make engine-signoff`, `make top-signoff` | the whole `signoff run` of one level |
 | `make own-checks` | the project's own checks on the routed levels (`doc/own_checks.rst`) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels and the own checks |
@@ -102,6 +102,13 @@ with NumPy.
 `make ci` took 21 minutes on a clean checkout of commit 5bef9c6 on this 15-core machine while the engine's placement and clock tree ran beside it (34 minutes for f2c6cba beside a global route); the mutation checks, coverage and the engine's placement take most of it. The engine's function checks run alone first, because the tool's equivalence proof of one control mutant has a fixed CPU-time limit that it missed when the machine was fully loaded.
 
 `build/` holds every result and is rebuilt by content: a stage runs again
-when the hash of its inputs changes. The documents are in `doc/`: the
+when the hash of its inputs changes.
+
+`runs/` holds a record of each run that decided something, and
+`runs/runs.csv` a row for each stage of a run. Its `area_um2` is the flow's
+design area (standard cells and macros), `die_area_um2` the outline that
+sign-off read, and a blank cell a figure that the run did not report or
+that was not kept. `make pictures` draws the layout pictures from the ECO
+results (`flow/scripts/engine_picture.py` and `top_picture.py`). The documents are in `doc/`: the
 specification, the interface, integration notes, the design review, the
 model and the own checks.
