@@ -27,6 +27,7 @@ model-test:
 	$(PYTHON) -m unittest discover -s model/tests -v
 	$(PYTHON) -m model.btc.vectors --check
 	$(PYTHON) tests/engine/no_candidate_cases.py --check
+	$(PYTHON) tests/top/extra_vectors.py --check
 
 # Idle gate enable and port depth at the top
 rtl-structure:

@@ -26,6 +26,7 @@ module btc_top_tb;
   // table sets
   localparam integer SET_RESET = 0;
   localparam integer SET_ALT = 1;
+  localparam integer SET_LOW = 2;
 
   // clocks
   localparam real HCLK_PERIOD_NS = 2.5;
@@ -103,8 +104,12 @@ module btc_top_tb;
   reg [31:0] sample_memory [0:MAX_VECTORS*FRAME_BEATS-1];
   reg [31:0] word_memory [0:MAX_VECTORS*FRAME_WORDS-1];
   reg [31:0] word_alt_memory [0:MAX_VECTORS*FRAME_WORDS-1];
+  reg [31:0] word_low_memory [0:MAX_VECTORS*FRAME_WORDS-1];
   reg [7:0] alt_table [0:TABLE_BYTES-1];
+  reg [7:0] low_table [0:TABLE_BYTES-1];
+  reg [31:0] extra_count_file [0:0];
   integer vector_count;
+  integer extra_count;
 
   // run control
   string test_name;
@@ -130,6 +135,11 @@ module btc_top_tb;
 
   function automatic integer vector_of(input integer frame);
     vector_of = frame % vector_count;
+  endfunction
+
+  // the extra frames follow the base vectors
+  function automatic integer extra_vector(input integer index);
+    extra_vector = vector_count + index % extra_count;
   endfunction
 
   `include "btc_top_tb_ahb.sv"
@@ -188,7 +198,8 @@ module btc_top_tb;
     if (!$value$plusargs("watchdog_ns=%d", watchdog_ns)) begin
       watchdog_ns = 60000;
       // give the runs with the longer sequences more time
-      if ($test$plusargs("test=backpressure") || $test$plusargs("test=commit_twice") || $test$plusargs("test=ahb_in_core_reset")) begin
+      if ($test$plusargs("test=backpressure") || $test$plusargs("test=commit_twice") || $test$plusargs("test=ahb_in_core_reset")
+          || $test$plusargs("test=commit") || $test$plusargs("test=fabric_reset_commit")) begin
         watchdog_ns = 160000;
       end
     end
@@ -210,14 +221,27 @@ module btc_top_tb;
     $readmemh("tests/cases/top/words_alt.hex", word_alt_memory);
     $readmemh("tests/cases/top/alt_tables.hex", alt_table);
 
+    // extra frames and the low-beta set
+    $readmemh("tests/cases/top/extra/count.hex", extra_count_file);
+    extra_count = extra_count_file[0];
+    if (extra_count < 1 || vector_count + extra_count > MAX_VECTORS) begin
+      fail($sformatf("tests/cases/top/extra/count.hex gives %0d extra frames, expected 1 to %0d", extra_count,
+                     MAX_VECTORS - vector_count));
+    end
+    $readmemh("tests/cases/top/extra/samples.hex", sample_memory, vector_count * FRAME_BEATS);
+    $readmemh("tests/cases/top/extra/words.hex", word_memory, vector_count * FRAME_WORDS);
+    $readmemh("tests/cases/top/extra/words_alt.hex", word_alt_memory, vector_count * FRAME_WORDS);
+    $readmemh("tests/cases/top/extra/words_low.hex", word_low_memory);
+    $readmemh("tests/cases/top/extra/low_tables.hex", low_table);
+
     // check the stream padding of every last word
-    for (frame = 0; frame < vector_count; frame = frame + 1) begin
+    for (frame = 0; frame < vector_count + extra_count; frame = frame + 1) begin
       word = frame * FRAME_WORDS + FRAME_WORDS - 1;
-      if (word_memory[word][31:26] != 6'd0 || word_alt_memory[word][31:26] != 6'd0) begin
+      if (word_memory[word][31:26] != 6'd0 || word_alt_memory[word][31:26] != 6'd0 || word_low_memory[word][31:26] != 6'd0) begin
         fail($sformatf("vector frame %0d: last word has padding bits set, the vector files are incomplete", frame));
       end
     end
-    note($sformatf("loaded %0d vector frames", vector_count));
+    note($sformatf("loaded %0d vector frames and %0d extra frames", vector_count, extra_count));
   endtask
 
   // run dispatch

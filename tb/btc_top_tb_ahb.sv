@@ -460,6 +460,8 @@
       table_byte = 8'd0;
     end else if (set == SET_ALT) begin
       table_byte = alt_table[index];
+    end else if (set == SET_LOW) begin
+      table_byte = low_table[index];
     end else begin
       table_byte = shadow_reset_value(index);
     end

@@ -406,6 +406,74 @@
     check_binding();
     check_counters();
     expect_set_frame({8'd0, base_count[7:0] + 8'd1, first[15:0]});
+    low_beta_banks(frames);
+  endtask
+
+  // frames of both parities in the range decode differently with the low-beta tables
+  task automatic require_low_difference(input integer first, input integer last);
+    integer frame;
+    integer vector;
+    integer word;
+    reg [1:0] found;
+    found = 2'b00;
+    for (frame = first; frame <= last; frame = frame + 1) begin
+      vector = expected_vector[frame % FRAME_SLOTS];
+      for (word = 0; word < FRAME_WORDS; word = word + 1) begin
+        if (word_low_memory[vector * FRAME_WORDS + word] != word_memory[vector * FRAME_WORDS + word]) begin
+          found[frame % 2] = 1'b1;
+        end
+      end
+    end
+    if (found != 2'b11) begin
+      fail($sformatf("vectors: frames %0d to %0d of one parity give the same words with the low-beta and the reset set, so the check is void", first, last));
+    end
+  endtask
+
+  // The low-beta set is committed twice, so that it goes into each bank of
+  // every engine in turn, and the extra frames follow each commit. After the
+  // second commit each extra frame is sent twice in a row, which takes it
+  // through both engine pairs. With every beta below 32 no soft value
+  // without a competitor reaches the clamp, so each beta bit shows in the
+  // words.
+  task automatic low_beta_banks(inout integer frames);
+    integer round;
+    integer base_count;
+    integer first;
+    integer index;
+    integer copy;
+    reg error;
+    allowed_sets = 3'b111;
+    write_tables(SET_LOW, 3'd0);
+    check_shadow_all();
+    expect_shadow_set(SET_LOW);
+
+    for (round = 0; round < 2; round = round + 1) begin
+      watch_set_frame();
+      base_count = set_count;
+      expect_status(3'b000, "before the low-beta commit");
+      note($sformatf("commit %0d of the low-beta tables with the decoder idle", round + 1));
+      commit_tables(RESP_OKAY, error);
+      wait_status(3'b111, 3'b000, 20000, "the low-beta set to be put in force");
+      wait_set_count(base_count + 1, 2000);
+      set_table[base_count + 1] = SET_LOW;
+
+      // every frame is out, so the next one is the first of the new set
+      first = frames;
+      if (set_first[base_count + 1] != first) begin
+        fail($sformatf("SET_FRAME gives frame %0d as the first of the low-beta set, expected %0d", set_first[base_count + 1], first));
+      end
+      for (index = 0; index < extra_count; index = index + 1) begin
+        for (copy = 0; copy <= round; copy = copy + 1) begin
+          push_segment(extra_vector(index), 0, FRAME_BEATS, 1'b1);
+          frames = frames + 1;
+        end
+      end
+      wait_frames_out(frames, 1'b1);
+      require_low_difference(first, frames - 1);
+      check_binding();
+    end
+    check_counters();
+    expect_set_frame({8'd0, set_count[7:0], first[15:0]});
   endtask
 
   task automatic run_ahb_in_core_reset;
@@ -983,7 +1051,70 @@
         frames = set_first[set_count] + 2;
       end
     end
+    spare_bank_reset(frames);
     wait_frames_out(frames, 1'b1);
     check_binding();
     check_counters();
+  endtask
+
+  // Fabric reset while a transfer waits for the spare bank. Right after a set
+  // is put in force, the frames bound to the set before it still hold the
+  // other bank, so the next commit is captured and then waits. The reset
+  // must discard it, and the reset set follows once the bank is free.
+  task automatic spare_bank_reset(inout integer frames);
+    integer base_count;
+    integer held_frame;
+    reg error;
+    reg [31:0] value;
+
+    // a set put in force with frames in flight
+    wait_status(3'b111, 3'b000, 30000, "the transfer before the spare-bank case");
+    if (frames < frames_in + 6) begin
+      push_frames(frames, frames_in + 6 - frames);
+      frames = frames_in + 6;
+    end
+    wait_input(frames_in + 1, 0, 8000);
+    watch_set_frame();
+    base_count = set_count;
+    expect_shadow_set(SET_RESET);
+    note("commit of the reset tables with frames in flight");
+    commit_tables(RESP_OKAY, error);
+    wait_status(3'b111, 3'b000, 30000, "the reset set to be put in force");
+    wait_set_count(base_count + 1, 2000);
+    set_table[base_count + 1] = SET_RESET;
+    held_frame = set_first[base_count + 1] - 1;
+    if (held_frame < set_first[base_count]) begin
+      fail("bench sequence: no frame was bound to the set before, so the spare bank is free");
+    end
+
+    // the alternate set, captured while the last frame of the spare bank is still before the bit port
+    write_tables(SET_ALT, 3'd2);
+    commit_tables(RESP_OKAY, error);
+    wait_status(3'b100, 3'b100, 200, "the transfer of the alternate set to start");
+    repeat (8) @(negedge hclk);
+    if (frames_out >= held_frame) begin
+      fail($sformatf("bench sequence: frame %0d, the last on the spare bank, reached the bit port before the fabric reset", held_frame));
+    end
+    note($sformatf("fabric reset while the alternate set waits for frame %0d to release the spare bank", held_frame));
+    fabric_reset_pulse(2 + $urandom_range(1, 0));
+    read_register(ADDR_COMMIT, value);
+    if (value != 32'd1) begin
+      fail($sformatf("COMMIT 0x%08h after the fabric reset, expected 1", value));
+    end
+    expect_shadow_set(SET_RESET);
+
+    // the reset set alone follows
+    wait_status(3'b111, 3'b000, 30000, "the reset set to be put in force");
+    repeat (30) @(negedge hclk);
+    watch_set_frame();
+    watch_set_frame();
+    if (set_count != base_count + 2) begin
+      fail($sformatf("SET_FRAME counts %0d sets after set %0d, expected the reset set alone", set_count, base_count + 1));
+    end
+    set_table[base_count + 2] = SET_RESET;
+    note($sformatf("one set after the fabric reset, in force from frame %0d, which must decode with the reset set", set_first[base_count + 2]));
+    if (set_first[set_count] + 2 > frames) begin
+      push_frames(frames, set_first[set_count] + 2 - frames);
+      frames = set_first[set_count] + 2;
+    end
   endtask

@@ -49,8 +49,9 @@
   integer out_word = 0;
   reg match_reset = 1'b1;
   reg match_alt = 1'b1;
-  reg [1:0] allowed_sets = 2'b01;
-  reg [1:0] frame_match [0:FRAME_SLOTS-1];
+  reg match_low = 1'b1;
+  reg [2:0] allowed_sets = 3'b001;
+  reg [2:0] frame_match [0:FRAME_SLOTS-1];
   integer last_word_cycle [0:FRAME_SLOTS-1];
   integer ready_mode = READY_ALWAYS;
   integer ready_percent = 100;
@@ -169,6 +170,7 @@
     first_offer_seen = 1'b0;
     match_reset = 1'b1;
     match_alt = 1'b1;
+    match_low = 1'b1;
     ready_seen = 1'b0;
     idle_free_run = 0;
   endtask
@@ -268,32 +270,45 @@
       if (bit_data != word_alt_memory[index]) begin
         match_alt = 1'b0;
       end
-      if (!(match_reset && allowed_sets[0]) && !(match_alt && allowed_sets[1])) begin
-        fail($sformatf("frame %0d (vector %0d) word %0d is 0x%08h; reset tables give 0x%08h, alternate tables 0x%08h, allowed %b, whole-frame matches %b%b",
-                       frame, vector, out_word, bit_data, word_memory[index], word_alt_memory[index], allowed_sets,
-                       match_alt, match_reset));
+      if (bit_data != word_low_memory[index]) begin
+        match_low = 1'b0;
+      end
+      if (!(match_reset && allowed_sets[0]) && !(match_alt && allowed_sets[1]) && !(match_low && allowed_sets[2])) begin
+        fail($sformatf("frame %0d (vector %0d) word %0d is 0x%08h; reset tables give 0x%08h, alternate tables 0x%08h, low-beta tables 0x%08h, allowed %b, whole-frame matches %b%b%b",
+                       frame, vector, out_word, bit_data, word_memory[index], word_alt_memory[index], word_low_memory[index],
+                       allowed_sets, match_low, match_alt, match_reset));
       end
       out_word = out_word + 1;
       take_cycle = cycle;
       word_pause = (out_word + frames_out) % 4;
       if (out_word == FRAME_WORDS) begin
-        frame_match[frame % FRAME_SLOTS] = {match_alt, match_reset};
+        frame_match[frame % FRAME_SLOTS] = {match_low, match_alt, match_reset};
         last_word_cycle[frame % FRAME_SLOTS] = cycle;
         frames_out = frames_out + 1;
         out_word = 0;
         first_offer_seen = 1'b0;
         match_reset = 1'b1;
         match_alt = 1'b1;
-        if (frame_match[frame % FRAME_SLOTS] == 2'b11) begin
-          note($sformatf("frame %0d (vector %0d) sent, same words with both sets", frame, vector));
-        end else if (frame_match[frame % FRAME_SLOTS] == 2'b10) begin
-          note($sformatf("frame %0d (vector %0d) sent, alternate set", frame, vector));
-        end else begin
-          note($sformatf("frame %0d (vector %0d) sent, reset set", frame, vector));
-        end
+        match_low = 1'b1;
+        note($sformatf("frame %0d (vector %0d) sent, %s", frame, vector,
+                       set_names(frame_match[frame % FRAME_SLOTS] & {allowed_sets[2], 2'b11})));
       end
     end
   endtask
+
+  // names of the sets that a whole frame matched
+  function automatic string set_names(input [2:0] matched);
+    case (matched)
+      3'b001: set_names = "reset set";
+      3'b010: set_names = "alternate set";
+      3'b100: set_names = "low-beta set";
+      3'b011: set_names = "same words with both sets";
+      3'b101: set_names = "same words with the reset and the low-beta set";
+      3'b110: set_names = "same words with the alternate and the low-beta set";
+      3'b111: set_names = "same words with all three sets";
+      default: set_names = "no set";
+    endcase
+  endfunction
 
   // bit_ready patterns
   task automatic drive_ready;

@@ -41,3 +41,18 @@ def read_values(path):
         if line and not line.startswith("//"):
             values.append(int(line, 16))
     return values
+
+
+def sync_files(files, folder, check, report=print):
+    """Write each text file into folder, or with check count those that differ on disk."""
+    stale = 0
+    for file_name, text in files.items():
+        path = Path(folder) / file_name
+        if check:
+            if not path.exists() or path.read_text() != text:
+                report(f"STALE {path}")
+                stale += 1
+        else:
+            path.parent.mkdir(parents=True, exist_ok=True)
+            path.write_text(text)
+    return stale

@@ -439,16 +439,7 @@ def main(argv=None):
     for name in options.only or list(GENERATORS):
         start = time.time()
         files = GENERATORS[name]()
-        folder = Path(options.out) / name
-        for file_name, text in files.items():
-            path = folder / file_name
-            if options.check:
-                if not path.exists() or path.read_text() != text:
-                    report(f"STALE {path}")
-                    stale += 1
-            else:
-                folder.mkdir(parents=True, exist_ok=True)
-                path.write_text(text)
+        stale += hexfile.sync_files(files, Path(options.out) / name, options.check, report)
         report(f"{name}: {len(files)} files {'checked' if options.check else 'written'} "
                f"in {time.time() - start:.1f} s")
     if options.check:

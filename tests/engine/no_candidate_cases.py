@@ -97,16 +97,7 @@ def main():
     parser.add_argument("--check", action="store_true", help="compare with the files on disk, write nothing")
     options = parser.parse_args()
 
-    stale = 0
-    for name, text in cases().items():
-        path = FOLDER / name
-        if options.check:
-            if not path.exists() or path.read_text() != text:
-                print(f"STALE {path}")
-                stale += 1
-        else:
-            FOLDER.mkdir(parents=True, exist_ok=True)
-            path.write_text(text)
+    stale = hexfile.sync_files(cases(), FOLDER, options.check)
     print(f"{stale} stale files" if options.check else f"{FOLDER}: written")
     return 1 if stale else 0
 
