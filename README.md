@@ -68,13 +68,13 @@ fakeram views with a 10% derate, so it is an estimate.
 | model tests (`make model-test`) | 32 pass | |
 | SISO unit bench, 400 codewords | pass at P = 4 to 8 | |
 | signoff `bench`, 12 runs each | 12 pass | 12 pass |
-| signoff `coverage` | 600 of 600 lines, 359 of 359 branches | 99.8% of lines, 99.9% of branches (one exclusion with its reason) |
-| signoff `mutants` | passes in CI: 29 of 30; control 14 of 20 (70%, at the bar), each of the 6 survivors argued equivalent in `tb/btc_engine_tb.rst`; passes in the whole runs of engine-11 (control 75%) | passes: 28 of 30, control 19 of 20 |
+| signoff `coverage` | 600 of 600 lines, 359 of 359 branches | 1,506 of 1,506 lines, 837 of 837 branches (one exclusion with its reason) |
+| signoff `mutants` | passes: 29 of 30, control 15 of 20 (75%), each of the 6 survivors argued equivalent in `tb/btc_engine_tb.rst` | passes: 30 of 30, control 19 of 20, the survivor argued equivalent in `tests/top/notes.rst` |
 | idle gate enable from flops only (`scripts/check_gate_enable.py`) | pass | |
 | top ports at most 2 gates before a flop (`scripts/port_depth.py`) | | pass |
 | own checks on their bad cases | 30 pass | |
 
-The function figures come from `make ci` on a clean checkout of commit f2c6cba (`signoff run --only lock,design,bench,coverage,mutants`).
+The function figures come from `make ci` on a clean checkout of commit 9eab13b (`signoff run --only lock,design,bench,coverage,mutants`), which took 23 minutes beside the top's detailed route.
 Engine bench runs are named `+test=a,b`: a run may hold
 several tests with a short core reset between them (`tb/btc_engine_tb.rst`).
 The top bench's runs and checks are listed in `tests/top/notes.rst`.
@@ -99,7 +99,7 @@ with NumPy.
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels and the own checks |
 | `python3 -m model.btc.vectors` | writes the vectors in `tests/cases` from the reference model |
 
-`make ci` took 21 minutes on a clean checkout of commit 5bef9c6 on this 15-core machine while the engine's placement and clock tree ran beside it (34 minutes for f2c6cba beside a global route); the mutation checks, coverage and the engine's placement take most of it. The engine's function checks run alone first, because the tool's equivalence proof of one control mutant has a fixed CPU-time limit that it missed when the machine was fully loaded.
+`make ci` took 23 minutes on a clean checkout of commit 9eab13b on this 15-core machine while the top's detailed route ran beside it on 8 threads (21 minutes for 5bef9c6 beside the engine's placement); the mutation checks, coverage and the engine's placement take most of it. The engine's function checks run alone first, because the tool's equivalence proof of one control mutant has a fixed CPU-time limit that it missed when the machine was fully loaded.
 
 `build/` holds every result and is rebuilt by content: a stage runs again
 when the hash of its inputs changes.
