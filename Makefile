@@ -19,6 +19,8 @@ all: lib check-cells-selftest engine-ci top-ci
 # A stage runs only when the hash of its inputs differs from its stamp,
 # because the checkout is laid out anew while build/ may survive.
 # $(call stage,stamp,key output,inputs,command)
+# A failed command leaves no stamp, also inside an && list, which set -e
+# lets through.
 define stage
 	@mkdir -p $(dir $(1))
 	@hash=$$(sha256sum $(3) | sha256sum | cut -d' ' -f1); \
@@ -27,7 +29,7 @@ define stage
 	else \
 	  rm -f $(1); \
 	  echo "$(notdir $(1)): running"; \
-	  $(4); \
+	  $(4) || { echo "$(notdir $(1)): FAILED"; exit 1; }; \
 	  echo "$$hash" > $(1); \
 	fi
 endef
@@ -102,7 +104,7 @@ engine-views: engine-place
 	  $(BUILD)/stamps/engine-place flow/scripts/write_views.tcl flow/scripts/abstract_pins.py scripts/check_abstract.py,\
 	  for corner in slow fast; do \
 	    $(call orfs,btc_engine,run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	      VIEW_CORNER=$$corner VIEW_DATABASE=3_5_place_dp.odb VIEW_DIR=$(ENGINE_VIEWS)); \
+	      VIEW_CORNER=$$corner VIEW_DATABASE=3_5_place_dp.odb VIEW_DIR=$(ENGINE_VIEWS)) || exit 1; \
 	  done)
 
 # Top

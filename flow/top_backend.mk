@@ -78,7 +78,7 @@ top-final: top-route
 
 # Timing ECO on the routed database, as the flow variant eco
 # The top routes only the nets at the changed cells again, since taking up
-# every wire would repeat its three-hour detailed route.
+# every wire would repeat most of its detailed route (1 h 43 min in top-11).
 TOP_ECO_SETTINGS = $(ECO_SETTINGS) ECO_HOLD_MARGIN=10 ECO_ROUTE=incremental
 
 top-eco: top-final

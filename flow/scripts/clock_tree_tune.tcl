@@ -24,6 +24,19 @@ proc btc_flop_arrivals {} {
   return $arrivals
 }
 
+# Clock arrival at a register as sign-off measures it
+# The mean of mean_clock_arrival is of the midpoints between each register's
+# early and late arrival at the corner, so a register is compared by its own
+# midpoint. Its late arrival alone reads about 5% of the latency later.
+proc btc_clock_arrival {pin clock corner} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock $corner]} {
+    error "no arrival of $clock at [get_full_name $pin] at the $corner corner"
+  }
+  return [sta::time_sta_ui [dict get $times $clock $corner]]
+}
+
 # Names of the flops clocked below a net, through buffers and gates
 proc btc_flops_below {net} {
   set flops {}
@@ -256,23 +269,30 @@ proc btc_split_clock_net {inst} {
 # Delay clock pins to a target arrival with a chain of buffers
 # Buffers are added one at a time until one has been timed in the chain,
 # then in batches of most of the gap that is left.
-proc btc_delay_pins {pin_names target cell location name} {
+# A target from mean_clock_arrival is reached by the register's midpoint
+# arrival at the clock and corner given, any other by its late arrival.
+proc btc_delay_pins {pin_names target cell location name {clock ""} {corner ""}} {
   set pins [get_pins $pin_names]
   set pin [get_pins [lindex $pin_names 0]]
+  if {$clock eq ""} {
+    set arrival {get_property $pin arrival_max_rise}
+  } else {
+    set arrival {btc_clock_arrival $pin $clock $corner}
+  }
   set count 0
-  while {[get_property $pin arrival_max_rise] < $target - 10.0} {
-    set before [get_property $pin arrival_max_rise]
+  while {[eval $arrival] < $target - 10.0} {
+    set before [eval $arrival]
     insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net
     btc_estimate
     incr count
     if {$count > 80} {
-      error "[lindex $pin_names 0] stays [format %.1f [expr {$target - [get_property $pin arrival_max_rise]}]] ps short of its target"
+      error "[lindex $pin_names 0] stays [format %.1f [expr {$target - [eval $arrival]}]] ps short of its target"
     }
-    set step [expr {[get_property $pin arrival_max_rise] - $before}]
+    set step [expr {[eval $arrival] - $before}]
     if {$count < 2 || $step < 2.0} {
       continue
     }
-    set more [expr {int(0.8 * ($target - [get_property $pin arrival_max_rise]) / $step)}]
+    set more [expr {int(0.8 * ($target - [eval $arrival]) / $step)}]
     for {set index 0} {$index < $more} {incr index} {
       insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net
       incr count
@@ -342,7 +362,7 @@ proc btc_balance_port_registers {clock corner limit cell} {
   set late 0
   set spread 0.0
   foreach pin $pins {
-    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    set offset [expr {[btc_clock_arrival $pin $clock $corner] - $mean}]
     set spread [expr {max($spread, abs($offset))}]
     if {$offset < -$limit} {
       lappend early $pin
@@ -361,7 +381,7 @@ proc btc_balance_port_registers {clock corner limit cell} {
     set iterm [sta::sta_to_db_pin $pin]
     lassign [lrange [$iterm getAvgXY] 1 2] x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.0}]]
-    incr added [btc_delay_pins [list $name] $mean $cell $location port_clock_delay]
+    incr added [btc_delay_pins [list $name] $mean $cell $location port_clock_delay $clock $corner]
   }
   puts "Port register delay buffers: $added"
 }
@@ -435,7 +455,7 @@ proc btc_advance_port_round {clock corner limit cell} {
   set mean [mean_clock_arrival $clock $corner]
   set groups {}
   foreach pin [btc_port_register_clock_pins $clock] {
-    if {[get_property $pin arrival_max_rise] - $mean > $limit} {
+    if {[btc_clock_arrival $pin $clock $corner] - $mean > $limit} {
       set iterm [sta::sta_to_db_pin $pin]
       dict lappend groups [[$iterm getNet] getName] $iterm
     }
@@ -488,7 +508,7 @@ proc btc_advance_port_round {clock corner limit cell} {
       btc_estimate
       set offset 0.0
       foreach pin $pins {
-        set offset [expr {max($offset, abs([get_property $pin arrival_max_rise] - $mean))}]
+        set offset [expr {max($offset, abs([btc_clock_arrival $pin $clock $corner] - $mean))}]
       }
       if {$offset < $best_offset} {
         set best $ancestor

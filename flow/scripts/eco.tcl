@@ -105,7 +105,7 @@ foreach item [lsort -real -index 0 $order] {
         }
       } elseif {[dict exists $port_pins [string map {\\ {}} [$inst getName]]]} {
         set pin [dict get $port_pins [string map {\\ {}} [$inst getName]]]
-        lappend offsets [expr {[get_property $pin arrival_max_rise] - $mean}]
+        lappend offsets [expr {[btc_clock_arrival $pin core_clk slow] - $mean}]
       }
     }
   }
