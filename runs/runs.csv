@@ -81,3 +81,6 @@ top-10-trial,2026-12-22,btc_top,global route (new grid),,,,0,,,,,52b1bf3
 engine-11,2026-12-22,btc_engine,sign-off (SIGNOFF PASS),6.5,0,5.9,,0,,28157,73512,2e52b85
 top-10,2026-12-22,btc_top,clock tree after repair (engine-11 views),-50.4,-52,9.9,,,127590,,,7188433
 top-10,2026-12-22,btc_top,global route,,,,0,,128248,,,7188433
+top-11,2026-12-23,btc_top,detailed route,,,,,0,,,,7188433
+top-11,2026-12-23,btc_top,final report (routed base),-39.4,-2063,,,0,128248,,47266,7188433
+top-11,2026-12-23,btc_top,sign-off of the routed base (SIGNOFF FAIL),-39.4,-2100,-57.9,,0,,173558,,7188433

@@ -18,15 +18,13 @@ review or a failing test. The engine gives **SIGNOFF PASS**: with the ECO
 stage on its routed database it closed setup (+6.5 ps), hold (+5.9 ps),
 port-register skew (29.1 ps), clock slew and signal slew, and its own
 checks pass (runs/engine-11.rst, a build of commit 2e52b85, not yet a
-clean-checkout `make signoff`). The top is open. Its last sign-off run
-(runs/top-09.rst) failed on IR drop (4.96% at one engine), its power
-record, setup (-70.4 ps) and hold, slew, clock skew and slew, the engine
-LEF match, DRC at one engine corner, LVS shorts and the levels check. Its
-grid has since been made dense on M7 to M9, which a grid-only analysis
-puts at 1.75% (runs/top-10.rst), and the ECO stage, the engine abstract
-that is the same at every stage, the bench and crossing fixes and the tree
-changes all wait for a routed top: its detailed route takes about 3 hours
-and has not been run on the new grid. Open items stand in
+clean-checkout `make signoff`). The top is open. Routed on its dense
+M7 to M9 grid against engine-11's views (runs/top-11.rst), it passes every
+layout check at sign-off for the first time: LVS, DRC, the engine LEF
+match, the levels check and IR drop (1.71% against 2.1%). Before its ECO it
+misses setup (-39.4 ps), hold (-57.9 ps at the fast corner), port-register
+skew (73.8 ps, traced to the tree script's measurement), one clock pin's
+slew and signal slew on 243 pins. Open items stand in
 `signoff/pending`.
 
 ## Targets and measured results
@@ -48,14 +46,14 @@ and has not been run on the new grid. Open items stand in
 | hold buffers | under 10% of cell area | 9.37% in the engine after the ECO (11,962 buffers) | engine-11 | 2e52b85 |
 | SLVT share | under 25% per level | 1.2% in the engine after the ECO | engine-11 | 2e52b85 |
 | withdrawn cells | none in any netlist | none in the synthesized, tree, routed and ECO engine netlists | engine-11 | 2e52b85 |
-| top setup after the tree | | -3.8 ps, hold +9.7 ps (placement parasitics, routed engine views), 8,458 hold buffers | top-08 | 4d87f8b |
-| top global route | no overflow | no overflow, 706,896 um of wire | top-08 | 4d87f8b |
-| top detailed route | no DRC marker | 0 markers after 7 passes (3 h 8 min on 8 threads, 26 GB peak) | top-08 | 4d87f8b |
-| top timing after routing | no violation at sign-off | setup -113.6 ps (TNS -19.5 ns), hold -30.8 ps, 393 slew violations, flow's final report, no repair after routing | top-08 | 4d87f8b |
-| top IR drop | at most 2.1% | 4.96% at sign-off on the old grid (top-09); 1.75% in a grid-only analysis of the new grid, not signed off | top-09, top-10 | 5bef9c6, 52b1bf3 |
+| top setup after the tree | | -50.4 ps, hold +9.9 ps (placement parasitics, engine-11 views), 8,695 hold buffers | top-10 | 7188433 |
+| top global route | no overflow | no overflow, 705,128 um of wire | top-10 | 7188433 |
+| top detailed route | no DRC marker | 0 markers after 8 passes (1 h 43 min on 8 threads, 27.5 GB peak); signoff drc and lvs pass | top-11 | 7188433 |
+| top timing after routing | no violation at sign-off | setup -39.4 ps, hold -57.9 ps at the fast corner, port-register skew 73.8 ps, 243 slew violations, at sign-off before the ECO | top-11 | 7188433 |
+| top IR drop | at most 2.1% | 1.71% on VDD, 1.74% on VSS at sign-off (293.2 mW) | top-11 | 7188433 |
 | top hold buffers | under 10% of cell area | 8.95% in the routed top | top-08 | 4d87f8b |
-| flat timing of the top with four engines | no violation | func: setup -147.8 ps, hold -33.2 ps; shift: hold -10.1 ps | top-08 with engine-08 | 4d87f8b |
-| sign-off | SIGNOFF PASS at every level | engine SIGNOFF PASS (29 checks) with its own checks passing; top SIGNOFF FAIL on the old grid (18 pass; ir, record failed, 9 open), not yet rerun | engine-11, top-09 | 2e52b85, 5bef9c6 |
+| flat timing of the top with four engines | no violation | func: setup -80.6 ps, hold -14.3 ps; shift: hold -9.7 ps | top-09 with engine-10 | 5bef9c6 |
+| sign-off | SIGNOFF PASS at every level | engine SIGNOFF PASS (29 checks) with its own checks passing; top SIGNOFF FAIL before its ECO: 21 pass, slack, clocks, electrical and record open, and five checks failed only on pending rows that no longer matched | engine-11, top-11 | 2e52b85, 7188433 |
 
 The commit column gives the RTL and constraints that each run used. Slack
 before extraction rests on estimated parasitics and on the typical-only
