@@ -618,8 +618,8 @@ signals on M1 to M7; M8 and M9 carry power. The top joins the engines' M6
 grid from M9 through M8 and M7. Above M6 every metal has 0.4 ohm a square,
 so the top's M7 straps stand every 5.4 um and its M8 and M9 straps are
 1.8 um wide, every 6 um and 6.25 um, with every eighth M9 pair under the
-50 um bump array. A grid of single straps every 21.6 um on M8 and 50 um on
-M9 dropped 4.96% at an engine. The 3% static IR budget is shared: 2.1% for
+50 um bump array. This grid drops 1.71% at sign-off, where single straps
+every 21.6 um on M8 and 50 um on M9 dropped 4.96% at an engine. The 3% static IR budget is shared: 2.1% for
 the top (bump to engine pin) and 0.8% for the engine (pin to cell), with 5 mW
 per 64x256, 3 mW per two-port and 9 mW per 256x256 macro.
 

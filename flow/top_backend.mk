@@ -77,9 +77,10 @@ top-final: top-route
 	  --approved $(BUILD)/lib/approved_cells.txt --withdrawn $(BUILD)/lib/withdrawn_cells.txt
 
 # Timing ECO on the routed database, as the flow variant eco
-# The top routes only the nets at the changed cells again, since taking up
-# every wire would repeat most of its detailed route (1 h 43 min in top-11).
-TOP_ECO_SETTINGS = $(ECO_SETTINGS) ECO_HOLD_MARGIN=10 ECO_ROUTE=incremental
+# The top takes up every signal wire too. Its incremental route took up 39%
+# of the nets, needed as long for its first pass as the full route and
+# stopped in its third on a pin without access points (top-11).
+TOP_ECO_SETTINGS = $(ECO_SETTINGS) ECO_HOLD_MARGIN=10 ECO_ROUTE=full
 
 top-eco: top-final
 	$(call stage,$(TOP_BACKEND_STAMPS)/top-eco,$(TOP_FINAL_RESULTS)/6_final.gds,\

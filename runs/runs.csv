@@ -84,3 +84,6 @@ top-10,2026-12-22,btc_top,global route,,,,0,,128248,,,7188433
 top-11,2026-12-23,btc_top,detailed route,,,,,0,,,,7188433
 top-11,2026-12-23,btc_top,final report (routed base),-39.4,-2063,,,0,128248,,47266,7188433
 top-11,2026-12-23,btc_top,sign-off of the routed base (SIGNOFF FAIL),-39.4,-2100,-57.9,,0,,173558,,7188433
+top-11,2026-12-23,btc_top,ECO repair at the estimate (incremental route),11.2,0,10.0,,,,,,5c305e8
+top-11,2026-12-23,btc_top,ECO incremental detailed route (stopped DRT-1231 in pass 3),,,,,2355,,,,5c305e8
+top-11,2026-12-23,btc_top,flat timing func with engine-11,-172.5,-3718,-57.9,,,,,,950d40d

@@ -88,3 +88,50 @@ tree against a bias of about 5% of the latency, and they came out early.
 ``flow/scripts/clock_tree_tune.tcl`` now measures port registers by their
 midpoint (``btc_clock_arrival``), in the tree stage and in the ECO. The
 tree stage of this run was built before that change.
+
+ECO attempts
+------------
+
+A first ECO run on the routed base, with the old measurement, was stopped
+during its detailed route. A second, with the midpoint measurement and the
+incremental route (``ECO_ROUTE=incremental``), repaired the top at its
+estimate from setup -39.4 ps and hold -57.9 ps to +11.2 ps and +10.0 ps,
+with 2,180 hold buffers, 102 delay buffers on the 37 early port registers and
+one delay-chain buffer taken out above the bit port's word. It changed 2,420
+cells and 4,270 nets, and with the nets of their neighbours took up 19,680
+of 49,950 nets. Its first route pass took as long as the full route's and
+left 26,791 markers (18,245 in the full route), the second 2,355, and the
+third stopped on a pin that had lost its access points::
+
+   [ERROR DRT-1231] Pin u_slicer.decision_words\[6\]\[53\]$_DFF_P_/D does not have access point
+
+OpenROAD returns only the message code to the script, not the pin, so the
+ECO cannot take up that pin's net and go on. It now stops with a plain reason
+on DRT-1231, and the top's ECO takes up every signal wire, as the engine's
+does. That run was started and had not finished when this record was
+written, so the top after its ECO is not signed off.
+
+Flat timing
+-----------
+
+``make own-flat-func`` on this run's sign-off netlist and parasitics and
+engine-11's gave, in the functional mode::
+
+   [flat_timing] fast hold: WNS -57.86 ps, TNS -4729.83 ps
+   problem: slow setup: negative slack, WNS -172.47 ps, TNS -3717.94 ps
+
+Hold is the top's own miss. Setup is worse than the -39.4 ps that the
+engine's views give: the worst paths run from the west load link's FIFO
+into ``u_engine0/u_loader.block_level``, with 380 ps in the engine's first
+input buffer (``u_engine0/hold15490``). The script also reported 4,066
+drivers without parasitics, which points at the nets that cross the
+engines' edges, so this figure is not yet trusted. ``own-flat-shift`` did
+not run, since make stopped at the first failure.
+
+Not done
+--------
+
+The top's ECO, its sign-off and own checks on the ECO result, and a reading
+of the flat setup paths and the nets without parasitics are left open. The
+tree stage of this run was built before the midpoint measurement, which a
+rebuild will use.

@@ -237,11 +237,9 @@ proc eco_take_up {nets} {
 }
 
 # Take up the wires and route them again from their guides
-# In full mode every signal wire is taken up. In incremental mode only the
-# nets found above are, and a pin that the router still finds without an
-# access point (DRT-1231) has its net and neighbours taken up for one more
-# attempt. Extraction in the same session dropped the router's patches, so
-# the base's parasitics are the ones read above (engine-11).
+# In full mode every signal wire is taken up, in incremental mode only the
+# nets found above. Extraction in the same session dropped the router's
+# patches, so the base's parasitics are the ones read above (engine-11).
 if {$::env(ECO_ROUTE) eq "full"} {
   set reroute [$block getNets]
 } else {
@@ -253,16 +251,15 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_repo
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-for {set attempt 1} {[catch {log_cmd detailed_route {*}$route_args} message]} {incr attempt} {
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-    error $message
+
+# Stop with a plain reason where a kept pin lost its access points
+# Both incremental routes so far stopped so (DRT-1231), at the engine and
+# at the top, on pins whose wires had been kept.
+if {[catch {log_cmd detailed_route {*}$route_args} message]} {
+  if {[string match "*DRT-1231*" $message]} {
+    error "ECO route $::env(ECO_ROUTE): a kept pin has no access point (DRT-1231); route with ECO_ROUTE=full"
   }
-  set iterm [$block findITerm $pin]
-  if {$iterm == "NULL"} {
-    error "ECO route: no pin $pin in the block ($message)"
-  }
-  set nets [eco_neighbour_nets [$iterm getInst]]
-  puts "ECO route attempt $attempt stopped at $pin: [eco_take_up $nets] more nets taken up"
+  error $message
 }
 if {![design_is_routed]} {
   error "ECO left unrouted nets"

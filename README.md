@@ -24,7 +24,8 @@ layout check at sign-off for the first time: LVS, DRC, the engine LEF
 match, the levels check and IR drop (1.71% against 2.1%). Before its ECO it
 misses setup (-39.4 ps), hold (-57.9 ps at the fast corner), port-register
 skew (73.8 ps, traced to the tree script's measurement), one clock pin's
-slew and signal slew on 243 pins. Open items stand in
+slew and signal slew on 243 pins. Its ECO's incremental route stopped on
+DRT-1231, and the ECO with every wire taken up has not finished. Open items stand in
 `signoff/pending`.
 
 ## Targets and measured results
@@ -91,7 +92,7 @@ with NumPy.
 | `make engine-place`, `make top-place` | one level through placement |
 | `make engine-cts engine-route engine-final engine-handoff` | the engine's clock tree, route, GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make top-cts top-grt top-route top-final` | the top's clock tree, route and GDS against the engine's views |
-| `make engine-eco`, `make top-eco` | the routed level's ECO (`flow/scripts/eco.tcl`): clock cells upsized for clock slew, buffers taken out of the delay chains above late port registers, slew, setup and hold repaired, the nets routed again (every signal net at the engine, the nets at the changed cells at the top), and the result finished to GDS as the flow variant `eco` beside `base`; the hand-off views, sign-off and own checks read `eco` |
+| `make engine-eco`, `make top-eco` | the routed level's ECO (`flow/scripts/eco.tcl`): clock cells upsized for clock slew, buffers taken out of the delay chains above late port registers, slew, setup and hold repaired, every signal net routed again from its guides, and the result finished to GDS as the flow variant `eco` beside `base`; the hand-off views, sign-off and own checks read `eco` |
 | `make engine-signoff`, `make top-signoff` | the whole `signoff run` of one level |
 | `make own-checks` | the project's own checks on the routed levels (`doc/own_checks.rst`) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels and the own checks |
