@@ -53,7 +53,7 @@ DRT-1231, and the ECO with every wire taken up has not finished. Open items stan
 | top timing after routing | no violation at sign-off | setup -39.4 ps, hold -57.9 ps at the fast corner, port-register skew 73.8 ps, 243 slew violations, at sign-off before the ECO | top-11 | 7188433 |
 | top IR drop | at most 2.1% | 1.71% on VDD, 1.74% on VSS at sign-off (293.2 mW) | top-11 | 7188433 |
 | top hold buffers | under 10% of cell area | 8.95% in the routed top | top-08 | 4d87f8b |
-| flat timing of the top with four engines | no violation | func: setup -80.6 ps, hold -14.3 ps; shift: hold -9.7 ps | top-09 with engine-10 | 5bef9c6 |
+| flat timing of the top with four engines | no violation | func: setup -172.5 ps, hold -57.9 ps, 4,066 drivers without parasitics; shift not run | top-11 with engine-11 | 7188433 |
 | sign-off | SIGNOFF PASS at every level | engine SIGNOFF PASS (29 checks) with its own checks passing; top SIGNOFF FAIL before its ECO: 21 pass, slack, clocks, electrical and record open, and five checks failed only on pending rows that no longer matched | engine-11, top-11 | 2e52b85, 7188433 |
 
 The commit column gives the RTL and constraints that each run used. Slack
