@@ -561,16 +561,22 @@ The top is then 10 (west column) + 4 x 153.36 + 4 x 11.88 + 139.75
 828.36 x 209.52 um (173,558 um2), an aspect ratio of 3.95. The top runs
 up to top-03 placed the 154.44 x 183.60 um engine of the RTL before the
 freeze and are 832.68 x 209.52 um (174,463 um2). Both are within the goal of
-175,000 um2. The top's own logic synthesizes to about 35,300 cells against
-15,000 estimated, most of it in the demapper's double buffer, the frame-store
-registers, the slicer's decision store and the load links.
+175,000 um2. The top's own logic synthesizes to 35,496 cells (run top-05,
+the frozen RTL) against 15,000 estimated, most of it in the demapper's double
+buffer, the frame-store registers, the slicer's decision store and the load
+links. The cell counts of the requirements are estimates, and the planned
+sizes were corrected after the first synthesis, so the measured counts stand
+beside them and are not a limit.
 
 Engine pins: ``ld_`` on the north edge; ``dec_``, ``cfg_`` and ``st_`` on the
 south edge; scan on the west edge; all within the engine's centre third. The
 north channel carries the sample path (west half) and the load links, the
 south channel the decision reads, the configuration broadcast and the bit
 path (east half). Every long link is registered at both ends, and every top
-port is registered within 20 um of its pin.
+port on the core clock is registered within 20 um of its pin. The AHB-Lite
+inputs have 1,250 ps of the 2,500 ps fabric cycle, so they may pass the
+address-phase decode before their first register, as the inputs of an
+AHB-Lite slave usually do.
 
 The port registers are arranged so that each output leaves a flop and each
 input reaches its first flop through at most one gate of its own:
@@ -601,7 +607,12 @@ or two cells, and the ERROR response adds one more behind its gate. The
 top's synthesis must read the sources with the slang option
 ``--best-effort-hierarchy``, because slang otherwise flattens every module
 at elaboration and the attribute is lost. ``scripts/port_depth.py`` counts
-the cells between each port and its nearest flop.
+the cells between each port and its nearest flop. It holds the core-clock
+inputs and ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans`` to two cells and
+the address-phase inputs to ten (the decode takes eight), fails on an input
+that falls in no class, and requires ``ahb_hburst``, ``ahb_hprot`` and
+``ahb_hmastlock`` to drive nothing. Clocks, resets and the scan inputs are
+listed with their reasons and not judged.
 
 Inside the engine the four 64x256 macros stand in its corners, mirrored so
 that their pin edges face a central logic column. The channel memories are in

@@ -169,5 +169,23 @@ run_case abstract_pins pass "check_abstract: PASS" \
 run_case abstract_missing fail "No such file" \
   $PYTHON scripts/check_abstract.py $ABSTRACT_CASES/no_such_abstract.lef --tech $TECH_LEF --top-layer M6
 
+# Port depth of a small top
+port_case() {
+  local folder=$1 work=$2
+  shift 2
+  $PYTHON scripts/port_depth.py --rtl $CASES/$folder --top port_depth_case \
+    --core smp_valid smp_data --control ahb_hsel --decode ahb_haddr --decode-limit 4 --ignored \
+    --outputs smp_ready bit_data ahb_hrdata --work "$WORK/$work" --exclude "clk=core clock" "hclk=fabric clock" "$@"
+}
+run_case port_depth_good pass "PORT DEPTH PASS" port_case port_depth_good port_good "rst_n=core reset"
+run_case port_depth_core_deep fail "smp_valid +core +3 +FAIL: over 2" \
+  port_case port_depth_core_deep port_core_deep "rst_n=core reset"
+run_case port_depth_decode_deep fail "ahb_haddr +decode +5 +FAIL: over 4" \
+  port_case port_depth_decode_deep port_decode_deep "rst_n=core reset"
+run_case port_depth_unknown_port fail "rst_n +none +1 +FAIL: in no class" \
+  port_case port_depth_good port_unknown
+run_case port_depth_missing_rtl fail "no RTL folder" \
+  port_case port_depth_no_such_case port_missing "rst_n=core reset"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -35,7 +35,8 @@ DRT-1231, and the ECO with every wire taken up has not finished. Open items stan
 | sustained throughput | 1 frame per 1,200 cycles | 1,164.5 cycles per frame, bit-exact | top bench `test=workload` | 4d87f8b |
 | half-iteration | at most 290 cycles | 290 cycles | engine bench, all runs | 59eabc1 |
 | block | 2,352 cycles (plan) | 2,329 cycles | engine bench | 59eabc1 |
-| engine size | about 27,000 cells | 59,355 cells and 8,502 flops after synthesis, at P = 4 (the smallest setting) | engine-08 | 59eabc1 |
+| engine size | about 27,000 cells | 59,355 cells and 8,502 flops after synthesis, at P = 4 (the smallest setting); the estimate was corrected after the first synthesis (specification, sizes from synthesis) | engine-08 | 59eabc1 |
+| top size | about 15,000 cells of the top's own logic | 35,496 cells after synthesis; the estimate was corrected after the first synthesis (specification, floorplan section) | top-05 | 4d87f8b |
 | engine outline | at most 28,400 um2 | 153.36 x 183.60 um (28,157 um2) at 53% | engine-08 | 59eabc1 |
 | top outline | at most 175,000 um2 | 828.36 x 209.52 um (173,558 um2) | top-05 | 4d87f8b |
 | engine setup | no violation at sign-off | +6.5 ps at the slow corner, extracted, after the ECO | engine-11 | 2e52b85 |
@@ -70,7 +71,7 @@ fakeram views with a 10% derate, so it is an estimate.
 | signoff `coverage` | 600 of 600 lines, 359 of 359 branches | 1,506 of 1,506 lines, 837 of 837 branches (one exclusion with its reason) |
 | signoff `mutants` | passes: 29 of 30, control 15 of 20 (75%), each of the 6 survivors argued equivalent in `tb/btc_engine_tb.rst` | passes: 30 of 30, control 19 of 20, the survivor argued equivalent in `tests/top/notes.rst` |
 | idle gate enable from flops only (`scripts/check_gate_enable.py`) | pass | |
-| top ports at most 2 gates before a flop (`scripts/port_depth.py`) | | pass |
+| top ports before their first flop (`scripts/port_depth.py`): core-clock and AHB-Lite control inputs at most 2 gates, address-phase inputs at most 10 (deepest 8) | | pass |
 | own checks on their bad cases | 30 pass | |
 
 The function figures come from `make ci` on a clean checkout of commit 9eab13b (`signoff run --only lock,design,bench,coverage,mutants`), which took 23 minutes beside the top's detailed route.
