@@ -26,11 +26,13 @@ export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 
 # Global route
-# Repair after global routing moves cells in the strips, and the incremental
-# route that follows it accepts no overflow: it stopped the run with
-# GRT-0232 (top-05). Timing left after routing is repaired by ECO.
+# Slew, capacitance, setup and hold are repaired again on the global routes.
+# The placement estimate put hold 68 ps and the long scan-enable nets over
+# 380 ps of slew away from the routed top, while the global-route estimate
+# gives the routed hold within 13 ps (top-12). Its setup estimate is about
+# 45 ps pessimistic, so setup repair here errs on the safe side.
 export MIN_CLK_ROUTING_LAYER = M4
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(BTC_SCRIPTS)/top_grt_pre.tcl
 
 # Final layout
