@@ -24,7 +24,8 @@ backend = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 engine-cts: $(ENGINE_PLACED)
 	$(call stage,$(ENGINE_BACKEND_STAMPS)/engine-cts,$(ENGINE_BACKEND_RESULTS)/4_cts.odb,\
 	  $(ENGINE_BACKEND_RESULTS)/3_5_place_dp.odb $(ENGINE_BACKEND_CONFIG) flow/scripts/engine_rc.tcl \
-	  flow/scripts/engine_cts_pre.tcl flow/scripts/engine_cts.tcl flow/scripts/clock_tree_tune.tcl,\
+	  flow/scripts/engine_cts_pre.tcl flow/scripts/engine_cts.tcl flow/scripts/clock_tree_tune.tcl \
+	  flow/scripts/scan_reorder.tcl,\
 	  $(call backend,do-3_place do-3_place.sdc do-4_1_cts do-4_cts))
 
 # Global and detailed route, fill cells

@@ -108,6 +108,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Order the scan chains by clock leaf
+# Flops on one leaf share their clock, so their shift paths need no hold
+# buffers against the skew between leaves.
+source $::env(BTC_ROOT)/flow/scripts/scan_reorder.tcl
+btc_reorder_scan_chains
+
 # Repair setup and hold
 repair_timing_helper
 detailed_placement
