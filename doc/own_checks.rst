@@ -252,7 +252,25 @@ then the top's constraints of the mode, with clocks propagated. The engines'
 memories get the 10% derate of their typical-only views, as in the engine's
 own constraints. Any warning while the parasitics or the constraints are
 read, and any negative worst slack, is a failure. The worst paths are written
-to the work folder. The routed targets take the netlists that each sign-off
+to the work folder, with input pins, slew and load.
+
+Every driver that OpenSTA reports without parasitics is sorted: no net at
+all (the tree's dummy loads), a net without loads (unused inputs, spare
+ties), a net with loads, or not found. The list goes to
+``MODE_CORNER_unannotated.txt``. A driver with loads and no parasitics, a
+driver whose parasitics miss a load, a missing annotation report or counts
+that do not add up are failures.
+
+The kit's clock gates condition their falling CLK to GCLK arc on ENA or SE,
+and with ``scan_en`` held at 1 OpenSTA disables the gate's arcs and loses
+every gated clock in shift mode. The script reads a copy of the SEQ Liberty
+without that condition, in both modes.
+
+With ``--port-slack`` the sessions also write the slack at every engine pin.
+``port_slack_table.py`` runs the top's netlist and SPEF once with the
+engine's hand-off Liberty and once flat, with the same constraints, and
+writes the two slacks, their difference and the pin's slew for every engine
+port. The routed targets take the netlists that each sign-off
 run exported and the SPEF that it extracted for each corner, so that names
 and parasitics match.
 
@@ -321,6 +339,9 @@ floorplan, small engine       pass; fail with ``ld_valid`` on the south edge
 flat timing, long path        fail: negative setup slack
 flat timing, without SPEF     fail
 flat timing, SDC warning      fail
+flat timing, unannotated      fail: a driver with a load and no parasitics
+flat timing, engine port net  fail: the engine's SPEF lacks a port net
+flat timing, spare ties       pass: drivers without wire are listed apart
 IR, engine over its share     fail
 IR, run with another limit    fail
 IR, missing figure            fail

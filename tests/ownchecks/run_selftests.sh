@@ -156,6 +156,18 @@ run_case flat_wrong_instance fail "no btc_engine instance u_engine1" \
   $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_short_path.v \
   --top-spef $CASES/timing_top.spef --engine-spef $CASES/timing_engine_short_path.spef \
   --sdc $CASES/timing.sdc --instances u_engine0 u_engine1 --work "$WORK/flat_instance"
+run_case flat_unannotated_driver fail "slow: drivers with loads but no parasitics: 1, first u_out/Y" \
+  $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_short_path.v \
+  --top-spef $CASES/timing_top_missing_net.spef --engine-spef $CASES/timing_engine_short_path.spef \
+  --sdc $CASES/timing.sdc --instances u_engine0 --work "$WORK/flat_unannotated"
+run_case flat_port_net_missing fail "slow: drivers whose parasitics miss some loads: 1, first u_in/Y" \
+  $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_short_path.v \
+  --top-spef $CASES/timing_top.spef --engine-spef $CASES/timing_engine_missing_port_net.spef \
+  --sdc $CASES/timing.sdc --instances u_engine0 --work "$WORK/flat_port_net"
+run_case flat_spare_ties pass "1 with no net and 1 with no load have no wire, 0 have loads" \
+  $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top_spare_tie.v --engine-netlist $CASES/timing_engine_short_path.v \
+  --top-spef $CASES/timing_top.spef --engine-spef $CASES/timing_engine_short_path.spef \
+  --sdc $CASES/timing.sdc --instances u_engine0 --work "$WORK/flat_spare_ties"
 
 # Engine abstract
 ABSTRACT_CASES=tests/cases/abstract
