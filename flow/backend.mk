@@ -66,8 +66,8 @@ engine-eco: engine-final
 # Views for the top, one corner a session
 engine-handoff: engine-eco
 	$(call stage,$(ENGINE_BACKEND_STAMPS)/engine-handoff,$(ENGINE_HANDOFF)/btc_engine_fast.lib,\
-	  $(ENGINE_BACKEND_STAMPS)/engine-eco flow/scripts/engine_handoff.tcl flow/scripts/abstract_pins.py \
-	  scripts/check_abstract.py flow/backend.mk,\
+	  $(ENGINE_BACKEND_STAMPS)/engine-eco flow/scripts/engine_handoff.tcl flow/scripts/view_model.tcl \
+	  flow/scripts/view_margins.py flow/scripts/abstract_pins.py scripts/check_abstract.py flow/backend.mk,\
 	  for corner in slow typical fast; do \
 	    echo "engine-handoff: $$corner corner"; \
 	    $(call backend,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/engine_handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner \

@@ -37,7 +37,8 @@ ENGINE_TREE_VIEWS = $(TOP_BACKEND_BUILD)/btc_engine/tree_views
 engine-tree-views:
 	$(call stage,$(TOP_BACKEND_STAMPS)/engine-tree-views,$(ENGINE_TREE_VIEWS)/btc_engine_fast.lib,\
 	  $(ENGINE_TREE_DATABASE) $(ENGINE_BACKEND_CONFIG) flow/scripts/top_engine_views.tcl \
-	  flow/scripts/abstract_pins.py scripts/check_abstract.py,\
+	  flow/scripts/view_model.tcl flow/scripts/view_margins.py flow/scripts/abstract_pins.py \
+	  scripts/check_abstract.py,\
 	  for corner in slow typical fast; do \
 	    echo "engine-tree-views: $$corner corner"; \
 	    $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \

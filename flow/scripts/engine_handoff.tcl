@@ -32,8 +32,8 @@ report_worst_slack -min
 report_tns
 
 # Write the timing model
-write_timing_model -library_name ${name}_$corner -cell_name $name $dir/${name}_$corner.lib
-puts "Wrote $dir/${name}_$corner.lib"
+source $::env(BTC_ROOT)/flow/scripts/view_model.tcl
+btc_write_view $name $corner $dir $::env(SDC_FILE)
 
 # Write the abstract once
 if {$corner == "slow"} {

@@ -26,8 +26,8 @@ report_worst_slack -min
 report_clock_latency -clock [all_clocks]
 
 # Write the views
-write_timing_model -library_name ${name}_$corner -cell_name $name $dir/${name}_$corner.lib
-puts "Wrote $dir/${name}_$corner.lib"
+source $::env(BTC_ROOT)/flow/scripts/view_model.tcl
+btc_write_view $name $corner $dir $::env(SDC_FILE)
 if {$corner == "slow"} {
   # Cover the outline up to the top layer and open it at the pins only
   # The obstructions then no longer follow the routing, so every stage
