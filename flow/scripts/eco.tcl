@@ -240,26 +240,32 @@ proc eco_take_up {nets} {
 # In full mode every signal wire is taken up, in incremental mode only the
 # nets found above. Extraction in the same session dropped the router's
 # patches, so the base's parasitics are the ones read above (engine-11).
-if {$::env(ECO_ROUTE) eq "full"} {
-  set reroute [$block getNets]
+# A repair that changed nothing keeps the routed wires as they are.
+if {[llength $changed] == 0 && [dict size $reroute] == 0} {
+  puts "ECO route: no cell or net changed, the routed wires are kept"
+  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 } else {
-  set reroute [dict keys $reroute]
-}
-puts "ECO route $::env(ECO_ROUTE): [eco_take_up $reroute] of [llength [$block getNets]] nets taken up"
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-
-# Stop with a plain reason where a kept pin lost its access points
-# Both incremental routes so far stopped so (DRT-1231), at the engine and
-# at the top, on pins whose wires had been kept.
-if {[catch {log_cmd detailed_route {*}$route_args} message]} {
-  if {[string match "*DRT-1231*" $message]} {
-    error "ECO route $::env(ECO_ROUTE): a kept pin has no access point (DRT-1231); route with ECO_ROUTE=full"
+  if {$::env(ECO_ROUTE) eq "full"} {
+    set reroute [$block getNets]
+  } else {
+    set reroute [dict keys $reroute]
   }
-  error $message
+  puts "ECO route $::env(ECO_ROUTE): [eco_take_up $reroute] of [llength [$block getNets]] nets taken up"
+  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+
+  # Stop with a plain reason where a kept pin lost its access points
+  # Both incremental routes so far stopped so (DRT-1231), at the engine and
+  # at the top, on pins whose wires had been kept.
+  if {[catch {log_cmd detailed_route {*}$route_args} message]} {
+    if {[string match "*DRT-1231*" $message]} {
+      error "ECO route $::env(ECO_ROUTE): a kept pin has no access point (DRT-1231); route with ECO_ROUTE=full"
+    }
+    error $message
+  }
 }
 if {![design_is_routed]} {
   error "ECO left unrouted nets"
