@@ -81,5 +81,7 @@ engine-handoff: engine-eco
 ENGINE_SIGNOFF_OUT ?= $(BUILD)/signoff/btc_engine
 ENGINE_SIGNOFF_VARS = $(if $(filter $(BUILD),$(ENGINE_BACKEND_BUILD)),,-D results=$(ENGINE_FINAL_RESULTS) -D synthesis=$(ENGINE_BACKEND_RESULTS))
 
+ENGINE_SIGNOFF_JOBS ?= $(NUM_CORES)
+
 engine-signoff: engine-eco
-	signoff run signoff/btc_engine.toml -j $(NUM_CORES) --out $(ENGINE_SIGNOFF_OUT) $(ENGINE_SIGNOFF_VARS)
+	signoff run signoff/btc_engine.toml -j $(ENGINE_SIGNOFF_JOBS) --out $(ENGINE_SIGNOFF_OUT) $(ENGINE_SIGNOFF_VARS)

@@ -26,11 +26,15 @@ OWN_CHECKS = own-cells-engine own-cells-top own-scan-engine own-scan-top own-res
   own-hold-engine own-hold-top own-floorplan-engine own-floorplan-top own-ir own-flat-func own-flat-shift
 
 # Build both levels to GDS, run sign-off on each, then the own checks
-# A failing sign-off verdict still lets the own checks run, so that one
-# pass shows every result; the target fails if either part failed.
-signoff: engine-eco engine-handoff top-eco
+# Two jobs let the top's front end run beside the engine's route and the
+# engine's sign-off beside the top's back end; the engine's sign-off then
+# takes 4 threads, beside the top's NUM_CORES. A failing sign-off verdict
+# still lets the own checks run, so that one pass shows every result; the
+# target fails if either part failed.
+signoff: lib
 	@status=0; \
-	$(MAKE) --no-print-directory -k engine-signoff top-signoff || { echo "signoff: a sign-off run FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory -k -j2 ENGINE_SIGNOFF_JOBS=4 engine-signoff top-signoff || \
+	  { echo "signoff: a sign-off run FAILED"; status=1; }; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
 	echo "signoff: PASS"
