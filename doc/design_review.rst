@@ -239,3 +239,88 @@ Third review
 The same review worked the input corner turn's four reads of each word per
 half-iteration, the ``smp_sof`` alignment after a core reset and the
 registered ``ld_ready`` through their cases, and found that they hold.
+
+Findings of the routed runs
+---------------------------
+
+The routed runs of both levels failed in ways that no review of the plan
+had worked through. Each finding below comes from a sign-off report or a
+flow log and names the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Repair after global route was off (set for GRT-0232 on the old
+       grid), so nothing repaired the top between the placement estimate
+       and the routed database. The routed top-11 carried hold of -57.9 ps
+       at the fast corner where the tree stage read +9.9 ps, and 243 slew
+       violations, worst 702.8 ps on a scan-enable buffer chain that the
+       placement estimate left 165 um long.
+     - serious
+     - Repair after global route is on. Its estimate gives the routed hold
+       within 13 ps on every endpoint under 20 ps. Its setup estimate is
+       about 45 ps pessimistic, mostly in the clock tree, which is open.
+     - top-12 (estimate against extraction on top-11; global route and
+       route of the rebuilt top).
+   * - C2
+     - The load link's pop waits on the engine's ``ld_ready`` through the
+       level select and a 137-bit load enable in one cycle. It is the worst
+       setup path of every routed top (top-04 -270 ps, top-09 -70.4 ps,
+       top-11 -39.4 ps on 125 endpoints).
+     - serious
+     - Open. The ECO brought it to -17.3 ps and did not close it, so the
+       link needs an RTL change: a skid stage that takes any ready pause
+       without a wide enable on ``ld_ready``, and an output register for
+       each engine, because each FIFO output drives the pins of two
+       engines and ``ld_addr`` already had -19 ps into the engine.
+     - top-11 ECO sign-off; top-12.
+   * - C3
+     - The scan chains were stitched at placement, so neighbours on a chain
+       hung from different clock leaves. 5,394 of the top's 6,220
+       hold-buffer chains ended on a scan input, and hold buffers took 8.95%
+       of the top's cell area against 10%.
+     - serious
+     - The chains are re-stitched after the tree with each leaf's flops in
+       a row. The tree stage inserts 1,961 hold buffers instead of 8,293
+       (2.23% of the area). The engine's chains are not yet reordered.
+     - top-12; scan shift simulation on the reordered tree.
+   * - C4
+     - The tree script and the ECO compared each port register's late clock
+       arrival with a mean of midpoints, which put port registers about 5%
+       of latency late. Sign-off found 37 of the top's 76 port registers
+       over the 45.45 ps limit where the script saw none.
+     - serious
+     - Port registers are measured by their midpoint too (5c305e8). The
+       engine's pass (engine-11) came from the old measurement.
+     - top-11 (sign-off figures reproduced); top-12.
+   * - C5
+     - Flat timing of the top with its engines ran with 4,066 drivers
+       without parasitics and gave setup -172.5 ps against -39.4 ps for the
+       top against the engine's views, so neither figure could be trusted
+       at the engines' edges.
+     - serious
+     - The 4,066 drivers have no wire at all, so the flat figure stands.
+       The engine's views were wrong: their checks ignored the input slew
+       (the top drove up to 1,010 ps, unseen without a slew limit on the
+       pins) and the engine's own 5% derate. The views now take the
+       stricter check of no slew and 320 ps, add the derate's cost per
+       input and limit the input slew to 320 ps. Against flat timing they
+       are then conservative at every input within the limit.
+     - ``scripts/port_slack_table.py`` on top-11 with the old and the new
+       views; ``scripts/flat_timing.py`` with its own bad cases (top-12).
+   * - C6
+     - ``make signoff`` from a clean checkout took 4 h 27 min without ECOs,
+       and the two ECOs that take up every wire add about 3 hours, longer
+       than a working session.
+     - moderate
+     - Repair after global route and the scan reorder shorten the top's
+       tree stage from 58 to 14 minutes and leave a smaller ECO. Open: the
+       incremental ECO route (DRT-1231) and the overlap of the two levels.
+     - top-12.

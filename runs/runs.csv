@@ -87,3 +87,14 @@ top-11,2026-12-23,btc_top,sign-off of the routed base (SIGNOFF FAIL),-39.4,-2100
 top-11,2026-12-23,btc_top,ECO repair at the estimate (incremental route),11.2,0,10.0,,,,,,5c305e8
 top-11,2026-12-23,btc_top,ECO incremental detailed route (stopped DRT-1231 in pass 3),,,,,2355,,,,5c305e8
 top-11,2026-12-23,btc_top,flat timing func with engine-11,-172.5,-3718,-57.9,,,,,,950d40d
+top-11,2026-12-23,btc_top,ECO with every wire taken up: repair at the base's parasitics,11.2,0,10.0,,,,,,34e5224
+top-11,2026-12-23,btc_top,ECO detailed route (every wire taken up; script stopped after write_db),,,,,0,,,,34e5224
+top-11,2026-12-23,btc_top,sign-off of the ECO result (3 threads),-17.3,,-5.1,,,,173558,49634,ddff2d4
+top-11,2026-12-23,btc_top,flat timing func with engine-11 (drivers sorted),-172.5,-3718,-57.9,,,,,,ddff2d4
+top-11,2026-12-23,btc_top,flat timing shift with engine-11,434.5,0,-57.9,,,,,,ddff2d4
+top-12-dev,2026-12-23,btc_top,global-route estimate of top-11's tree (no repair),-133.8,,-52.7,0,,,,,5c1a699
+top-12-dev,2026-12-23,btc_top,global route with repair on top-11's tree (estimate),-30.6,,9.5,0,,128397,,,5c1a699
+top-12,2026-12-23,btc_top,clock tree with scan chains reordered by leaf,-28.2,-28,9.8,,,127590,173558,49881,9ac43ba
+top-12,2026-12-23,btc_top,global route with repair (estimate),-14.4,,10.0,0,,127811,173558,52544,9ac43ba
+engine-12,2026-12-23,btc_engine,clock tree with scan chains reordered by leaf,-12.7,,13.8,,,,,,447d9bb
+engine-12,2026-12-23,btc_engine,global route with repair (estimate),-17.0,-17,15.0,0,,,,,447d9bb
