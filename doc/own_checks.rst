@@ -362,17 +362,18 @@ target                    last routed run                         result
                                                                   netlists, SLVT at most 1.2%
 ``own-cells-top``         top-09                                  pass: synthesized, tree and routed netlists
 ``own-scan-engine``       engine-11                               pass: every chain shifts
-``own-scan-top``          top-09                                  pass: every chain shifts
+``own-scan-top``          top-12                                  pass: every chain shifts
 ``own-reset-engine``      engine-11                               pass
 ``own-reset-top``         top-09                                  pass
 ``own-hold-engine``       engine-11                               pass: 11,962 hold buffers, 9.37% of the cell
                                                                   area
-``own-hold-top``          top-09                                  pass
+``own-hold-top``          top-12                                  pass: 2.86% of the cell area; top-11's ECO
+                                                                  result failed at 11.19%
 ``own-floorplan-engine``  engine-11                               pass
 ``own-floorplan-top``     top-09                                  pass
 ``own-ir``                top-09                                  fail: the top's drop of 4.96% against its 2.1%
-``own-flat-func``         top-09                                  fail: setup -80.6 ps, hold -14.3 ps
-``own-flat-shift``        top-09                                  fail: hold -9.7 ps
+``own-flat-func``         top-12                                  fail: setup -75.8 ps, hold +0.05 ps
+``own-flat-shift``        top-12                                  pass
 ========================  ======================================  ==============================================
 
 Before any level was routed, the checks were run through ``make own-checks``

@@ -98,3 +98,8 @@ top-12,2026-12-23,btc_top,clock tree with scan chains reordered by leaf,-28.2,-2
 top-12,2026-12-23,btc_top,global route with repair (estimate),-14.4,,10.0,0,,127811,173558,52544,9ac43ba
 engine-12,2026-12-23,btc_engine,clock tree with scan chains reordered by leaf,-12.7,,13.8,,,,,,447d9bb
 engine-12,2026-12-23,btc_engine,global route with repair (estimate),-17.0,-17,15.0,0,,,,,447d9bb
+top-12,2026-12-23,btc_top,detailed route,,,,,0,,,,9ac43ba
+top-12,2026-12-23,btc_top,final report,14.2,0,,,0,,173558,41111,9ac43ba
+top-12,2026-12-23,btc_top,sign-off without ECO (SIGNOFF FAIL: slew and one clock pin),14.2,0,0.0,,0,,173558,41111,ddff2d4
+top-12,2026-12-23,btc_top,flat timing func with engine-11,-75.8,-1415,0.05,,,,,,ddff2d4
+top-12,2026-12-23,btc_top,flat timing shift with engine-11,458.9,0,0.05,,,,,,ddff2d4

@@ -99,6 +99,43 @@ buffers for slew / hold                              44 / 1,839     42 / 580
 stage run time                         6.7 min        26 min         12.5 min
 =====================================  =============  =============  =============
 
+Detailed route and sign-off of top-12
+-------------------------------------
+
+The reordered, repaired top (flow variant ``cts12``, engine-11's views) was
+routed in detail at 8 threads in 1 h 47 min with a 26.9 GB peak, with 19,517,
+2,709, 2,011 and 102 markers after the first passes and none after the
+eighth. The final report gives setup +14.2 ps, 41,111 standard cells of the
+top's own (49,634 in top-11's ECO result, 47,266 in its base) and an SLVT
+share of 0.9%. Hold buffers are 2.86% of the cell area
+(``scripts/check_hold_area.py``).
+
+Sign-off at 8 threads, without an ECO, from a worktree of commit ddff2d4
+(``-D results=`` the ``cts12`` folder):
+
+=============================  ===============  ===============  ===============
+figure                         top-11 base      top-11 ECO       top-12
+=============================  ===============  ===============  ===============
+setup, SS                      -39.4 ps         -17.3 ps         +14.2 ps
+hold, SS / TT / FF             -32.1 / -41.3    -5.1 / -1.0      +3.6 / +5.8
+                               / -57.9 ps       / -1.0 ps        / 0.0 ps
+slew violations, SS            243              20               137
+port-register skew             73.8 ps          pass             pass
+clock slew, TT                 75.9 ps          pass             62.8 ps (1 pin)
+hold buffers (cell area)       8.95%            11.19%           2.86%
+detailed route                 1 h 43 min       1 h 47 min       1 h 47 min
+=============================  ===============  ===============  ===============
+
+The layout is ``runs/top-routed.png``, and top-11's ECO result is
+``runs/top-11-eco.png``. Setup and hold are met in both modes at every
+corner for the first time,
+and without an ECO. The 137 slew violations (worst 405.1 ps at
+``_50519_/Y``, which drives ``u_load_west.beat[18]``) were not in the
+estimate after repair, which showed none, so the top's back end now
+repairs slew after global route to 70% of the limit (``SLEW_MARGIN``). The
+one clock pin at 62.8 ps (``u_packer.write_data[108]/CLK``, a leaf of 11
+pins) is the kind that the ECO's clock-cell upsizing removes.
+
 The ECO of top-11
 -----------------
 
@@ -192,3 +229,44 @@ costs from each input (measured in the same session with the derate on and
 off, 44 to 56 ps for setup at SS), and gives every input pin a
 ``max_transition`` of 320 ps, so that the top's repair and sign-off hold
 the slew to what the view assumes (``flow/scripts/view_margins.py``).
+
+Flat timing of top-12
+---------------------
+
+With the sign-off run's netlist and SPEF of top-12 and engine-11, every
+driver with a load is annotated (4,065 without wire: 4,037 open dummy loads
+and 28 nets without loads):
+
+============  ==================  ================================================
+mode          check               result
+============  ==================  ================================================
+func          setup, SS           -75.8 ps, ``u_load_east.u_fifo.out_data[46]``
+                                  into ``u_engine3/u_loader.odd_half[46]``, and
+                                  ``u_decision_link0.dec_rd_addr[3]`` into
+                                  ``u_engine0`` (-75.6 ps)
+func          hold, FF            +0.05 ps
+shift         setup, SS           +458.9 ps
+shift         hold, FF            +0.05 ps
+============  ==================  ================================================
+
+The failing paths all end inside an engine, on inputs that the top drives
+with more slew than the old views assumed. top-12 was built against those
+views, so its repair never saw the limit that the new views put on the pins.
+The scan shift simulation passes on top-12's routed netlist (19 chains,
+43,441 flops).
+
+What was not run
+----------------
+
+* No routed top has been built against the new engine views, and the
+  engine has not been routed with its reordered chains (engine-12 reached
+  global route: setup -17.0 ps at the estimate, 118 hold buffers).
+* The slew margin after global route, the skip of an empty ECO route and
+  ``make signoff``'s two jobs have not been exercised by a run.
+* No ECO was run on top-12, so its slew and clock-pin misses stand.
+* The incremental ECO route's DRT-1231 stop was not investigated further.
+* The sign-off runs of this record ran from a worktree outside the
+  project's checkout, so their ``lock`` check was not applicable; ``make ci``
+  on commit 5598c55 ran it and passed.
+* The setup estimate's 49 ps of clock latency after global route is not
+  explained.

@@ -33,6 +33,11 @@ export HOLD_SLACK_MARGIN = 10
 # 45 ps pessimistic, so setup repair here errs on the safe side.
 export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_INCREMENTAL_REPAIR = 0
+
+# Repair slew after global route to 70% of the limit
+# The routed top-12 had 136 pins over 320 ps, up to 405 ps, where the
+# estimate after this repair showed none.
+export SLEW_MARGIN = 30
 export PRE_GLOBAL_ROUTE_TCL = $(BTC_SCRIPTS)/top_grt_pre.tcl
 
 # Final layout

@@ -14,18 +14,18 @@ framer. Tables and code selection are programmed over AHB-Lite.
 
 The design is **not signed off**. The RTL is frozen at commit 4d87f8b
 (engine RTL from 59eabc1): later RTL changes need a reason from a report, a
-review or a failing test. The engine gives **SIGNOFF PASS**: with the ECO
-stage on its routed database it closed setup (+6.5 ps), hold (+5.9 ps),
-port-register skew (29.1 ps), clock slew and signal slew, and its own
-checks pass (runs/engine-11.rst, a build of commit 2e52b85, not yet a
-clean-checkout `make signoff`). The top is open. Routed on its dense
-M7 to M9 grid against engine-11's views (runs/top-11.rst), it passes every
-layout check at sign-off for the first time: LVS, DRC, the engine LEF
-match, the levels check and IR drop (1.71% against 2.1%). Before its ECO it
-misses setup (-39.4 ps), hold (-57.9 ps at the fast corner), port-register
-skew (73.8 ps, traced to the tree script's measurement), one clock pin's
-slew and signal slew on 243 pins. Its ECO's incremental route stopped on
-DRT-1231, and the ECO with every wire taken up has not finished. Open items stand in
+review or a failing test. The engine gives **SIGNOFF PASS** with the ECO
+stage on its routed database (runs/engine-11.rst, a build of commit 2e52b85,
+not yet a clean-checkout `make signoff`). The top is open. Rebuilt from
+top-11's placement with its scan chains ordered by clock leaf after the tree
+and with repair after global route (runs/top-12.rst), it meets setup
+(+14.2 ps) and hold (0.0 ps at the fast corner) at sign-off in both modes
+and at every corner without an ECO, with hold buffers at 2.86% of the cell
+area. It still has 137 pins over the slew limit and one clock pin at
+62.8 ps, and flat timing with the engines fails, because the engine's old
+views ignored the input slew that the top drives into the engines. The
+views have been rewritten to hold for any slew up to 320 ps and limit it,
+but no routed top has been built against them yet. Open items stand in
 `signoff/pending`.
 
 ## Targets and measured results
@@ -48,14 +48,14 @@ DRT-1231, and the ECO with every wire taken up has not finished. Open items stan
 | hold buffers | under 10% of cell area | 9.37% in the engine after the ECO (11,962 buffers) | engine-11 | 2e52b85 |
 | SLVT share | under 25% per level | 1.2% in the engine after the ECO | engine-11 | 2e52b85 |
 | withdrawn cells | none in any netlist | none in the synthesized, tree, routed and ECO engine netlists | engine-11 | 2e52b85 |
-| top setup after the tree | | -50.4 ps, hold +9.9 ps (placement parasitics, engine-11 views), 8,695 hold buffers | top-10 | 7188433 |
-| top global route | no overflow | no overflow, 705,128 um of wire | top-10 | 7188433 |
-| top detailed route | no DRC marker | 0 markers after 8 passes (1 h 43 min on 8 threads, 27.5 GB peak); signoff drc and lvs pass | top-11 | 7188433 |
-| top timing after routing | no violation at sign-off | setup -39.4 ps, hold -57.9 ps at the fast corner, port-register skew 73.8 ps, 243 slew violations, at sign-off before the ECO | top-11 | 7188433 |
-| top IR drop | at most 2.1% | 1.71% on VDD, 1.74% on VSS at sign-off (293.2 mW) | top-11 | 7188433 |
-| top hold buffers | under 10% of cell area | 8.95% in the routed top | top-08 | 4d87f8b |
-| flat timing of the top with four engines | no violation | func: setup -172.5 ps, hold -57.9 ps, 4,066 drivers without parasitics; shift not run | top-11 with engine-11 | 7188433 |
-| sign-off | SIGNOFF PASS at every level | engine SIGNOFF PASS (29 checks) with its own checks passing; top SIGNOFF FAIL before its ECO: 21 pass, slack, clocks, electrical and record open, and five checks failed only on pending rows that no longer matched | engine-11, top-11 | 2e52b85, 7188433 |
+| top setup after the tree | | -28.2 ps, hold +9.8 ps (placement parasitics, engine-11 views), 1,961 hold buffers with the scan chains ordered by clock leaf (8,293 without) | top-12 | 9ac43ba |
+| top global route | no overflow | no overflow, 707,574 um of wire; the estimate after repair gives setup -14.4 ps (about 45 ps pessimistic) and hold +10.0 ps | top-12 | 9ac43ba |
+| top detailed route | no DRC marker | 0 markers after 8 passes (1 h 47 min on 8 threads, 26.9 GB peak); signoff lvs passes | top-12 | 9ac43ba |
+| top timing after routing | no violation at sign-off | setup +14.2 ps, hold 0.0 ps at the fast corner, port registers within the limit, 137 slew violations, one clock pin at 62.8 ps at TT, without an ECO | top-12 | 9ac43ba |
+| top IR drop | at most 2.1% | 1.74% at sign-off (293.1 mW) | top-12 | 9ac43ba |
+| top hold buffers | under 10% of cell area | 2.86% in the routed top (11.19% in top-11's ECO result, before the scan reorder) | top-12 | 9ac43ba |
+| flat timing of the top with four engines | no violation | func: setup -75.8 ps into the engines' inputs, hold +0.05 ps; shift passes; every driver with a load annotated | top-12 with engine-11 | 9ac43ba |
+| sign-off | SIGNOFF PASS at every level | engine SIGNOFF PASS (29 checks) with its own checks passing; top SIGNOFF FAIL: 25 pass, setup and hold met, clocks (one pin), electrical (136 slews) and record open, slack failed only on its pending row that no longer matched | engine-11, top-12 | 2e52b85, 9ac43ba |
 
 The commit column gives the RTL and constraints that each run used. Slack
 before extraction rests on estimated parasitics and on the typical-only
@@ -72,7 +72,7 @@ fakeram views with a 10% derate, so it is an estimate.
 | signoff `mutants` | passes: 29 of 30, control 15 of 20 (75%), each of the 6 survivors argued equivalent in `tb/btc_engine_tb.rst` | passes: 30 of 30, control 19 of 20, the survivor argued equivalent in `tests/top/notes.rst` |
 | idle gate enable from flops only (`scripts/check_gate_enable.py`) | pass | |
 | top ports before their first flop (`scripts/port_depth.py`): core-clock and AHB-Lite control inputs at most 2 gates, address-phase inputs at most 10 (deepest 8) | | pass |
-| own checks on their bad cases | 30 pass | |
+| own checks on their bad cases | 42 pass (`make ci` on commit 5598c55) | |
 
 The function figures come from `make ci` on a clean checkout of commit 9eab13b (`signoff run --only lock,design,bench,coverage,mutants`), which took 23 minutes beside the top's detailed route.
 Engine bench runs are named `+test=a,b`: a run may hold
