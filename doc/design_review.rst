@@ -289,7 +289,8 @@ flow log and names the run that shows it.
      - serious
      - The chains are re-stitched after the tree with each leaf's flops in
        a row. The tree stage inserts 1,961 hold buffers instead of 8,293
-       (2.23% of the area). The engine's chains are not yet reordered.
+       (2.23% of the area). The engine's tree stage reorders its chains too
+       (6,782 hold buffers instead of 10,417), not yet routed.
      - top-12; scan shift simulation on the reordered tree.
    * - C4
      - The tree script and the ECO compared each port register's late clock

@@ -119,7 +119,7 @@ figure                         top-11 base      top-11 ECO       top-12
 setup, SS                      -39.4 ps         -17.3 ps         +14.2 ps
 hold, SS / TT / FF             -32.1 / -41.3    -5.1 / -1.0      +3.6 / +5.8
                                / -57.9 ps       / -1.0 ps        / 0.0 ps
-slew violations, SS            243              20               137
+slew violations, SS            243              20               136
 port-register skew             73.8 ps          pass             pass
 clock slew, TT                 75.9 ps          pass             62.8 ps (1 pin)
 hold buffers (cell area)       8.95%            11.19%           2.86%
@@ -129,7 +129,7 @@ detailed route                 1 h 43 min       1 h 47 min       1 h 47 min
 The layout is ``runs/top-routed.png``, and top-11's ECO result is
 ``runs/top-11-eco.png``. Setup and hold are met in both modes at every
 corner for the first time,
-and without an ECO. The 137 slew violations (worst 405.1 ps at
+and without an ECO. The 136 slew violations (worst 405.1 ps at
 ``_50519_/Y``, which drives ``u_load_west.beat[18]``) were not in the
 estimate after repair, which showed none, so the top's back end now
 repairs slew after global route to 70% of the limit (``SLEW_MARGIN``). The
@@ -165,7 +165,7 @@ figure                         top-11 base    top-11 ECO
 setup, SS                      -39.4 ps       -17.3 ps
 hold, SS / TT / FF             -32.1 / -41.3  -5.1 / -1.0
                                / -57.9 ps     / -1.0 ps
-slew violations, SS            243            21
+slew violations, SS            243            20
 port registers and clock slew  fail           pass
 hold buffers (cell area)       8.95%          11.19% (10,875)
 =============================  =============  =============

@@ -21,7 +21,7 @@ top-11's placement with its scan chains ordered by clock leaf after the tree
 and with repair after global route (runs/top-12.rst), it meets setup
 (+14.2 ps) and hold (0.0 ps at the fast corner) at sign-off in both modes
 and at every corner without an ECO, with hold buffers at 2.86% of the cell
-area. It still has 137 pins over the slew limit and one clock pin at
+area. It still has 136 pins over the slew limit and one clock pin at
 62.8 ps, and flat timing with the engines fails, because the engine's old
 views ignored the input slew that the top drives into the engines. The
 views have been rewritten to hold for any slew up to 320 ps and limit it,
@@ -51,7 +51,7 @@ but no routed top has been built against them yet. Open items stand in
 | top setup after the tree | | -28.2 ps, hold +9.8 ps (placement parasitics, engine-11 views), 1,961 hold buffers with the scan chains ordered by clock leaf (8,293 without) | top-12 | 9ac43ba |
 | top global route | no overflow | no overflow, 707,574 um of wire; the estimate after repair gives setup -14.4 ps (about 45 ps pessimistic) and hold +10.0 ps | top-12 | 9ac43ba |
 | top detailed route | no DRC marker | 0 markers after 8 passes (1 h 47 min on 8 threads, 26.9 GB peak); signoff lvs passes | top-12 | 9ac43ba |
-| top timing after routing | no violation at sign-off | setup +14.2 ps, hold 0.0 ps at the fast corner, port registers within the limit, 137 slew violations, one clock pin at 62.8 ps at TT, without an ECO | top-12 | 9ac43ba |
+| top timing after routing | no violation at sign-off | setup +14.2 ps, hold 0.0 ps at the fast corner, port registers within the limit, 136 slew violations, one clock pin at 62.8 ps at TT, without an ECO | top-12 | 9ac43ba |
 | top IR drop | at most 2.1% | 1.74% at sign-off (293.1 mW) | top-12 | 9ac43ba |
 | top hold buffers | under 10% of cell area | 2.86% in the routed top (11.19% in top-11's ECO result, before the scan reorder) | top-12 | 9ac43ba |
 | flat timing of the top with four engines | no violation | func: setup -75.8 ps into the engines' inputs, hold +0.05 ps; shift passes; every driver with a load annotated | top-12 with engine-11 | 9ac43ba |
