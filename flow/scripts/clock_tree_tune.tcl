@@ -165,7 +165,7 @@ proc btc_balance_delay_chains {} {
 # Upsize the clock cells whose flops see a slow clock edge
 proc btc_repair_clock_slew {limit} {
   set sizes {
-    BUFx4_ BUFx8_ BUFx8_ BUFx12f_ BUFx12f_ BUFx16f_ BUFx16f_ BUFx24_
+    BUFx2_ BUFx4_ BUFx3_ BUFx4_ BUFx4_ BUFx8_ BUFx8_ BUFx12f_ BUFx12f_ BUFx16f_ BUFx16f_ BUFx24_
     ICGx1_ ICGx2_ ICGx2_ ICGx3_ ICGx3_ ICGx4_ ICGx4_ ICGx5_
   }
   for {set round 1} {$round <= 6} {incr round} {

@@ -100,9 +100,13 @@ estimate_parasitics -placement
 # and the registers on the idle gate's own net 50 to 70 ps after the mean
 # (engine-08), which broke the port-register skew and cost setup. Its
 # leaves also left 15 clock pins over the clock slew limit.
+# The slew limit here is 40 ps at the slow corner against the sign-off's
+# 60 ps at the typical corner: routed, a leaf that the placement estimate
+# put at 45.0 ps read 76.0 ps at the slow corner (engine-11), and one at
+# 52.5 ps read 62.8 ps at the typical corner (top-12).
 source $::env(BTC_ROOT)/flow/scripts/clock_tree_tune.tcl
 btc_balance_delay_chains
-btc_repair_clock_slew 45
+btc_repair_clock_slew 40
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

@@ -14,3 +14,10 @@ set_global_routing_layer_adjustment M5-M6 0.15
 # beside the south pins, where 67 gcells stayed over after 30 rounds with
 # M5 at 0.25 (engine-09).
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 50 -congestion_report_iter_step 10 -verbose"
+
+# Hold margin of the repair after global route
+# Its estimate gave the routed hold within 13 ps on every endpoint under
+# 20 ps (top-11), and the stage margin left the routed top at 0.0 ps at the
+# fast corner (top-12). The margin here covers that error band beside the
+# 4 to 6 ps that hold inside a block loses in flat timing of the top.
+set ::env(HOLD_SLACK_MARGIN) 25

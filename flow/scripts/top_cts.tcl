@@ -119,6 +119,15 @@ btc_balance_port_registers core_clk slow 25.0 BUFx2_ASAP7_75t_L
 btc_advance_port_registers core_clk slow 25.0 BUFx4_ASAP7_75t_L
 detailed_placement
 estimate_parasitics -placement
+
+# Size the clock drivers for the slew limit
+# Left to the ECO, one leaf of 11 pins read 62.8 ps at the typical corner
+# against 60 ps (top-12), where this estimate gave 52.5 ps at the slow
+# corner. The limit here is 40 ps at the slow corner, as in the engine's
+# tree, whose routed leaves read up to 1.7 times their estimate.
+btc_repair_clock_slew 40
+detailed_placement
+estimate_parasitics -placement
 btc_balance_port_registers core_clk slow 25.0 BUFx2_ASAP7_75t_L
 report_clock_skew
 report_worst_slack -max
