@@ -34,7 +34,12 @@ top_backend = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 ENGINE_TREE_DATABASE ?= $(ENGINE_BACKEND_RESULTS)/4_cts.odb
 ENGINE_TREE_VIEWS = $(TOP_BACKEND_BUILD)/btc_engine/tree_views
 
-engine-tree-views:
+# The engine's tree comes from engine-cts when it is this build's own.
+# Without that order, a clean parallel build asked for the tree views
+# before the engine had a tree.
+ENGINE_TREE_READY ?= $(if $(filter $(ENGINE_BACKEND_RESULTS)/4_cts.odb,$(ENGINE_TREE_DATABASE)),engine-cts)
+
+engine-tree-views: $(ENGINE_TREE_READY)
 	$(call stage,$(TOP_BACKEND_STAMPS)/engine-tree-views,$(ENGINE_TREE_VIEWS)/btc_engine_fast.lib,\
 	  $(ENGINE_TREE_DATABASE) $(ENGINE_BACKEND_CONFIG) flow/scripts/top_engine_views.tcl \
 	  flow/scripts/view_model.tcl flow/scripts/view_margins.py flow/scripts/abstract_pins.py \
