@@ -5,15 +5,18 @@
 
 SIGNOFF_CORES ?= 4
 
-# Run the quick tests, the engine's function checks, then the rest side by side
-# The tool's equivalence proofs for mutants run under a fixed CPU-time limit,
-# and one engine survivor's proof missed it when the flow shared the machine,
-# so the engine's function checks run alone.
-ci: ci-tests
-	@echo "ci: engine function checks"
-	@$(MAKE) --no-print-directory signoff-function-engine
-	@echo "ci: top function checks and flow side by side"
-	@$(MAKE) --no-print-directory -j2 signoff-function-top ci-flow
+# Run every part side by side
+# Each part has a pinned thread count, and together they stay within the
+# 15 cores: the flow at CI_FLOW_CORES and each sign-off run at
+# SIGNOFF_CORES. The tool's equivalence proofs for mutants run under a fixed
+# CPU-time limit, which one engine survivor's proof missed when the machine
+# was oversubscribed by a detailed route beside CI.
+CI_FLOW_CORES ?= 4
+
+ci:
+	@echo "ci: quick tests, function checks and flow side by side"
+	@$(MAKE) --no-print-directory -j8 --output-sync=target NUM_CORES=$(CI_FLOW_CORES) \
+	  ci-tests signoff-function-engine signoff-function-top ci-flow
 	@echo "ci: PASS"
 
 ci-tests: model-test siso-test ownchecks-selftest check-cells-selftest rtl-structure

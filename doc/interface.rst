@@ -10,6 +10,11 @@ specification*.
 Top ports
 ---------
 
+Every output comes straight from a flop. How many cells each input may pass
+before its first flop, including the AHB-Lite inputs that may pass the
+address-phase decode, is given in *Block turbo decoder specification*,
+section Port registers.
+
 ===================  ====  =====  =======  ===========================================
 port                 dir   width  clock    function
 ===================  ====  =====  =======  ===========================================
@@ -46,6 +51,9 @@ port                 dir   width  clock    function
 ``scan_out``         out   19              chain outputs, same order
 ===================  ====  =====  =======  ===========================================
 
+The chains are stitched into the netlist after the floorplan, so in the RTL
+``scan_in`` drives nothing and ``scan_out`` reads 0.
+
 Sample port
 ~~~~~~~~~~~
 
@@ -62,10 +70,10 @@ to 24). A frame is 1,024 beats, and its first beat has ``smp_sof`` high.
 * After a core reset, beats are discarded until a beat with ``smp_sof``.
 
 ``smp_ready`` is high while a frame is being received, or while no frame is
-being received and a slot is free; it never depends on ``smp_valid`` or
-``smp_sof``. It is low during a core reset and until a table set has been
-received after it. Discarded beats and abandoned frames are counted in
-``SOF_ERRORS``.
+being received and a slot is free. It comes from a flop, so it never depends
+on ``smp_valid`` or ``smp_sof`` in the same cycle. It is low during a core
+reset and until a table set has been received after it. Discarded beats and
+abandoned frames are counted in ``SOF_ERRORS``.
 
 Bit port
 ~~~~~~~~
@@ -182,6 +190,9 @@ decoded with the new set. Every frame before it uses the set before.
 Engine ports
 ------------
 
+Every input is registered first on the engine's ungated clock, as given in
+*Block turbo decoder specification*, section Idle clock gate.
+
 ===============  ====  =====  =================================================
 port             dir   width  function
 ===============  ====  =====  =================================================
@@ -208,6 +219,8 @@ port             dir   width  function
 ``scan_in``      in    4      scan chain inputs
 ``scan_out``     out   4      scan chain outputs
 ===============  ====  =====  =================================================
+
+As at the top, ``scan_out`` reads 0 in the RTL.
 
 Load
 ~~~~

@@ -408,6 +408,64 @@ in the first cycle after the reset is served; the core's copy of it passes
 through a two-flop synchronizer, and so does the fabric's copy of the core
 reset.
 
+Clock tree
+~~~~~~~~~~
+
+``clk`` drives three branches at the top (``flow/scripts/top_cts.tcl``):
+
+* The top's own registers hang from the tree that the tree builder makes,
+  behind a chain of root delay buffers next to the clock pin.
+* A BUFx12f next to the clock pin (``macro_clock_root``) feeds the four
+  engines' ``clk`` pins directly, each behind delay buffers of its own and a
+  BUFx12f at the pin.
+* The same feed reaches the three frame-store memories, each again behind
+  delay buffers of its own and a BUFx12f.
+
+The engines' registers must clock with the top's. The engine's slow view
+gives its internal clock latency as a smallest and a largest value, and the
+midpoint of the two is taken as the latency of its registers. Each engine pin
+is then delayed to the top's register mean less that latency, and the root
+delay is sized so that the latest engine pin can still reach that point.
+
+The frame store is clocked 150 ps ahead of the top's register mean
+(``FRAME_STORE_CLOCK_ADVANCE``). Each memory input needs 50 ps of hold, and
+the write registers sit behind clock gates that run early at the fast
+corner, while the reads had over 200 ps of setup slack to give.
+
+Port registers must clock within 45.45 ps of the register mean of their
+domain on the core clock and within 125 ps on the fabric clock. ``hclk``
+has a tree of its own.
+
+The tree stage measures at the slow corner on the placement estimate, and
+sign-off measures the routed top at SS. A register mean is the mean of each
+register's midpoint between its early and late arrival.
+
+=========================================  ==========  =================  ===============
+figure                                     target      tree stage         sign-off, SS
+                                                       (run top-12)       (run top-12)
+=========================================  ==========  =================  ===============
+``clk`` to the top's registers, mean                   677.7 ps           656.1 ps
+``clk`` to the top's registers, range                                     591.3 to
+                                                                          752.8 ps
+root delay chain (17 BUFx2)                312.1 ps    325.2 ps
+``clk`` to the engine ``clk`` pins         304.7 ps    303.8 to 319.8 ps
+``clk`` to the frame-store ``clk`` pins    527.7 ps    521.2 to 535.0 ps
+``hclk`` to the fabric registers, mean                                    267.4 ps
+=========================================  ==========  =================  ===============
+
+The engine views of run engine-11 give 329.0 to 417.0 ps of internal latency
+at the slow corner, so the engine pins were aimed at 677.7 - 373.0 =
+304.7 ps and the frame store at 677.7 - 150 = 527.7 ps. Inside the engine,
+sign-off puts the register mean 425.8 ps after the engine's ``clk`` pin at
+SS, with every port register within 29.1 ps of it (run engine-11).
+
+At the top's sign-off the core port registers are within 37.0 ps of their
+mean (``u_bit_port.loaded``) and the fabric port registers within 8.5 ps
+(run top-12). The final report of the routed top sees ``u_engine3/clk`` at
+284.7 ps as a capture clock, which carries the early derate of 0.95 (run
+top-12). No report of the routed top gives the latency at the frame-store
+clock pins.
+
 Crossings
 ~~~~~~~~~
 
@@ -454,20 +512,49 @@ Scan
 Scan is full. SDFH flops (QN only) are swapped in by an odb script after the
 floorplan and stitched by location after global placement, one set of chains
 per clock domain: 4 chains in each engine, 2 core chains and 1 fabric chain
-at the top. No chain ends on a synchronizer's first stage. Clock gates are ICG
+at the top. No chain ends on a synchronizer's first stage. After the clock
+tree each chain is stitched again with the flops of each clock leaf in a row
+and its membership unchanged, so that neighbours on a chain share their clock
+and their shift paths need few hold buffers. The routed top of run top-12 has
+its chains ordered this way. The routed engine of run engine-11 predates the
+reorder and keeps the chains stitched at placement. Clock gates are ICG
 cells, inferred by Yosys ``clockgate`` for banks of 8 bits or more, plus the
-idle gate of each engine; the scan script connects every gate's SE to
+idle gate of each engine, and the scan script connects every gate's SE to
 ``scan_en``.
 
 Floorplan
 ---------
 
-The outline is a strip with an aspect ratio of 4:1, with north on the DSP
-side. From west to east it holds an input column, ``u_engine0``,
-``u_engine1``, the centre region, ``u_engine2``, ``u_engine3`` and an east
-column. The frame store and the demapper sit in the centre, so the 128-bit
-load links and the decision reads run at most two engines' width, and only
-the 34-bit sample and bit paths run half the length of the strip.
+The outline is a strip of 828.36 x 209.52 um with north on the DSP side.
+From west to east it holds an input column, ``u_engine0``, ``u_engine1``,
+the centre region, ``u_engine2``, ``u_engine3`` and an east column. The frame
+store and the demapper sit in the centre, so the 128-bit load links and the
+decision reads run at most two engines' width, and only the 34-bit sample and
+bit paths run half the length of the strip.
+
+.. image:: ../runs/top-routed.png
+   :alt: Routed btc_top of run top-12
+   :width: 100%
+
+The picture shows the routed top of run top-12 on M2 to M7. M8 and M9 are
+left out, because they carry only supply straps and would hide the rest. The
+four engines stand in one row, each with its four 64x256 memories in its
+corners and its two-port low in its centre column. The three frame-store
+memories stand side by side at mid-height in the centre region, separated by
+the two pin channels. The regular vertical lines across the whole strip are
+the top's M7 straps, every 5.4 um.
+
+.. image:: ../runs/engine-routed.png
+   :alt: Routed btc_engine of run engine-11
+   :width: 45%
+
+The engine picture shows the ECO result of run engine-11 on M2 to M6. The
+channel memories stand in the north corners, the extrinsic memories in the
+south corners, and the two-port in the centre column about 14 um above the
+south edge of the core, under its dense M5 straps. The cells fill a cross
+between the memories: the centre column and the band between the north and
+the south pair. The M5 straps run north and the M6 straps east over the
+memories, and signal wiring on M5 and M6 crosses the south-east memory.
 
 ==============  ==============================================================
 item            first estimate
@@ -485,23 +572,50 @@ die             10 + 4 x 132 + 4 x 12 + 141 + 15 = 742 um by 162 + 2 x 12 =
 ==============  ==============================================================
 
 Utilization is the cells after scan insertion plus the macros, over the core,
-at the floorplan. These sizes are re-derived from each synthesis by the
-floorplan scripts, as follows.
+at the floorplan. The floorplan scripts derive the real sizes again from each
+synthesis, as follows.
 
 Sizes from synthesis
 ~~~~~~~~~~~~~~~~~~~~
 
-The frozen engine RTL synthesizes in the flow to 59,355 cells (macros apart)
-with 8,502 flops and 78 clock gates at P = 4, the smallest setting, against
-27,000 cells in the first estimate. A larger P only adds cells, so P stays at
-4. The table splits the engine by unit. Flops are counted in the flow's flat
-netlist by register name. Cells come from a second synthesis with the same
-library, cell list and ABC area script that keeps each unit as a module of its
-own, and that synthesis gives 74,393 cells, 25.3% more than the flat netlist,
-because no logic is merged or removed across a unit's boundary. Carry flops
-hold data unchanged on its way down a pipeline: they are loaded from a port, a
-memory word, a lane selection or another register, with nothing but a load
-enable and a clear at reset.
+The cell counts of the requirements are estimates. The planned counts, which
+sign-off compares with, were corrected after the first synthesis, so the
+measured counts stand beside them and are not a limit. Sign-off counts cells
+without buffers and ties and allows 1.5 times the planned count.
+
+========================================  ======================  ======================
+figure                                    engine                  top, own logic
+========================================  ======================  ======================
+first estimate                            27,000 cells,           15,000 cells
+                                          4,900 um2
+planned at sign-off                       54,000 cells            30,000 cells
+synthesized, macros apart                 59,355 cells            35,489 cells
+                                          (run engine-11)         (run top-12)
+flops and clock gates after synthesis     8,502 and 78            9,433 and 84
+                                          (run engine-11)         (run top-12)
+sign-off count, buffers and ties aside    55,262 (run engine-11)  32,913 (run top-12)
+cells after routing                       73,512 (run engine-11)  41,111 (run top-12)
+cell area after routing                   9,307.8 um2             6,471.1 um2
+                                          (run engine-11)         (run top-12)
+========================================  ======================  ======================
+
+Run engine-08 synthesized the frozen engine to the same 59,355 cells. The
+top's synthesis report counts 35,496 cells (run top-05), which include the
+four engines and the three frame-store memories. Most of the top's
+own cells are in the demapper's double buffer, the frame-store registers,
+the slicer's decision store and the load links.
+
+The engine synthesizes at P = 4, the smallest setting. A larger P only adds
+cells, so P stays at 4. The table splits the engine by unit. Flops are
+counted in the flow's flat netlist (run engine-11) by register name. Cells
+come from a second synthesis with the same library, cell list and ABC area
+script that keeps each unit as a module of its own. That synthesis gives
+74,393 cells, 25.3% more than the flat netlist, because no logic is merged or
+removed across a unit's boundary. No estimate was made unit by unit, so the
+engine's estimate of 27,000 cells above is the only one to compare with.
+Carry flops hold data unchanged on its way down a pipeline: they are loaded
+from a port, a memory word, a lane selection or another register, with
+nothing but a load enable and a clear at reset.
 
 =================================  ======  =====  =====  =====================================
 unit                               cells   flops  carry  carried data
@@ -540,64 +654,113 @@ flat netlist::
   python3 scripts/unit_sizes.py --work <folder> \
     --flat <engine build>/results/asap7/btc_engine/base/1_2_yosys.v
 
-The engine's outline is derived from the flat netlist of the frozen RTL
-(run engine-08, whose detailed placement ends at a WNS of -16.3 ps):
+Outline
+~~~~~~~
+
+The engine's outline is derived from its flat netlist at the floorplan
+(``flow/scripts/engine_size.tcl``). Runs engine-08 and engine-11 give the
+same figures:
 
 * cell area with every flop counted as its scan twin: 8,016.5 um2
   (8,502 scan flops); macro area 6,458.5 um2 (4 x 1,556 + 234);
 * core area at 53%: (8,016.5 + 6,458.5) / 0.53 = 27,311 um2;
 * the strip fixes how width and height relate: four engines, four channels,
   the end columns and the centre region are four times one engine plus two
-  channels high, which makes the engine about 29.5 um narrower than high;
-  solving ``h * (h - 29.5) = 27,311`` gives a core of about 151 x 181 um;
-* with a 1.08 um margin and whole 1.08 um steps the engine is
+  channels high, which makes the engine about 29.5 um narrower than high,
+  and solving ``h * (h - 29.5) = 27,311`` gives a core of about 151 x 181 um;
+* with a 1.08 um margin and whole 1.08 um steps the die is
   153.36 x 183.60 um (28,157 um2, within the goal of 28,400 um2) at 52.8%
-  utilization. After tap cells and scan flops are placed, global placement
-  reports a design area of 14,612 um2, 53% of the core.
+  utilization.
 
-The top is then 10 (west column) + 4 x 153.36 + 4 x 11.88 + 139.75
-(three 33.25 um frame-store columns and two 20 um pin channels) + 15
-(east column), with its margins, by 183.60 + 2 x 11.88 and margins:
-828.36 x 209.52 um (173,558 um2), an aspect ratio of 3.95. The top runs
-up to top-03 placed the 154.44 x 183.60 um engine of the RTL before the
-freeze and are 832.68 x 209.52 um (174,463 um2). Both are within the goal of
-175,000 um2. The top's own logic synthesizes to 35,496 cells (run top-05,
-the frozen RTL) against 15,000 estimated, most of it in the demapper's double
-buffer, the frame-store registers, the slicer's decision store and the load
-links. The cell counts of the requirements are estimates, and the planned
-sizes were corrected after the first synthesis, so the measured counts stand
-beside them and are not a limit.
+After tap cells and scan flops are placed, global placement reports a design
+area of 14,609 um2, 53% of the core (run engine-11).
+
+The top's outline is added up from the engine's LEF and the strip's pieces
+(``flow/scripts/top_size.tcl``). Widths are whole placement sites of
+0.054 um and heights whole rows of 0.27 um. The end columns and the centre
+region are rounded up and the 12 um channels rounded down, so that no channel
+is wider than planned.
+
+==============================  ===================  ==================================
+piece                           size (um)            from
+==============================  ===================  ==================================
+west column                     10.044               10 um
+engines                         4 x 153.36           the engine's outline
+channels between neighbours     4 x 11.988           12 um
+centre region                   139.752              three 33.25 um frame-store
+                                                     columns and two 20 um pin channels
+east column                     15.012               15 um
+core width                      826.20
+core height                     183.60 + 2 x 11.88   engine and two 12 um channels
+                                = 207.36
+die                             828.36 x 209.52      1.08 um margin on every side
+==============================  ===================  ==================================
+
+The die is 173,558 um2, within the goal of 175,000 um2, at an aspect ratio of
+3.95 (run top-12). The top runs up to top-03 placed the 154.44 x 183.60 um
+engine of the RTL before the freeze and are 832.68 x 209.52 um
+(174,463 um2).
 
 Engine pins: ``ld_`` on the north edge; ``dec_``, ``cfg_`` and ``st_`` on the
 south edge; scan on the west edge; all within the engine's centre third. The
 north channel carries the sample path (west half) and the load links, the
 south channel the decision reads, the configuration broadcast and the bit
 path (east half). Every long link is registered at both ends, and every top
-port on the core clock is registered within 20 um of its pin. The AHB-Lite
-inputs have 1,250 ps of the 2,500 ps fabric cycle, so they may pass the
-address-phase decode before their first register, as the inputs of an
-AHB-Lite slave usually do.
+port on the core clock is registered within 20 um of its pin.
 
-The port registers are arranged so that each output leaves a flop and each
-input reaches its first flop through at most one gate of its own:
+Port registers
+~~~~~~~~~~~~~~
 
-* Sample port. ``smp_valid``, ``smp_sof`` and ``smp_data`` go straight into
-  flops, and a beat is counted one cycle later from the registered valid and
-  the ready that was driven. ``smp_ready`` is a flop whose next value is the
-  ready after no beat, lowered by a taken beat without ``smp_sof`` that ends
-  a frame while no slot is free. Both terms come from flops, so a beat is
-  never taken without a slot for it and ``smp_ready`` keeps its timing.
+Every output of the top leaves a flop. Every input falls in one of the
+classes below, which limit the cells between the port and its first flop or
+clock gate. Buffers and inverters are not counted.
+
+=================  ==================================  ===================
+class              inputs                              cells before the
+                                                       first flop
+=================  ==================================  ===================
+core and control   ``smp_valid``, ``smp_sof``,         at most 2
+                   ``smp_data``, ``bit_ready``,
+                   ``ahb_hsel``, ``ahb_hready``,
+                   ``ahb_htrans``
+address phase      ``ahb_haddr``, ``ahb_hsize``,       at most 10
+                   ``ahb_hwrite``, ``ahb_hwdata``
+ignored            ``ahb_hburst``, ``ahb_hprot``,      must drive no cell
+                   ``ahb_hmastlock``
+excluded           ``clk``, ``hclk``, ``rst_n``,       not judged
+                   ``hresetn``, ``scan_en``,
+                   ``scan_in``
+=================  ==================================  ===================
+
+The AHB-Lite inputs have 1,250 ps of the 2,500 ps fabric cycle, and the
+zero-wait response, the ERROR response and the read data must leave flops at
+the end of the address phase. The address, size, direction and write data
+therefore pass the address-phase decode before their first register, as the
+inputs of an AHB-Lite slave usually do. The decode is 8 cells deep on
+``ahb_haddr`` and ``ahb_hsize``. The excluded inputs are the two clocks,
+``rst_n`` (into a two-flop synchronizer), ``hresetn`` (taken directly as the
+slave's synchronous reset) and the scan inputs, which are timed in the shift
+mode.
+
+The port registers are arranged so that each core and control input reaches
+its first flop through at most one gate of its own:
+
+* Sample port. ``smp_data`` goes straight into flops, and ``smp_valid`` and
+  ``smp_sof`` go into flops and into the last gate before ``smp_ready``. A
+  beat is counted one cycle later from the registered valid and the ready
+  that was driven. ``smp_ready`` is a flop whose next value is the ready
+  after no beat, lowered by a beat taken at the pins without ``smp_sof``
+  that ends a frame while no slot is free. Every term but the pins' valid and
+  start of frame comes from flops, so a beat is never taken without a slot
+  for it and ``smp_ready`` keeps its timing.
 * Bit port. ``bit_ready`` is the load enable of the output register and
   otherwise only feeds the registered load and the frame-sent pulse. A
   second word register behind the output register is refilled from the
   registered load, and the buffer at the port moves on that registered load
   too.
 * AHB-Lite. ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans`` qualify the
-  decoded transfer in the last gate before each flop. The address, size,
-  direction and write data pass through the decode, because the zero-wait
-  response, the ERROR response and the read data must leave flops at the
-  end of the address phase, and a read right after a write returns the
-  written value.
+  decoded transfer in the last gate before each flop. A read right after a
+  write returns the written value.
 
 Where a port input meets other logic in that last gate, the gate is one of
 the modules ``btc_ready_gate`` and ``btc_port_and``, which carry
@@ -606,13 +769,11 @@ port input deeper into the logic. On the kit's cells a kept gate maps to one
 or two cells, and the ERROR response adds one more behind its gate. The
 top's synthesis must read the sources with the slang option
 ``--best-effort-hierarchy``, because slang otherwise flattens every module
-at elaboration and the attribute is lost. ``scripts/port_depth.py`` counts
-the cells between each port and its nearest flop. It holds the core-clock
-inputs and ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans`` to two cells and
-the address-phase inputs to ten (the decode takes eight), fails on an input
-that falls in no class, and requires ``ahb_hburst``, ``ahb_hprot`` and
-``ahb_hmastlock`` to drive nothing. Clocks, resets and the scan inputs are
-listed with their reasons and not judged.
+at elaboration and the attribute is lost. ``scripts/port_depth.py`` checks
+the classes above on the RTL and fails on an input that falls in no class.
+
+Macros and layers
+~~~~~~~~~~~~~~~~~
 
 Inside the engine the four 64x256 macros stand in its corners, mirrored so
 that their pin edges face a central logic column. The channel memories are in
@@ -624,15 +785,17 @@ and room for the hold buffers that the macros' 50 ps hold needs.
 Layers: engine signals on M1 to M6, with a grid of M1 and M2 rails, M5 and M6
 straps and pins on M6, the macros' M4 supply pins joined through M5 (over
 the two-port at a 0.54 um strap pitch instead of 5.4 um, because its short
-M4 stripes carry its whole current and dropped 1.67% on the wider pitch); top
-signals on M1 to M7; M8 and M9 carry power. The top joins the engines' M6
-grid from M9 through M8 and M7. Above M6 every metal has 0.4 ohm a square,
-so the top's M7 straps stand every 5.4 um and its M8 and M9 straps are
-1.8 um wide, every 6 um and 6.25 um, with every eighth M9 pair under the
-50 um bump array. This grid drops 1.71% at sign-off, where single straps
-every 21.6 um on M8 and 50 um on M9 dropped 4.96% at an engine. The 3% static IR budget is shared: 2.1% for
-the top (bump to engine pin) and 0.8% for the engine (pin to cell), with 5 mW
-per 64x256, 3 mW per two-port and 9 mW per 256x256 macro.
+M4 stripes carry its whole current and dropped 1.67% on the wider pitch in
+run engine-08); top signals on M1 to M7; M8 and M9 carry power. The top
+joins the engines' M6 grid from M9 through M8 and M7. Above M6 every metal
+has 0.4 ohm a square, so the top's M7 straps stand every 5.4 um and its M8
+and M9 straps are 1.8 um wide, every 6 um and 6.25 um, with every eighth M9
+pair under the 50 um bump array. This grid drops 1.71% on VDD and 1.74% on
+VSS at sign-off (run top-12), where single straps every 21.6 um on M8 and
+50 um on M9 dropped 4.96% at an engine (run top-09). The 3% static IR budget
+is shared: 2.1% for the top (bump to engine pin) and 0.8% for the engine
+(pin to cell), with 5 mW per 64x256, 3 mW per two-port and 9 mW per 256x256
+macro.
 
 Cell list
 ---------
