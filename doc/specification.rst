@@ -654,6 +654,32 @@ flat netlist::
   python3 scripts/unit_sizes.py --work <folder> \
     --flat <engine build>/results/asap7/btc_engine/base/1_2_yosys.v
 
+The top's own logic splits as below, by the same method with
+``--design btc_top``. The engines and the frame-store memories are left out.
+The unit synthesis gives 38,498 cells, 8.5% more than the 35,489 of the flow's
+flat netlist of run top-13, and the flops are counted in that flat netlist.
+The plan gave only the centre region's cells as an estimate (about 2,400
+um2), against 5,318 um2 of cell area in the unit synthesis.
+
+======================  ============================  =======  ======
+unit                    instance                        cells   flops
+======================  ============================  =======  ======
+sample port             ``u_sample_port``                 282      88
+demapper                ``u_demapper``                 12,612   3,113
+frame store             ``u_frame_store``               6,692   1,260
+scheduler               ``u_scheduler``                   298      48
+control                 ``u_control``                   5,951   1,111
+load links (2)          u_load_west, u_load_east        3,435   1,136
+decision links (4)      u_decision_link0 to 3             776     344
+configuration link      ``u_config_link``                 157      32
+slicer                  ``u_slicer``                    5,139   1,615
+assembler               ``u_assembler``                 1,607     140
+packer                  ``u_packer``                      764     318
+bit port and credits    u_bit_port, u_bit_credits         768     221
+glue                    ``btc_top``                        17       7
+total                                                  38,498   9,433
+======================  ============================  =======  ======
+
 Outline
 ~~~~~~~
 

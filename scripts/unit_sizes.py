@@ -210,6 +210,10 @@ def summarize(modules, areas):
             if kind in modules and not is_leaf(modules[kind]):
                 children.append((cell_name.lstrip("\\"), kind))
                 continue
+            if kind in modules and kind not in areas:
+                # Count hardened blocks apart, since their area is their own run's
+                local["blocks"] += 1
+                continue
             if kind not in areas:
                 raise SystemExit(f"no area for cell type {kind} in {name}")
             if kind.startswith("fake"):
@@ -297,7 +301,9 @@ def flat_figures(path):
                 if match and match.group(1) != "module":
                     counts[match.group(1)] += 1
         total = sum(counts.values())
-    macros = sum(count for kind, count in counts.items() if kind.startswith("fake"))
+    macros = sum(count for kind, count in counts.items()
+                 if kind.startswith("fake") or any(kind == block for setup in DESIGNS.values()
+                                                   for block in setup.get("blocks", [])))
     flops = sum(count for kind, count in counts.items() if FLOP.match(kind))
     gates = sum(count for kind, count in counts.items() if CLOCK_GATE.match(kind))
     if total == 0 or flops == 0:
@@ -366,6 +372,8 @@ def main():
     print(f"{'total':44s} {'':24s} {'':2s} {whole['cells']:7d} {whole['flops']:6d} "
           f"{whole['pipeline']:6d} {whole['gates']:5d} {whole['area']:8.1f}")
     print(f"macros: {whole['macros']}, {whole['macro_area']:.1f} um2 in their Liberty views")
+    if whole["blocks"]:
+        print(f"hardened blocks: {whole['blocks']}, not counted in cells or area")
     for (module, pattern), count in sorted(matched.items()):
         print(f"carry {module} {pattern}: {count} bits")
 
