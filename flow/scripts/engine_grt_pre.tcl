@@ -16,8 +16,10 @@ set_global_routing_layer_adjustment M5-M6 0.15
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 50 -congestion_report_iter_step 10 -verbose"
 
 # Hold margin of the repair after global route
-# Its estimate gave the routed hold within 13 ps on every endpoint under
-# 20 ps (top-11), and the stage margin left the routed top at 0.0 ps at the
-# fast corner (top-12). The margin here covers that error band beside the
-# 4 to 6 ps that hold inside a block loses in flat timing of the top.
-set ::env(HOLD_SLACK_MARGIN) 25
+# The estimate gave the routed hold within 13 ps on every endpoint under
+# 20 ps (top-11), so 15 ps covers that error band. A wider margin takes in
+# the 7,900 endpoints between 15 and 25 ps, mostly scan hops inside a clock
+# leaf: at 25 ps the repair ran 31 min, left them under the margin and
+# displaced every cell, and the incremental route after it ran over 50 min
+# (engine-13).
+set ::env(HOLD_SLACK_MARGIN) 15

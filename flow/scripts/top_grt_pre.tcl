@@ -13,7 +13,7 @@ set_global_routing_layer_adjustment M5-M7 0.10
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion"
 
 # Hold margin of the repair after global route
-# Its estimate gave the routed hold within 13 ps on every endpoint under
-# 20 ps (top-11), and the stage margin left the routed top at 0.0 ps at the
-# fast corner (top-12). The margin here covers that error band.
-set ::env(HOLD_SLACK_MARGIN) 20
+# The estimate gave the routed hold within 13 ps on every endpoint under
+# 20 ps (top-11), so 15 ps covers that error band. At 20 ps the repair took
+# in 6,267 endpoints, 5,161 of them between 15 and 20 ps (top-13).
+set ::env(HOLD_SLACK_MARGIN) 15
