@@ -17,3 +17,17 @@ set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_
 # 20 ps (top-11), so 15 ps covers that error band. At 20 ps the repair took
 # in 6,267 endpoints, 5,161 of them between 15 and 20 ps (top-13).
 set ::env(HOLD_SLACK_MARGIN) 15
+
+# Let the incremental routes after each repair end with overflow too
+# The 1,393 hold buffers of the repair crowded a few gcells, and the
+# incremental route then stopped the stage (GRT-0116, top-13), although the
+# first route may leave overflow to detailed routing.
+if {[info commands btc_global_route] eq ""} {
+  rename global_route btc_global_route
+  proc global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    btc_global_route {*}$args
+  }
+}
