@@ -290,8 +290,9 @@ flow log and names the run that shows it.
      - The chains are re-stitched after the tree with each leaf's flops in
        a row. The tree stage inserts 1,961 hold buffers instead of 8,293
        (2.23% of the area). The engine's tree stage reorders its chains too
-       (6,782 hold buffers instead of 10,417), not yet routed.
-     - top-12; scan shift simulation on the reordered tree.
+       (6,782 hold buffers instead of 10,417), and its routed hold buffers
+       take 5.80% of its cell area instead of 9.37% (engine-14).
+     - top-12; engine-14; scan shift simulation on the reordered tree.
    * - C4
      - The tree script and the ECO compared each port register's late clock
        arrival with a mean of midpoints, which put port registers about 5%
@@ -299,8 +300,9 @@ flow log and names the run that shows it.
        over the 45.45 ps limit where the script saw none.
      - serious
      - Port registers are measured by their midpoint too (5c305e8). The
-       engine's pass (engine-11) came from the old measurement.
-     - top-11 (sign-off figures reproduced); top-12.
+       engine passes with it: its port registers lie within 34.1 ps of
+       the mean at SS (engine-14).
+     - top-11 (sign-off figures reproduced); top-12; engine-14.
    * - C5
      - Flat timing of the top with its engines ran with 4,066 drivers
        without parasitics and gave setup -172.5 ps against -39.4 ps for the
@@ -322,6 +324,75 @@ flow log and names the run that shows it.
        than a working session.
      - moderate
      - Repair after global route and the scan reorder shorten the top's
-       tree stage from 58 to 14 minutes and leave a smaller ECO. Open: the
-       incremental ECO route (DRT-1231) and the overlap of the two levels.
-     - top-12.
+       tree stage from 58 to 14 minutes and leave a smaller ECO. The
+       engine's part of a clean build now takes 1 h 48 min to its views
+       and 2 h 9 min to its own checks (engine-14). Open: the ECO still
+       routes every wire again (38 min at the engine), and the top's route
+       and ECO follow the engine's views in series.
+     - top-12; engine-14; the whole build's time by top-14.
+
+Findings of the clean runs
+--------------------------
+
+The first routed run of top-12's fixes together, and the two clean builds
+after it, gave the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The routed top-12 held 0.0 ps at the fast corner and +0.05 ps flat,
+       while the global-route estimate that the last hold repair reads is
+       off by up to 13 ps on endpoints under 20 ps. A margin over that band
+       was set at 25 ps for the engine, which took in 8,051 endpoints
+       between 15 and 25 ps (scan hops inside a clock leaf), ran 31 min,
+       displaced every cell and left the incremental global route running
+       for over 50 min.
+     - serious
+     - The margin is 15 ps at both levels, which covers the 13 ps band
+       and takes in 97 engine endpoints (10 min 26 s for the stage). The
+       engine's routed hold is +5.9 ps at FF with 5.80% of its cell area
+       in hold buffers. At the top, 1,393 hold buffers then left overflow
+       in the incremental route (GRT-0116), which now goes to detailed
+       routing as the first route's does.
+     - engine-13, engine-14; the top's hold at FF and in flat timing by
+       top-14 (not yet routed).
+   * - V2
+     - The top's tree left one leaf's clock slew to the ECO (62.8 ps
+       against 60 ps at TT on ``u_packer.write_data[108]/CLK``, top-12).
+     - moderate
+     - The top's tree sizes its clock drivers to 40 ps at the slow corner,
+       as the engine's does (50.2 to 40.0 ps in four rounds, top-13). The
+       engine's routed clock slew is 44.7 ps at TT (engine-14).
+     - engine-14; top-14 (not yet routed).
+   * - V3
+     - Slew over 320 ps on 136 pins of the routed top-12, worst 405 ps on a
+       load-link beat net, which the global-route estimate did not show.
+     - serious
+     - Open. The repair after global route keeps a 30 ps slew margin at the
+       top. Whether it clears the load-link beats and the scan enable, or
+       whether those nets need planned buffering, is read on the routed
+       top-14.
+     - top-14 (not yet routed).
+   * - V4
+     - The load link's change (C2) is undecided: top-12 met the ``ld_ready``
+       paths by +14.2 ps only against the old views, and flat timing failed
+       by 75.8 ps on load-link paths into the engines.
+     - serious
+     - Open until top-14 gives setup on the ``ld_ready`` paths at sign-off
+       and in flat timing. The RTL change stays unmade until then.
+     - top-14 (not yet routed).
+   * - V5
+     - The global-route estimate was about 45 ps pessimistic on setup
+       against the routed top, with 49 ps of capture-clock latency as the
+       largest part (top-12).
+     - moderate
+     - Not found. The trace needs the estimate and the routed top of one
+       build side by side, which top-14 will give.
+     - top-14 (not yet routed).

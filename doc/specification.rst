@@ -516,8 +516,7 @@ at the top. No chain ends on a synchronizer's first stage. After the clock
 tree each chain is stitched again with the flops of each clock leaf in a row
 and its membership unchanged, so that neighbours on a chain share their clock
 and their shift paths need few hold buffers. The routed top of run top-12 has
-its chains ordered this way. The routed engine of run engine-11 predates the
-reorder and keeps the chains stitched at placement. Clock gates are ICG
+its chains ordered this way, and so has the routed engine of run engine-14. Clock gates are ICG
 cells, inferred by Yosys ``clockgate`` for banks of 8 bits or more, plus the
 idle gate of each engine, and the scan script connects every gate's SE to
 ``scan_en``.
@@ -545,10 +544,10 @@ the two pin channels. The regular vertical lines across the whole strip are
 the top's M7 straps, every 5.4 um.
 
 .. image:: ../runs/engine-routed.png
-   :alt: Routed btc_engine of run engine-11
+   :alt: Routed btc_engine of run engine-14
    :width: 45%
 
-The engine picture shows the ECO result of run engine-11 on M2 to M6. The
+The engine picture shows the ECO result of run engine-14 on M2 to M6. The
 channel memories stand in the north corners, the extrinsic memories in the
 south corners, and the two-port in the centre column about 14 um above the
 south edge of the core, under its dense M5 straps. The cells fill a cross

@@ -103,3 +103,10 @@ top-12,2026-12-23,btc_top,final report,14.2,0,,,0,,173558,41111,9ac43ba
 top-12,2026-12-23,btc_top,sign-off without ECO (SIGNOFF FAIL: slew and one clock pin),14.2,0,0.0,,0,,173558,41111,ddff2d4
 top-12,2026-12-23,btc_top,flat timing func with engine-11,-75.8,-1415,0.05,,,,,,ddff2d4
 top-12,2026-12-23,btc_top,flat timing shift with engine-11,458.9,0,0.05,,,,,,ddff2d4
+engine-13,2026-12-23,btc_engine,clock tree (first clean make signoff),,,,,,,,,4f4fe5d
+engine-13,2026-12-23,btc_engine,global route with repair at a 25 ps hold margin (stopped after 90 min),,,17.8,,,,,,4f4fe5d
+top-13,2026-12-23,btc_top,clock tree against the engine's tree views (dev build),-78.9,,9.8,,,,,,4f4fe5d
+top-13,2026-12-23,btc_top,global route repair at a 15 ps hold margin (stopped on GRT-0116),,,15.0,,,,,,1096391
+engine-14,2026-12-23,btc_engine,detailed route (second clean make signoff),,,,,0,,,,1096391
+engine-14,2026-12-23,btc_engine,ECO repair at the base's parasitics,11.2,0,15.0,,,,,,1096391
+engine-14,2026-12-23,btc_engine,sign-off in make signoff (SIGNOFF FAIL: record only),8.1,0,5.9,,0,,28157,68699,1096391

@@ -2,18 +2,18 @@ name,figure,value
 btc_engine,bench_block_cycles,2329
 btc_engine,bench_cycles,28592
 btc_engine,bench_half_iteration_cycles,290
-btc_engine,cell_area_um2,9307.81
+btc_engine,cell_area_um2,8959.41
 btc_engine,core_area_um2,27433.7
 btc_engine,die_area_um2,28156.9
 btc_engine,excepted_endpoints,0
 btc_engine,exceptions,2
-btc_engine,hold_slack_ns,0.005885
+btc_engine,hold_slack_ns,0.005854
 btc_engine,period_ns,0.909
-btc_engine,power_mw,61.8288
-btc_engine,setup_slack_ns,0.006496
+btc_engine,power_mw,61.5461
+btc_engine,setup_slack_ns,0.00812
 btc_engine,synth_cells,59355
 btc_engine,timed_endpoints,36582
-btc_engine,wire_length_um,543314
+btc_engine,wire_length_um,530170
 btc_top,bench_cycles_per_frame,1164.5
 btc_top,bench_first_frame_latency_cycles,6657
 btc_top,bench_full_store_sof_offers,6
