@@ -12,9 +12,9 @@ KIT := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all lib check-cells-selftest \
         engine-synth engine-floorplan engine-place engine-views engine-ci \
-        top-synth top-floorplan top-place top-ci
+        top-synth top-floorplan top-place top-ci handoff
 
-all: lib check-cells-selftest engine-ci top-ci
+all: lib check-cells-selftest engine-ci top-ci handoff
 
 # A stage runs only when the hash of its inputs differs from its stamp,
 # because the checkout is laid out anew while build/ may survive.
@@ -151,6 +151,7 @@ include flow/top_backend.mk
 
 # Own checks on the routed levels, and make signoff
 include flow/signoff.mk
+include flow/handoff.mk
 
 # Continuous integration
 include ci.mk

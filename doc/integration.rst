@@ -1,53 +1,298 @@
 Integration notes
 =================
 
-``btc_top`` is delivered as a hard block: a GDS and LEF abstract of the top
-with its four engine partitions, Liberty views at SS, TT and FF, the netlist,
-SPEF and the constraints of each mode. This note lists what you must provide
-around it.
+``btc_top`` is a hard block of 828.36 x 209.52 um on ASAP7 (run top-12).
+Four ``btc_engine`` partitions of 153.36 x 183.60 um (run engine-11) stand
+in one row, with the three frame-store memories in the centre region between
+``u_engine1`` and ``u_engine2``. The core clock ``clk`` runs at 1.1 GHz and
+the fabric clock ``hclk`` at 400 MHz. You receive the engine's GDS and LEF
+abstract, the top's GDS, the approved-library script and the constraints,
+together with the views that ``make handoff`` collects in ``build/handoff``.
+The top comes with no LEF or Liberty view of its own. You place it from its
+GDS and time it from its netlist and SPEF, either with the engine's Liberty
+views or flat with the engine's netlist and SPEF.
 
-Clocks
-------
+The block is not signed off. The engine gives SIGNOFF PASS after its ECO in
+a clean-checkout build (run engine-14), and its hand-off views come from
+that build. No top has yet been routed against those views. The last routed
+top, against older engine views and without an ECO, met setup (+14.2 ps)
+and hold (0.0 ps at FF) at sign-off in both modes, but 136 pins exceeded the
+320 ps slew limit, one clock pin reached 62.8 ps against 60 ps, and flat
+timing with the engines failed setup by 75.8 ps (run top-12). The engine's
+files of the hand-off folder have been built and checked from run
+engine-14; the top's only from its clock-tree database. Every figure below
+names the run that last measured it.
 
-============  ==========  ==========  ===========================================
-clock         port        func        notes
-============  ==========  ==========  ===========================================
-core          ``clk``     909 ps      the equalizer, the block and the framer
-                                      share it; sample and bit ports are timed on
-                                      it
-fabric        ``hclk``    2,500 ps    AHB-Lite clock, asynchronous to ``clk``
-shift         both        10 ns       scan shift; both clocks are driven
-============  ==========  ==========  ===========================================
+Views
+-----
 
-The block's port budgets count from the mean arrival of the clock at the
-block's port registers. The sample inputs may arrive up to 320 ps after it
-and the bit outputs are valid at most 400 ps before the next edge at the
-framer, so you must balance the equalizer's and the framer's clock trees to
-the block's latency, which the Liberty views give.
+``make handoff`` builds the approved library, the engine through its views
+and the top through its ECO, then copies the files below and writes
+``manifest.txt`` with the size and SHA-256 of each. With
+``HANDOFF_PREREQUISITES=`` it collects the results already in ``build/``.
+``make handoff-check`` checks a folder against its manifest and fails on a
+file that is missing, empty, changed or not a hand-off view.
 
-Resets
-------
+===========  ==================================  ==============================================
+folder       files                               contents, corner or mode
+===========  ==================================  ==============================================
+``engine/``  ``btc_engine.gds``                  layout of the engine's ECO result
+``engine/``  ``btc_engine.lef``                  abstract, written with the SS views
+``engine/``  ``btc_engine_slow.lib``,            SS, TT and FF, one timer run each
+             ``btc_engine_typical.lib``,
+             ``btc_engine_fast.lib``
+``engine/``  ``btc_engine.v``                    netlist of the engine's ECO result
+``engine/``  ``btc_engine_slow.spef``,           one extraction, named for each corner
+             ``btc_engine_typical.spef``,
+             ``btc_engine_fast.spef``
+``engine/``  ``btc_engine_func.sdc``,            func and shift, port delays at SS
+             ``btc_engine_shift.sdc``
+``top/``     ``btc_top.gds``                     layout of the top's ECO result, engines merged
+``top/``     ``btc_top.v``                       netlist, with the engines and memories as cells
+``top/``     ``btc_top_slow.spef``,              one extraction, named for each corner
+             ``btc_top_typical.spef``,
+             ``btc_top_fast.spef``
+``top/``     ``btc_top_func.sdc``,               func and shift, port delays at SS
+             ``btc_top_shift.sdc``
+``lib/``     ``approved_cells.txt``,             SS, TT and FF of the kit's AO, OA, INVBUF,
+             ``withdrawn_cells.txt``,            SIMPLE and SEQ views in RVT, LVT and SLVT
+             ``files.txt`` and the filtered
+             Liberty views that it lists
+===========  ==================================  ==============================================
 
-``rst_n`` is asynchronous at the pin and is synchronized inside. Hold it low
-for at least 4 cycles of ``hclk`` (10 ns) with both clocks running, so that
-the fabric side sees every core reset. ``hresetn`` must be deasserted
-synchronously to ``hclk`` and held low for at least 2 cycles of ``hclk``,
-because the AHB-Lite slave uses it directly as a synchronous reset. Either
-reset may come alone; *Block turbo decoder interface*, section Resets, says
-what each does.
+The corners are the kit's SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
+(0.77 V, 0 C). Setup is signed off at SS and hold at FF. TT serves power and
+IR. The approved-library script wrote 42 filtered views, with 405 approved
+cells (30 of them physical) and 231 withdrawn (run lib-01). The three SLVT
+SEQ views lost every cell and are not written.
 
-After a core reset the equalizer may resume anywhere in a frame. The block
-discards beats until the next ``smp_sof``, so the equalizer must keep
-marking frame starts.
+Each engine Liberty view is written by a timer run with only its own corner
+loaded, because with several corners loaded the fast model took the slow
+clock-to-output. The views are written with no driving cell on the inputs,
+because ``write_timing_model`` would count the driver into every arc. How
+they treat the input slew is given in section Input slew below.
+
+The kit's extraction rules hold one process corner, so the three SPEF files
+of a level hold the same parasitics, and the corner in the name only selects
+the cell views of the timer run that wrote them. Sign-off extracts its own SS
+and FF parasitics, and no run has compared the two extractions.
+
+The SDC files are read as sign-off reads them (``scan_en`` held at 0 in func
+and at 1 in shift) on the routed layout at SS, and written with every port
+delay as a plain number against the clock edge at the clock port. Sign-off
+counts port delays from the clock arrival at the register nearest the
+register mean. The hand-off adds that register's SS arrival to every input
+delay and subtracts it from every output delay. The numbers therefore hold
+at SS only. At FF the clock arrives earlier, so the input hold budgets in
+these files are optimistic and the output hold budgets pessimistic by the
+difference in latency. On the routed engine of run engine-14 the register
+the budgets count from is clocked at 398.7 ps (early) and 462.1 ps (late) at
+SS and at 229.2 ps and 263.1 ps at FF, so the SS file read at FF moves port
+slacks by up to 199 ps for setup and 170 ps for hold, and gives a worst hold
+of -130.6 ps where sign-off reads +5.9 ps. Time hold at FF with the
+constraints as sign-off reads them, or shift the port delays by that
+difference. Read at SS, every port slack of the written files equals that of
+the constraints as sign-off reads them to 0.001 ps (engine-14 in both modes).
+The top's files have been compared so only on its clock-tree database.
+
+Pins and supply
+---------------
+
+Top
+~~~
+
+The north edge faces the DSP front end and the south edge the Ethernet MAC.
+Signal pins are on M4 (east and west edges) and M5 (north and south edges).
+Top signals route on M1 to M7, and M8 and M9 carry only the supply.
+
+=======================================  ======================================
+pins                                     place
+=======================================  ======================================
+``smp_*``                                north edge, over the west column and
+                                         ``u_engine0``
+``bit_*``                                south edge, under ``u_engine3`` and the
+                                         east column
+``ahb_*``, ``hclk``, ``hresetn``         east edge
+``clk``                                  middle of the south edge
+``rst_n``                                south edge, within 20 um of ``clk``
+``scan_in[0..15]``, ``scan_out[0..15]``  south edge, below the engine of each
+                                         chain
+``scan_en``, ``scan_in[16..18]``,        west edge
+``scan_out[16..18]``
+``VDD``, ``VSS``                         M8 and M9 straps
+=======================================  ======================================
+
+The top's grid has 0.288 um M7 straps every 5.4 um, 1.8 um M8 straps every
+6 um and 1.8 um M9 straps every 6.25 um. Every eighth M9 pair lies under the
+bump array. Sign-off feeds each rail from bumps at a 50 um pitch on those M9
+straps, with the two rails staggered by 25 um and each bump spread over 16 um
+of its strap. The top's sign-off configuration lists these points. Place the
+chip's bumps on them, because the top's IR figure holds only for that feed.
+
+Engine
+~~~~~~
+
+Every engine pin lies in the centre third of its edge.
+
+=================================  ===========  =====
+pins                               edge         layer
+=================================  ===========  =====
+``ld_*``                           north        M5
+``dec_*``, ``cfg_*``, ``st_*``,    south        M5
+``rst_n``
+``clk``                            south, at    M5
+                                   the middle
+``scan_en``, ``scan_in``,          west         M4
+``scan_out``
+``VDD``, ``VSS``                   whole area   M6
+=================================  ===========  =====
+
+The LEF abstract covers M1 to M6 up to the outline and opens them only at the
+signal pins, with the router's clearance of 0.072 um on M4 and M5 and narrow
+fences beside each opening. The top therefore reaches each pin on its own
+layer from outside the outline, and may cross an engine only on M7. The
+abstract is the same at every stage, and the top's sign-off found the LEF in
+its layout equal to the hand-off LEF (run top-11).
+
+The engine's supply pins are its M6 straps. They run east, 0.288 um wide,
+with VDD and VSS 0.096 um apart and a pair every 5.4 um. The top's M7 straps
+run north with the same width, spacing and pitch, and a V6 array at a cut
+pitch of 0.34 x 0.08 um lands each M7 strap on every M6 strap of its net that
+it crosses. Inside the engine, M5 straps join the M6 pins to the M1 and M2
+rails and to the memories' M4 pins.
+
+Clocks and latency
+------------------
+
+=========  ======  ===========  ============
+clock      port    func period  shift period
+=========  ======  ===========  ============
+core       clk     909 ps       10 ns
+fabric     hclk    2,500 ps     10 ns
+=========  ======  ===========  ============
+
+The two clocks are asynchronous. Uncertainty is 27 ps for setup and 8 ps for
+hold. The SDC adds 5% on-chip variation and 10% on the fakeram views.
+
+The port budgets count from the mean clock arrival at the top's registers of
+each clock, so you must balance the equalizer's and the framer's clocks to
+the latency of ``clk`` and the AHB-Lite master's clock to that of ``hclk``.
+The latencies below were measured at SS. No run has yet reported them at TT
+or FF.
+
+==========================================  ====================================  ================  ================
+path                                        SS                                    TT                FF
+==========================================  ====================================  ================  ================
+``clk`` port to the top's registers, mean   656.1 ps at sign-off, range 591.3 to  not yet measured  not yet measured
+                                            752.8 ps (run top-12)
+``clk`` port to the engine ``clk`` pins     303.8 to 319.8 ps at the tree stage   not yet measured  not yet measured
+                                            (run top-12)
+engine ``clk`` pin to its registers         329.0 to 417.0 ps in the views, mean  not yet measured  not yet measured
+                                            425.8 ps at sign-off (run engine-11)
+``clk`` port to the frame-store clock pins  521.2 to 535.0 ps at the tree stage   not yet measured  not yet measured
+                                            (run top-12)
+``hclk`` port to the fabric registers,      267.4 ps at sign-off (run top-12)     not yet measured  not yet measured
+mean
+==========================================  ====================================  ================  ================
+
+The tree stage put the top's register mean at 677.7 ps on the placement
+estimate and aimed the engine pins at 677.7 - 373.0 = 304.7 ps, where
+373.0 ps is the midpoint of the latency in the engine's views (run top-12).
+For the routed top, only the final report gives an engine pin,
+``u_engine3/clk`` at 284.7 ps as a capture clock with the early derate of
+0.95 (run top-12). At sign-off the top's core port registers lie within
+37.0 ps of their mean and the fabric port registers within 8.5 ps, against
+limits of 45.45 ps and 125 ps (run top-12). The engine's port registers lie
+within 29.1 ps of its own mean (run engine-11). How the tree is built is
+described in *Block turbo decoder specification*, section Clock tree.
+
+Port budgets
+------------
+
+An input may change up to the given delay after the mean clock arrival and
+never before it. An output is valid at the port at least the given delay
+before the next edge, which leaves your logic that time for its wire and
+setup. Every minimum delay is 0. The constraints assume a
+``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output.
+
+===========================================  ======  ===============  ===============
+ports                                        clock   func, in / out   shift, in / out
+===========================================  ======  ===============  ===============
+``smp_valid``, ``smp_sof``, ``smp_data`` /   clk     320 / 320 ps     320 / 320 ps
+``smp_ready``
+``bit_ready`` / ``bit_valid``, ``bit_sof``,  clk     400 / 400 ps     400 / 400 ps
+``bit_last``, ``bit_data``
+``ahb_*`` inputs and ``hresetn`` /           hclk    1,250 /          1,250 /
+``ahb_hrdata``, ``ahb_hreadyout``,                   1,250 ps         1,250 ps
+``ahb_hresp``
+``scan_en``, ``scan_in[0..17]`` /            clk     300 / 300 ps     2,500 / 2,500 ps
+``scan_out[0..17]``
+``scan_in[18]`` / ``scan_out[18]``           hclk    300 / 300 ps     2,500 / 2,500 ps
+===========================================  ======  ===============  ===============
+
+``rst_n`` is bounded to 909 ps from the pin to its synchronizers, without
+clock latency and without a hold check. Every path between the two clocks is
+bounded to 909 ps in the same way. In func mode ``scan_en`` is held at 0 and
+the scan ports keep only a nominal 300 ps.
+
+Inside the top, each engine port has 300 ps each way from the engine's
+register mean in func mode, and its scan ports 2,500 ps in shift mode. Only
+the top drives the engine pins, and the engine's SDC files carry these
+budgets for hierarchical timing.
 
 Sample and bit ports
 --------------------
 
-Both ports are valid/ready. The block never lowers ``smp_ready`` inside a
-frame while the frame store has room, but it does lower it when the store is
-full, so the equalizer must be able to stall. The framer must drop a frame
-that ends without ``bit_last`` (it was cut by a core reset) and start again
-at the next ``bit_sof``.
+Both ports are valid/ready. ``smp_ready`` stays high while a frame is being
+received. Between frames it falls when no frame-store slot is free, so the
+equalizer must be able to stall at a frame boundary. It is also low during a
+core reset and until a table set has arrived after it. A beat with
+``smp_sof`` always starts a new frame. After a core reset the equalizer may
+resume anywhere in a frame, and the block discards beats until the next
+``smp_sof``, so the equalizer must keep marking frame starts.
+
+The framer must drop a frame that ends without ``bit_last`` (a core reset cut
+it) and start again at the next ``bit_sof``. *Block turbo decoder interface*,
+sections Sample port and Bit port, gives the exact rules.
+
+Resets
+------
+
+Every flop has a synchronous reset, so both clocks must run while a reset is
+asserted.
+
+=======  ===========  =====  ===================================================  ==========================
+domain   reset        clock  path to the flops                                    minimum low time
+=======  ===========  =====  ===================================================  ==========================
+core     ``rst_n``    clk    two-flop synchronizer, with ``rst_n`` on its data    4 ``hclk`` cycles (10 ns)
+                             input, so both edges are synchronized
+engines  core reset   clk    one more register on each engine's ungated clock,    follows the core
+                             with the idle gate open during reset
+fabric   ``hresetn``  hclk   the AHB-Lite slave and registers directly, as a      2 ``hclk`` cycles
+                             synchronous reset
+=======  ===========  =====  ===================================================  ==========================
+
+``rst_n`` is also synchronized into the fabric domain, where it sets
+``CORE_RESET``, and the 10 ns minimum makes sure that the fabric sees every
+core reset. ``hresetn`` must be deasserted synchronously to ``hclk`` and is
+timed as an AHB-Lite input. It reaches the core through one ``hclk`` register
+and a two-flop synchronizer on ``clk``.
+
+At power-on:
+
+1. Start both clocks.
+2. Assert ``rst_n`` and ``hresetn`` together and hold them for at least the
+   times above.
+3. Release ``hresetn``, then ``rst_n``. The top testbench releases them in
+   this order, one ``hclk`` cycle apart. The other order works too, as the
+   testbench runs with a fabric reset alone show.
+4. Wait until ``STATUS`` reads 0 and ``SET_FRAME`` reads 0x00010000. The
+   reset table set is then in force, and ``smp_ready`` rises.
+
+Either reset may come alone later. *Block turbo decoder interface*, section
+Resets, says what each does. The four-state reset simulation held ``rst_n``
+low for 16 core cycles and ``hresetn`` for 4 ``hclk`` cycles, and passed on
+the routed engine (run engine-11) and the routed top (run top-09).
 
 Programming
 -----------
@@ -57,27 +302,124 @@ The table registers take effect only through a commit:
 1. Read ``STATUS`` until ``COMMIT_PENDING`` is 0.
 2. Write the new values into ``ALPHA1`` to ``CODE`` (any transfer size).
 3. Write 1 to ``COMMIT``.
-4. Read ``SET_FRAME`` until its set count (bits 23 to 16) changes; bits 15 to
+4. Read ``SET_FRAME`` until its set count (bits 23 to 16) changes. Bits 15 to
    0 then give the first frame decoded with the new set.
 
 A ``COMMIT`` written while a transfer is in progress gets an ERROR response
 and must be repeated. After a fabric reset the reset values are in force
 again once ``COMMIT_PENDING`` clears.
 
-Floorplan
----------
-
-The block is a 4:1 strip with its north edge towards the DSP front end and
-its south edge towards the Ethernet MAC. The sample port sits at the west end
-of the north edge, the bit port at the east end of the south edge and the
-AHB-Lite port on the east edge. Signals use M1 to M7. M8 and M9 carry power:
-give each rail bumps at a 50 um pitch over the block.
-
 Scan
 ----
 
-The block has 19 scan chains behind ``scan_in`` and ``scan_out``: chains 0 to
-15 in the engines (4 each, in engine order), 16 and 17 in the top's core
-logic and 18 in the fabric logic. ``scan_en`` is common. Chain outputs are
-inverted with respect to their inputs at every scan flop, because the kit's
-scan flops have only an inverted output.
+Scan is full, with 19 chains behind ``scan_in`` and ``scan_out`` and one
+common ``scan_en``. In shift mode both clocks run at 10 ns. Every scan flop
+is an SDFH with only an inverted output, so a chain's output is its input
+inverted once for each flop and each inverter on the chain. The own scan
+check traces that parity (*Own sign-off checks*, section Scan shift).
+
+======  ================================  ======  ==========================================
+chains  flops                             clock   length
+======  ================================  ======  ==========================================
+0-3     ``u_engine0`` chains 0 to 3       clk     8,502 flops an engine (run engine-11), cut
+                                                  into four equal bands of 2,125 or 2,126
+4-7     ``u_engine1`` chains 0 to 3       clk     as above
+8-11    ``u_engine2`` chains 0 to 3       clk     as above
+12-15   ``u_engine3`` chains 0 to 3       clk     as above
+16, 17  the top's core logic              clk     not yet measured for the frozen RTL
+18      the top's fabric logic            hclk    not yet measured for the frozen RTL
+======  ================================  ======  ==========================================
+
+Chains 16 to 18 together hold the top's 9,433 flops, and the 19 chains
+43,441 flops (run top-12). The core flops are split equally between chains
+16 and 17. The length of the longest chain, which sets the number of shift
+cycles, is therefore not yet measured either. No chain ends on a
+synchronizer's first stage, and every clock gate takes ``scan_en`` on its SE
+pin. The routed top has its chains ordered by clock leaf (run top-12), while
+the routed engine keeps the chains stitched at placement (run engine-11). The
+order within a chain does not change its length.
+
+The scan shift simulation passes through every chain of the routed top
+(run top-12) and of the routed engine (run engine-11). Flat shift timing of
+the top with its engines gives setup +458.9 ps and hold +0.05 ps (run top-12).
+No test patterns come with the hand-off, and no run has measured fault
+coverage.
+
+IR drop
+-------
+
+The static drop budget is 3% per rail. The top has 2.1% from the bumps to
+the engine pins, and the engine 0.8% from its pins to its cells.
+
+======  ======  ===============================================  ===========
+level   share   measured at sign-off                             run
+======  ======  ===============================================  ===========
+engine  0.8%    0.41% on VDD, the worst rail                     engine-11
+top     2.1%    1.71% on VDD and 1.74% on VSS at 293.2 mW        top-11
+top     2.1%    1.74% at 293.1 mW                                top-12
+======  ======  ===============================================  ===========
+
+Run top-12 kept the grid of top-11. Its 1.74% is the figure that the results
+table in *Cocos-BTC block turbo decoder*, section Targets and measured
+results, gives for it, while the record of the run gives no IR line. Added up, the two levels
+drop 2.15% of the 3%. The own IR check that judges this sum last ran on
+top-09, where it failed at 4.96% on the old grid, and has not yet run on
+engine-11 and top-12. Every figure in this section is an estimate (see
+section Typical-only memory views).
+
+Input slew
+----------
+
+The engine's Liberty views give every input pin a ``max_transition`` of
+320 ps, so the top's repair and sign-off hold the slew at the engine pins to
+that limit. Each setup and hold check in the views is written twice, with no
+input slew and at 320 ps, and the stricter value is kept, so the check holds
+for any slew up to the limit. ``write_timing_model`` leaves out the engine's
+5% derate, so each check also carries the slack that the derate costs from
+its input, which was 44 to 56 ps for setup at SS (run top-12).
+
+The comparison of every engine port, flat against the views, is made by
+``port_slack_table.py`` beside the own check of flat timing (*Own sign-off
+checks*, section Flat timing). It writes the table to
+``func_port_slack.csv`` and the largest differences to
+``func_port_slack.txt`` in its work folder. No record holds the table. Run
+top-12 last produced it, on top-11's layout with the older views of run
+engine-11, and gives its summary:
+
+* At all 664 compared inputs the flat setup slack was lower than the view's,
+  by 17 to 182 ps (median 98 ps).
+* The difference followed the input slew, at about -40.5 ps plus -146.5 ps
+  for each ns of slew (r = -0.99).
+* 425 inputs saw more than 320 ps, up to 1,010 ps at ``u_engine3/ld_data[46]``.
+
+The current views are meant to be conservative against flat timing at every
+input within the limit (*Design review*, section Findings of the routed
+runs, C5). No recorded run has compared them port by port, so how closely
+they agree is not yet measured. Flat timing of top-12 with the views of run
+engine-11 fails func setup by 75.8 ps into ``u_engine3`` and ``u_engine0``,
+with hold at +0.05 ps (run top-12).
+
+Typical-only memory views
+-------------------------
+
+The kit's fakeram macros (``fakeram7_256x256``, ``fakeram7_64x256`` and
+``fakeregfile_64x64``) have a timing view at one typical corner only. These
+figures rest on it and are estimates:
+
+* Every setup and hold figure through a memory, at every corner and level,
+  and the flat timing. The TT view is used at SS and FF with 10% derate
+  instead of 5%.
+* The engine's typical view, and through it the top's power and IR
+  figures: 61.8 mW an engine (run engine-11), 293.1 mW for the top
+  (run top-12) and the drops in section IR drop. Sign-off also assumes
+  5 mW for each 64x256, 3 mW for each two-port and 9 mW for each 256x256
+  macro.
+* The frame store's clock advance of 150 ps, chosen for the 50 ps hold of
+  the memory inputs.
+* Slack before extraction, which also rests on estimated parasitics.
+
+The kit has no layout for the fakeram macros, so both GDS files hold them as
+empty cells under their LEF names. The kit's simulation models are missing
+or wrong for this use, so simulate the netlists with the project's memory
+models in ``rtl/macros`` (*Block turbo decoder specification*, section Cell
+list).
