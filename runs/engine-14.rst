@@ -108,6 +108,33 @@ The own checks of the engine passed: withdrawn cells and SLVT share, scan
 shift through every chain, the four-state reset simulation, hold buffers at
 5.80% of the cell area and the floorplan rules.
 
+Incremental ECO route
+---------------------
+
+The cause of the DRT-1231 stop of the earlier incremental routes was sought
+in the router's source (The-OpenROAD-Project/OpenROAD, ``src/drt``). The
+error comes from ``FlexDRWorker::initNet_term_helper`` when none of a pin's
+access points lies in the worker's window. Access points are computed per
+class of identical instances (``FlexPA_unique.cpp``) with only the instance
+itself as the rule-check target (``FlexPA_acc_point.cpp``), and the stored
+ones are cleared and computed again in every ``detailed_route`` run
+(``FlexPA::init``). So neither a neighbour legalized onto a pin nor stale
+stored access points can take a pin's access points away, and the cause
+remains open. The first pass sweeps every window when any wire is kept,
+which is why it took as long as a full pass at the top.
+
+``flow/scripts/eco.tcl`` now takes up, in incremental mode, only the nets
+with new pins and the nets of changed cells (the neighbour halo went, since
+neighbours do not change a pin's access points), keeps the router's log,
+and on DRT-1231 names the pin, takes up every signal wire and routes again.
+On a copy of this run's routed base (3 threads) it took up 219 of 69,168
+nets. Pin access took 6 min 53 s, and the first pass reached half the die
+in 14 min with 261 violations, against 18,200 in the full route's first
+pass, without DRT-1231. It was stopped there because its 22.4 GB beside the
+top's detailed route left under 2 GB of the 48 GB free. The fallback has not
+run. Both levels keep ``ECO_ROUTE=full`` until an incremental route has
+finished on a routed block.
+
 What is left
 ------------
 

@@ -176,53 +176,14 @@ foreach net [$block getNets] {
 }
 puts "ECO cells new, moved or resized: [llength $changed]; nets with new pins: [dict size $reroute]"
 
-# Add the nets of the standard cells beside each changed cell
-# A new or moved cell can take the access points of the pins next to it.
-set dbu [$block getDbUnitsPerMicron]
-set halo [expr {int(0.3 * $dbu)}]
-set bin_size [expr {5 * $dbu}]
-set bins {}
-foreach inst [$block getInsts] {
-  if {![string match "CORE*" [[$inst getMaster] getType]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $bin_size}]} {$x <= [$box xMax] / $bin_size} {incr x} {
-    for {set y [expr {[$box yMin] / $bin_size}]} {$y <= [$box yMax] / $bin_size} {incr y} {
-      dict lappend bins "$x,$y" $inst
-    }
-  }
-}
-proc eco_neighbour_nets {inst} {
-  upvar bins bins bin_size bin_size halo halo
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $halo}]
-  set y0 [expr {[$box yMin] - $halo}]
-  set x1 [expr {[$box xMax] + $halo}]
-  set y1 [expr {[$box yMax] + $halo}]
-  set nets {}
-  for {set x [expr {$x0 / $bin_size}]} {$x <= $x1 / $bin_size} {incr x} {
-    for {set y [expr {$y0 / $bin_size}]} {$y <= $y1 / $bin_size} {incr y} {
-      if {![dict exists $bins "$x,$y"]} {
-        continue
-      }
-      foreach other [dict get $bins "$x,$y"] {
-        set near [$other getBBox]
-        if {[$near xMin] < $x1 && [$near xMax] > $x0 && [$near yMin] < $y1 && [$near yMax] > $y0} {
-          foreach iterm [$other getITerms] {
-            if {[$iterm getNet] != "NULL"} {
-              lappend nets [$iterm getNet]
-            }
-          }
-        }
-      }
-    }
-  }
-  return [lsort -unique $nets]
-}
+# Add the nets of the changed cells
+# Their pins moved or changed shape under wires that are otherwise kept.
 foreach inst $changed {
-  foreach net [eco_neighbour_nets $inst] {
-    dict set reroute $net 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && ![$net isSpecial]} {
+      dict set reroute $net 1
+    }
   }
 }
 proc eco_take_up {nets} {
@@ -235,6 +196,11 @@ proc eco_take_up {nets} {
   }
   return $count
 }
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$access_args]
 
 # Take up the wires and route them again from their guides
 # In full mode every signal wire is taken up, in incremental mode only the
@@ -252,19 +218,23 @@ if {[llength $changed] == 0 && [dict size $reroute] == 0} {
   }
   puts "ECO route $::env(ECO_ROUTE): [eco_take_up $reroute] of [llength [$block getNets]] nets taken up"
   log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
-  append_env_var route_args dbProcessNode -db_process_node 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 
-  # Stop with a plain reason where a kept pin lost its access points
-  # Both incremental routes so far stopped so (DRT-1231), at the engine and
-  # at the top, on pins whose wires had been kept.
-  if {[catch {log_cmd detailed_route {*}$route_args} message]} {
-    if {[string match "*DRT-1231*" $message]} {
-      error "ECO route $::env(ECO_ROUTE): a kept pin has no access point (DRT-1231); route with ECO_ROUTE=full"
+  # Route, and route every signal wire again if a kept pin still has no
+  # access point in its window
+  # The message code alone comes back to the script, so the router's log
+  # is kept to name the pin.
+  set route_log $::env(LOG_DIR)/eco_route.log
+  if {[catch {tee -file $route_log [list log_cmd detailed_route {*}$route_args]} message]} {
+    set log [open $route_log]
+    set text [read $log]
+    close $log
+    if {$::env(ECO_ROUTE) eq "full" || ![regexp {DRT-1231\] Pin (\S+) does not} $text -> pin]} {
+      error $message
     }
-    error $message
+    puts "ECO route incremental: pin $pin has no access point in its window (DRT-1231), every signal wire is routed again"
+    puts "ECO route full: [eco_take_up [$block getNets]] of [llength [$block getNets]] nets taken up"
+    log_cmd pin_access {*}$access_args
+    log_cmd detailed_route {*}$route_args
   }
 }
 if {![design_is_routed]} {
