@@ -77,6 +77,27 @@ Engine bench runs are named `+test=a,b`: a run may hold
 several tests with a short core reset between them (`tb/btc_engine_tb.rst`).
 The top bench's runs and checks are listed in `tests/top/notes.rst`.
 
+## Known weaknesses
+
+- The top has not been routed against the current engine views, so its hold
+  margin, clock slew, slew by net class, load-link paths and flat timing with
+  the engines are unjudged (design review V1 to V5).
+- The global-route estimate's setup pessimism (about 45 ps on top-12) is not
+  explained.
+- The incremental ECO route and its fallback have not run to the end on a
+  routed block, and the cause of the earlier DRT-1231 stops is open
+  (runs/engine-14.rst). Both levels route every wire again after an ECO.
+- The hand-off SDC files give port delays for the slow corner only; the
+  integration notes give the offset at the fast corner (engine-14). The
+  top's hand-off files have been built only from its clock-tree database.
+- Read as sign-off reads them, the engine's shift constraints leave 220 of
+  its 244 ports with no timed path, `scan_in` included. This was seen while
+  the hand-off SDC was checked and has not been looked into.
+- No check enforces the rule that every top port on the core clock is
+  registered within 20 um of its pin.
+- `scripts/unit_sizes.py` reports sizes and has not been seen to fail on a
+  bad input.
+
 ## Using the repository
 
 The project needs these tools on the PATH: the `signoff` command (the
@@ -98,7 +119,7 @@ with NumPy.
 | `make handoff` | the views that chip integration receives, copied into `build/handoff` with a `manifest.txt` of each file's size and SHA-256: `engine/` (GDS, LEF, Liberty and SPEF per corner, netlist, and SDC per mode), `top/` (GDS, netlist, SPEF per corner extracted from the routed top, and SDC per mode) and `lib/` (the approved and withdrawn cells and the filtered Liberty views). The SDC files (`btc_engine_func.sdc`, `btc_engine_shift.sdc`, `btc_top_func.sdc` and `btc_top_shift.sdc`) are written by OpenSTA from the constraints as sign-off reads them, on the routed layout with the hand-off SPEF and the tree propagated (`flow/scripts/handoff_sdc.tcl`). They source nothing, and every port delay is a number. These numbers hold at the slow corner only, because the port budgets count from the registers' clock arrival, which is about 170 ps earlier in the engine at the fast corner. Both levels are built first through their stage targets. With `HANDOFF_PREREQUISITES=` the results already in `build/` are taken as they are. The target fails on a file that is missing, empty, unlike the manifest or no longer a view, and `make handoff-check` checks a folder on its own |
 | `python3 -m model.btc.vectors` | writes the vectors in `tests/cases` from the reference model |
 
-`make ci` took 11 min 48 s on a clean checkout of commit 11244dd on this 15-core machine. Its quick tests, the function checks of both levels and the flow run side by side in one `make -j8`, the flow at 4 threads and each sign-off run at 4. A clean `make signoff` ran beside it on 11 threads at nice 19, so the machine was not idle, but that build took only the cycles that CI left. The top's mutation checks (8 min 22 s) set the time.
+`make ci` took 11 min 48 s on a clean checkout of commit 11244dd on this 15-core machine. Its quick tests, the function checks of both levels and the flow run side by side in one `make -j8`, the flow at 4 threads and each sign-off run at 4. A clean `make signoff` ran beside it on 11 threads at nice 19, so the machine was not idle, but that build took only the cycles that CI left. The top's mutation checks (8 min 22 s) set the time. On commit 4443461 it took 16 min 41 s beside the top's detailed route on 11 threads at nice 19, which held 24 GB of memory.
 
 `build/` holds every result and is rebuilt by content: a stage runs again
 when the hash of its inputs changes.
