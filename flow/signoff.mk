@@ -23,7 +23,8 @@ OWN_ENGINE_ECO ?= $(call eco_netlists,$(OWN_ENGINE_RESULTS))
 OWN_TOP_ECO ?= $(call eco_netlists,$(OWN_TOP_RESULTS))
 
 OWN_CHECKS = own-cells-engine own-cells-top own-scan-engine own-scan-top own-reset-engine own-reset-top \
-  own-hold-engine own-hold-top own-floorplan-engine own-floorplan-top own-ir own-flat-func own-flat-shift
+  own-hold-engine own-hold-top own-floorplan-engine own-floorplan-top own-ir own-flat-func own-flat-shift \
+  own-pinreg-top
 
 # Build both levels to GDS, run sign-off on each, then the own checks
 # Two jobs let the top's front end run beside the engine's route and the
@@ -155,3 +156,8 @@ own-flat-func:
 
 own-flat-shift:
 	$(call own_check,$@,$(call flat_timing,shift))
+
+# Distance from each core-clock port to its register
+own-pinreg-top:
+	$(call own_check,$@,openroad -no_init -no_splash -python -exit scripts/check_port_registers.py \
+	  --odb $(OWN_TOP_FINAL)/6_final.odb)
