@@ -12,24 +12,72 @@ KIT := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all lib check-cells-selftest \
         engine-synth engine-floorplan engine-place engine-views engine-ci \
-        top-synth top-floorplan top-place top-ci handoff
+        top-synth top-floorplan top-place top-ci handoff stage-table schedule-test route-lock-hold
 
 all: lib check-cells-selftest engine-ci top-ci handoff
 
+# Engine pin allowance (ps)
+# Routing may still move an engine pin's timing by this much after the
+# engine's tree. The engine's tree closes its port skew this much inside the
+# 45.45 ps limit, the top's repair before detailed route keeps it as extra
+# hold margin at the engine pins, and the comparison of early and final
+# engine views reports every pin that moved by more.
+ENGINE_PIN_ALLOWANCE_PS ?= 10
+ENGINE_TREE_PORT_SKEW_PS = $(shell awk 'BEGIN { print 45.45 - $(ENGINE_PIN_ALLOWANCE_PS) }')
+
+# Detailed routes
+# Two detailed routes do not fit in memory together, so every detailed route
+# and every ECO runs under one lock for the whole machine. The lock belongs to
+# the open file, which the route's processes inherit, so it is released when
+# the last of them ends, also when they are killed.
+ROUTE_LOCK ?= /tmp/cocos-btc-detail-route.lock
+ROUTE_CORES ?= $(NUM_CORES)
+
+# Stage times
+# Each stage appends its name, start and end (s since the epoch), threads,
+# peak memory of its largest process (kB) and result.
+STAGE_TIMES ?= $(BUILD)/stage_times.tsv
+
+# Run a command and record its times: $(call timed,name,threads,command)
+# A dry run records nothing.
+timed = $(if $(dry_run),$(3),$(timed_run))
+timed_run = ( start=$$(date +%s); status=0; \
+  /usr/bin/time -o $(STAGE_TIMES).$(1) -f %M bash -eo pipefail -c '$(subst ','\'',$(3))' || status=$$?; \
+  printf '%s\t%s\t%s\t%s\t%s\t%s\n' $(1) $$start $$(date +%s) $(strip $(2)) "$$(tail -n 1 $(STAGE_TIMES).$(1))" \
+    $$([ $$status -eq 0 ] && echo ok || echo failed) >> $(STAGE_TIMES); \
+  rm -f $(STAGE_TIMES).$(1); \
+  [ $$status -eq 0 ] )
+
+# Run a command under the route lock: $(call route_locked,name,command)
+# The wait is recorded as a stage of its own.
+route_locked = waited=$$(date +%s); echo "$(1): waiting for the route lock $(ROUTE_LOCK)"; \
+  ( flock 9 && echo "$(1): route lock taken after $$(( $$(date +%s) - waited )) s" && \
+    printf '%s\t%s\t%s\t0\t0\tok\n' $(1)-lock $$waited $$(date +%s) >> $(STAGE_TIMES) && \
+    $(2) ) 9>>$(ROUTE_LOCK)
+
 # A stage runs only when the hash of its inputs differs from its stamp,
 # because the checkout is laid out anew while build/ may survive.
-# $(call stage,stamp,key output,inputs,command)
-# A failed command leaves no stamp, also inside an && list, which set -e
-# lets through.
+# $(call stage,stamp,key output,inputs,command[,threads[,settings]])
+# Settings are hashed with the inputs. A failed command leaves no stamp, also
+# inside an && list, which set -e lets through. A dry run (make -n) names the
+# stage only, since a line that calls make would otherwise run.
+dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 define stage
-	@mkdir -p $(dir $(1))
-	@hash=$$(sha256sum $(3) | sha256sum | cut -d' ' -f1); \
+	@mkdir -p $(dir $(1)) $(dir $(STAGE_TIMES))
+	$(if $(dry_run),$(stage_dry),$(stage_run))
+endef
+
+stage_dry = @echo "$(notdir $(1)): would run on $(strip $(or $(5),$(NUM_CORES))) threads"
+
+define stage_run
+@hash=$$({ sha256sum $(3); $(if $(6),echo '$(6)';) } | sha256sum | cut -d' ' -f1); \
 	if [ -e $(2) ] && [ "$$(cat $(1) 2>/dev/null)" = "$$hash" ]; then \
 	  echo "$(notdir $(1)): inputs unchanged, kept"; \
 	else \
 	  rm -f $(1); \
 	  echo "$(notdir $(1)): running"; \
-	  $(4) || { echo "$(notdir $(1)): FAILED"; exit 1; }; \
+	  $(call timed,$(notdir $(1)),$(or $(5),$(NUM_CORES)),$(4)) || { echo "$(notdir $(1)): FAILED"; exit 1; }; \
 	  echo "$$hash" > $(1); \
 	fi
 endef
@@ -46,7 +94,7 @@ KIT_VIEWS := $(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_[STF][STF]
 lib:
 	$(call stage,$(BUILD)/stamps/lib,$(BUILD)/lib/approved_cells.txt,\
 	  scripts/approved_library.py $(KIT_VIEWS),\
-	  $(PYTHON) scripts/approved_library.py --out $(BUILD)/lib --jobs 2)
+	  $(PYTHON) scripts/approved_library.py --out $(BUILD)/lib --jobs 2,2)
 
 # Cell check on its own cases
 check-cells-selftest: lib
@@ -142,6 +190,45 @@ top-ci: top-place
 	$(call orfs,btc_top,run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan)
 	$(PYTHON) scripts/check_cells.py $(TOP_RESULTS)/3_5_place_dp.v --allow 'fake*' --allow btc_engine \
 	  --approved $(BUILD)/lib/approved_cells.txt --withdrawn $(BUILD)/lib/withdrawn_cells.txt
+
+# Stage table of the build
+stage-table:
+	$(PYTHON) scripts/stage_table.py $(STAGE_TIMES)
+
+# Stage table and route lock on their cases
+# Two holders of one lock must take turns, and a holder killed with kill -9
+# must leave the lock free.
+LOCK_TEST = $(BUILD)/schedule_test
+
+schedule-test:
+	@echo "Stage table of well-formed records, expected to pass"
+	$(PYTHON) scripts/stage_table.py tests/cases/schedule/stage_times.tsv
+	@echo "Stage table with a record that does not parse, expected to fail"
+	@if $(PYTHON) scripts/stage_table.py tests/cases/schedule/bad_stage_times.tsv; then \
+	  echo "FAIL: the bad record was taken"; exit 1; fi
+	@rm -rf $(LOCK_TEST) && mkdir -p $(LOCK_TEST)
+	@echo "Two holders of the route lock for 3 s each, expected to take 6 s or more"
+	@hold="$(MAKE) --no-print-directory route-lock-hold ROUTE_LOCK=$(LOCK_TEST)/route.lock \
+	  STAGE_TIMES=$(LOCK_TEST)/stage_times.tsv"; \
+	start=$$(date +%s); \
+	$$hold HOLD_NAME=first HOLD_SECONDS=3 & first=$$!; \
+	$$hold HOLD_NAME=second HOLD_SECONDS=3; wait $$first; \
+	took=$$(( $$(date +%s) - start )); \
+	echo "schedule-test: both holders done after $$took s"; \
+	if [ $$took -lt 6 ]; then echo "FAIL: the holders overlapped"; exit 1; fi
+	@echo "A holder killed with kill -9, expected to free the lock"
+	@setsid $(MAKE) --no-print-directory route-lock-hold ROUTE_LOCK=$(LOCK_TEST)/route.lock \
+	  STAGE_TIMES=$(LOCK_TEST)/stage_times.tsv HOLD_NAME=killed HOLD_SECONDS=300 & holder=$$!; \
+	sleep 2; \
+	if flock -n $(LOCK_TEST)/route.lock true; then echo "FAIL: the holder had no lock"; kill -9 -- -$$holder; exit 1; fi; \
+	kill -9 -- -$$holder; \
+	if ! flock -w 10 $(LOCK_TEST)/route.lock true; then echo "FAIL: the lock stayed taken"; exit 1; fi; \
+	echo "schedule-test: lock free after kill -9"
+	$(PYTHON) scripts/stage_table.py $(LOCK_TEST)/stage_times.tsv
+	@echo "schedule-test: PASS"
+
+route-lock-hold:
+	@$(call route_locked,$(HOLD_NAME),sleep $(HOLD_SECONDS))
 
 # Clock tree, routing, hand-off views and sign-off of the engine
 include flow/backend.mk

@@ -13,27 +13,45 @@ ENGINE_HANDOFF = $(ENGINE_BACKEND_WORK)/handoff
 # The placed engine comes from engine-place in the project's own build folder.
 ENGINE_PLACED ?= $(if $(filter $(BUILD),$(ENGINE_BACKEND_BUILD)),engine-place)
 
-.PHONY: engine-cts engine-route engine-final engine-eco engine-handoff engine-signoff
+.PHONY: engine-cts engine-grt engine-route engine-final engine-eco engine-handoff engine-view-compare \
+        engine-signoff
 
-# ORFS on the back-end configuration: $(call backend,targets)
+# ORFS on the back-end configuration: $(call backend,targets[,threads])
 backend = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/btc_engine/backend.mk WORK_HOME=$(ENGINE_BACKEND_WORK) \
-  BTC_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) $(1)
+  BTC_BUILD=$(BUILD) NUM_CORES=$(or $(2),$(NUM_CORES)) $(1)
+
+# Route order of make signoff
+# The engine's route, the top's route, then the engine's ECO, so that the
+# top's route, the longest step, starts as early as it can. make signoff sets
+# ROUTE_ORDER; without it an engine target builds no part of the top.
+ROUTE_ORDER ?=
 
 # Clock tree
+# The tree closes the port registers' skew within the limit less the
+# allowance, so that routing leaves them within the limit.
 engine-cts: $(ENGINE_PLACED)
 	$(call stage,$(ENGINE_BACKEND_STAMPS)/engine-cts,$(ENGINE_BACKEND_RESULTS)/4_cts.odb,\
 	  $(ENGINE_BACKEND_RESULTS)/3_5_place_dp.odb $(ENGINE_BACKEND_CONFIG) flow/scripts/engine_rc.tcl \
 	  flow/scripts/engine_cts_pre.tcl flow/scripts/engine_cts.tcl flow/scripts/clock_tree_tune.tcl \
 	  flow/scripts/scan_reorder.tcl,\
-	  $(call backend,do-3_place do-3_place.sdc do-4_1_cts do-4_cts))
+	  $(call backend,ENGINE_TREE_PORT_SKEW_PS=$(ENGINE_TREE_PORT_SKEW_PS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts),\
+	  $(NUM_CORES),ENGINE_TREE_PORT_SKEW_PS=$(ENGINE_TREE_PORT_SKEW_PS))
 
-# Global and detailed route, fill cells
+# Global route with its repair
 # Global routing stops the run on any overflow left.
-engine-route: engine-cts
-	$(call stage,$(ENGINE_BACKEND_STAMPS)/engine-route,$(ENGINE_BACKEND_RESULTS)/5_route.odb,\
+engine-grt: engine-cts
+	$(call stage,$(ENGINE_BACKEND_STAMPS)/engine-grt,$(ENGINE_BACKEND_RESULTS)/5_1_grt.odb,\
 	  $(ENGINE_BACKEND_STAMPS)/engine-cts flow/scripts/engine_grt_pre.tcl,\
-	  $(call backend,do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+	  $(call backend,do-5_1_grt))
+
+# Detailed route and fill cells
+engine-route: engine-grt
+	$(call stage,$(ENGINE_BACKEND_STAMPS)/engine-route,$(ENGINE_BACKEND_RESULTS)/5_route.odb,\
+	  $(ENGINE_BACKEND_STAMPS)/engine-grt,\
+	  $(call route_locked,engine-route,\
+	    $(call backend,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_CORES))),\
+	  $(ROUTE_CORES))
 
 # Final database, netlist and GDS
 engine-final: engine-route
@@ -54,12 +72,14 @@ ECO_SETTINGS = ECO_CLOCK_SLEW_PS=55 ECO_PORT_SKEW_PS=35 ECO_SLEW_MARGIN=10 ECO_C
   ECO_SETUP_MARGIN=10
 ENGINE_ECO_SETTINGS = $(ECO_SETTINGS) ECO_HOLD_MARGIN=15 ECO_ROUTE=full
 
-engine-eco: engine-final
+engine-eco: engine-final | $(if $(ROUTE_ORDER),top-route)
 	$(call stage,$(ENGINE_BACKEND_STAMPS)/engine-eco,$(ENGINE_FINAL_RESULTS)/6_final.gds,\
 	  $(ENGINE_BACKEND_STAMPS)/engine-final flow/scripts/eco.tcl flow/scripts/clock_tree_tune.tcl flow/backend.mk,\
-	  $(call backend,FLOW_VARIANT=eco $(ENGINE_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
-	    RUN_LOG_NAME_STEM=eco) && \
-	  $(call backend,FLOW_VARIANT=eco do-6_report do-gds))
+	  $(call route_locked,engine-eco,\
+	    $(call backend,FLOW_VARIANT=eco $(ENGINE_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	      RUN_LOG_NAME_STEM=eco,$(ROUTE_CORES))) && \
+	  $(call backend,FLOW_VARIANT=eco do-6_report do-gds),\
+	  $(ROUTE_CORES))
 	$(PYTHON) scripts/check_cells.py $(ENGINE_FINAL_RESULTS)/6_final.v --allow 'fake*' \
 	  --approved $(BUILD)/lib/approved_cells.txt --withdrawn $(BUILD)/lib/withdrawn_cells.txt
 
@@ -76,6 +96,26 @@ engine-handoff: engine-eco
 	  cp $(ENGINE_FINAL_RESULTS)/6_final.v $(ENGINE_HANDOFF)/btc_engine.v && \
 	  cp $(ENGINE_FINAL_RESULTS)/6_final.sdc $(ENGINE_HANDOFF)/btc_engine.sdc)
 
+# Per-pin comparison of the early and final views
+# Every pin's setup and hold requirement and clock-to-output at SS and FF is
+# compared with the tree views that the top was routed against. A pin that
+# moved by more than the allowance is listed for the top's ECO and the run
+# record; it does not stop the build, while a view that cannot be read does.
+ENGINE_VIEW_COMPARE = $(ENGINE_BACKEND_WORK)/view_compare
+
+engine-view-compare: engine-handoff engine-tree-views
+	$(call stage,$(ENGINE_BACKEND_STAMPS)/engine-view-compare,$(ENGINE_VIEW_COMPARE)/fast.tsv,\
+	  $(addprefix $(ENGINE_TREE_VIEWS)/,btc_engine_slow.lib btc_engine_fast.lib) \
+	  $(addprefix $(ENGINE_HANDOFF)/,btc_engine_slow.lib btc_engine_fast.lib) scripts/compare_views.py,\
+	  mkdir -p $(ENGINE_VIEW_COMPARE) && \
+	  for corner in slow fast; do \
+	    echo "engine-view-compare: $$corner corner with an allowance of $(ENGINE_PIN_ALLOWANCE_PS) ps"; \
+	    $(PYTHON) scripts/compare_views.py --early $(ENGINE_TREE_VIEWS)/btc_engine_$$corner.lib \
+	      --final $(ENGINE_HANDOFF)/btc_engine_$$corner.lib --allowance $(ENGINE_PIN_ALLOWANCE_PS) \
+	      --table $(ENGINE_VIEW_COMPARE)/$$corner.tsv || exit 1; \
+	  done,\
+	  1,ENGINE_PIN_ALLOWANCE_PS=$(ENGINE_PIN_ALLOWANCE_PS))
+
 # Sign-off
 # A dev build elsewhere is judged by pointing the sign-off files at it.
 ENGINE_SIGNOFF_OUT ?= $(BUILD)/signoff/btc_engine
@@ -84,4 +124,6 @@ ENGINE_SIGNOFF_VARS = $(if $(filter $(BUILD),$(ENGINE_BACKEND_BUILD)),,-D result
 ENGINE_SIGNOFF_JOBS ?= $(NUM_CORES)
 
 engine-signoff: engine-eco
-	signoff run signoff/btc_engine.toml -j $(ENGINE_SIGNOFF_JOBS) --out $(ENGINE_SIGNOFF_OUT) $(ENGINE_SIGNOFF_VARS)
+	@mkdir -p $(dir $(STAGE_TIMES))
+	$(call timed,engine-signoff,$(ENGINE_SIGNOFF_JOBS),\
+	  signoff run signoff/btc_engine.toml -j $(ENGINE_SIGNOFF_JOBS) --out $(ENGINE_SIGNOFF_OUT) $(ENGINE_SIGNOFF_VARS))

@@ -26,18 +26,27 @@ OWN_CHECKS = own-cells-engine own-cells-top own-scan-engine own-scan-top own-res
   own-hold-engine own-hold-top own-floorplan-engine own-floorplan-top own-ir own-flat-func own-flat-shift
 
 # Build both levels to GDS, run sign-off on each, then the own checks
-# Two jobs let the top's front end run beside the engine's route and the
-# engine's sign-off beside the top's back end; the engine's sign-off then
-# takes 4 threads, beside the top's NUM_CORES. A failing sign-off verdict
-# still lets the own checks run, so that one pass shows every result; the
-# target fails if either part failed.
+# Three jobs let the engine's back end run beside the top's front end and
+# its tree and global route, which are built against the engine's early
+# views. The detailed routes and ECOs take turns under the route lock with
+# SIGNOFF_ROUTE_CORES threads, in the order that ROUTE_ORDER sets, and every
+# other stage runs beside them on SIGNOFF_STAGE_CORES. The top's sign-off
+# starts last, when nothing else runs. A failing sign-off verdict still lets
+# the own checks run, so that one pass shows every result; the target fails
+# if either part failed. The stage table ends the run.
+SIGNOFF_ROUTE_CORES ?= 12
+SIGNOFF_STAGE_CORES ?= 3
+
 signoff: lib
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j2 ENGINE_SIGNOFF_JOBS=4 engine-signoff top-signoff || \
+	$(MAKE) --no-print-directory -k -j3 ROUTE_ORDER=signoff ROUTE_CORES=$(SIGNOFF_ROUTE_CORES) \
+	  NUM_CORES=$(SIGNOFF_STAGE_CORES) ENGINE_SIGNOFF_JOBS=$(SIGNOFF_STAGE_CORES) \
+	  TOP_SIGNOFF_JOBS=$(SIGNOFF_ROUTE_CORES) engine-signoff engine-view-compare top-signoff || \
 	  { echo "signoff: a sign-off run FAILED"; status=1; }; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(call timed,own-checks,$(OWN_JOBS),$(MAKE) --no-print-directory own-checks) || status=1; \
+	$(if $(dry_run),,$(PYTHON) scripts/stage_table.py $(STAGE_TIMES) || status=1;) \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
-	echo "signoff: PASS"
+	echo "signoff: $(if $(dry_run),dry run,PASS)"
 
 # Draw the routed layouts that runs/ and the README show
 PICTURES = $(BUILD)/pictures

@@ -14,21 +14,27 @@ TOP_PLACED ?= $(if $(filter $(BUILD),$(TOP_BACKEND_BUILD)),top-place)
 
 # Engine views and layout
 # The top's tree is balanced to the clock latency in the engine's views, so
-# they must be written with the engine's tree built: the hand-off views, or
-# early ones from the engine's tree database (engine-tree-views). Views of
-# the placed engine are refused by top-cts.
+# they must be written with the engine's tree built. The tree, global route
+# and detailed route run against the early views from the engine's tree
+# database (engine-tree-views), so that they need not wait for the engine's
+# route and ECO. The final layout, the ECO and sign-off read the hand-off
+# views. Views of the placed engine are refused by top-cts.
+TOP_EARLY_VIEWS ?= $(ENGINE_TREE_VIEWS)
 TOP_ENGINE_VIEWS ?= $(ENGINE_HANDOFF)
 TOP_ENGINE_GDS ?= $(ENGINE_FINAL_RESULTS)/6_final.gds
 TOP_ENGINE_READY ?= $(if $(filter $(ENGINE_HANDOFF),$(TOP_ENGINE_VIEWS)),engine-handoff)
-TOP_ENGINE_FILES = $(addprefix $(TOP_ENGINE_VIEWS)/,btc_engine.lef btc_engine_slow.lib btc_engine_fast.lib)
+TOP_EARLY_READY ?= $(if $(filter $(ENGINE_TREE_VIEWS),$(TOP_EARLY_VIEWS)),engine-tree-views)
+view_files = $(addprefix $(1)/,btc_engine.lef btc_engine_slow.lib btc_engine_fast.lib)
 
 .PHONY: engine-tree-views top-cts top-grt top-route top-final top-eco top-signoff
 
-# ORFS on the top's back-end configuration: $(call top_backend,targets)
+# ORFS on the top's back-end configuration
+# $(call top_backend,targets[,engine views[,threads]]), the hand-off views
+# unless others are named
 top_backend = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/btc_top/backend.mk WORK_HOME=$(TOP_BACKEND_WORK) \
-  BTC_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) \
-  ENGINE_GDS=$(TOP_ENGINE_GDS) $(1)
+  BTC_BUILD=$(BUILD) NUM_CORES=$(or $(3),$(NUM_CORES)) ENGINE_VIEWS=$(or $(2),$(TOP_ENGINE_VIEWS)) \
+  ENGINE_GDS=$(TOP_ENGINE_GDS) ENGINE_PIN_ALLOWANCE_PS=$(ENGINE_PIN_ALLOWANCE_PS) $(1)
 
 # Early engine views from the engine's clock tree, one corner a session
 ENGINE_TREE_DATABASE ?= $(ENGINE_BACKEND_RESULTS)/4_cts.odb
@@ -54,30 +60,38 @@ engine-tree-views: $(ENGINE_TREE_READY)
 	  done)
 
 # Clock tree
-top-cts: $(TOP_PLACED) $(TOP_ENGINE_READY)
+# The repairs of the tree and of the global route keep 15 ps plus the
+# allowance of hold margin at the engine pins (flow/scripts/top_cts_pre.tcl).
+top-cts: $(TOP_PLACED) $(TOP_EARLY_READY)
 	$(call stage,$(TOP_BACKEND_STAMPS)/top-cts,$(TOP_BACKEND_RESULTS)/4_cts.odb,\
-	  $(TOP_BACKEND_RESULTS)/3_5_place_dp.odb $(TOP_BACKEND_CONFIG) $(TOP_ENGINE_FILES) \
+	  $(TOP_BACKEND_RESULTS)/3_5_place_dp.odb $(TOP_BACKEND_CONFIG) $(call view_files,$(TOP_EARLY_VIEWS)) \
 	  flow/scripts/top_rc.tcl flow/scripts/top_cts_pre.tcl flow/scripts/top_cts.tcl \
 	  flow/scripts/clock_tree_tune.tcl flow/scripts/scan_reorder.tcl,\
-	  $(call top_backend,do-3_place do-3_place.sdc do-4_1_cts do-4_cts))
+	  $(call top_backend,do-3_place do-3_place.sdc do-4_1_cts do-4_cts,$(TOP_EARLY_VIEWS)),\
+	  $(NUM_CORES),ENGINE_PIN_ALLOWANCE_PS=$(ENGINE_PIN_ALLOWANCE_PS))
 
 # Global route
 # Global routing stops the run on any overflow left.
 top-grt: top-cts
 	$(call stage,$(TOP_BACKEND_STAMPS)/top-grt,$(TOP_BACKEND_RESULTS)/5_1_grt.odb,\
 	  $(TOP_BACKEND_STAMPS)/top-cts flow/scripts/top_grt_pre.tcl,\
-	  $(call top_backend,do-5_1_grt))
+	  $(call top_backend,do-5_1_grt,$(TOP_EARLY_VIEWS)),\
+	  $(NUM_CORES),ENGINE_PIN_ALLOWANCE_PS=$(ENGINE_PIN_ALLOWANCE_PS))
 
 # Detailed route and fill cells
-top-route: top-grt
+top-route: top-grt | $(if $(ROUTE_ORDER),engine-route)
 	$(call stage,$(TOP_BACKEND_STAMPS)/top-route,$(TOP_BACKEND_RESULTS)/5_route.odb,\
 	  $(TOP_BACKEND_STAMPS)/top-grt,\
-	  $(call top_backend,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+	  $(call route_locked,top-route,\
+	    $(call top_backend,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_EARLY_VIEWS),$(ROUTE_CORES))),\
+	  $(ROUTE_CORES))
 
 # Final database, netlist and GDS
-top-final: top-route
+# The engines' final layout is merged here, so the stage waits for the
+# engine's hand-off.
+top-final: top-route $(TOP_ENGINE_READY)
 	$(call stage,$(TOP_BACKEND_STAMPS)/top-final,$(TOP_BACKEND_RESULTS)/6_final.gds,\
-	  $(TOP_BACKEND_STAMPS)/top-route $(wildcard $(TOP_ENGINE_GDS)),\
+	  $(TOP_BACKEND_STAMPS)/top-route $(wildcard $(TOP_ENGINE_GDS)) $(call view_files,$(TOP_ENGINE_VIEWS)),\
 	  $(call top_backend,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
 	$(PYTHON) scripts/check_cells.py $(TOP_BACKEND_RESULTS)/6_final.v --allow 'fake*' --allow btc_engine \
 	  --approved $(BUILD)/lib/approved_cells.txt --withdrawn $(BUILD)/lib/withdrawn_cells.txt
@@ -88,12 +102,18 @@ top-final: top-route
 # stopped in its third on a pin without access points (top-11).
 TOP_ECO_SETTINGS = $(ECO_SETTINGS) ECO_HOLD_MARGIN=10 ECO_ROUTE=full
 
-top-eco: top-final
+# The ECO closes the pins that the comparison of the views lists.
+TOP_ENGINE_COMPARED ?= $(if $(filter $(ENGINE_HANDOFF),$(TOP_ENGINE_VIEWS)),engine-view-compare)
+
+top-eco: top-final $(TOP_ENGINE_READY) $(TOP_ENGINE_COMPARED)
 	$(call stage,$(TOP_BACKEND_STAMPS)/top-eco,$(TOP_FINAL_RESULTS)/6_final.gds,\
-	  $(TOP_BACKEND_STAMPS)/top-final flow/scripts/eco.tcl flow/scripts/clock_tree_tune.tcl flow/top_backend.mk,\
-	  $(call top_backend,FLOW_VARIANT=eco $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
-	    RUN_LOG_NAME_STEM=eco) && \
-	  $(call top_backend,FLOW_VARIANT=eco do-6_report do-gds))
+	  $(TOP_BACKEND_STAMPS)/top-final $(call view_files,$(TOP_ENGINE_VIEWS)) flow/scripts/eco.tcl \
+	  flow/scripts/clock_tree_tune.tcl flow/top_backend.mk,\
+	  $(call route_locked,top-eco,\
+	    $(call top_backend,FLOW_VARIANT=eco $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	      RUN_LOG_NAME_STEM=eco,,$(ROUTE_CORES))) && \
+	  $(call top_backend,FLOW_VARIANT=eco do-6_report do-gds),\
+	  $(ROUTE_CORES))
 	$(PYTHON) scripts/check_cells.py $(TOP_FINAL_RESULTS)/6_final.v --allow 'fake*' --allow btc_engine \
 	  --approved $(BUILD)/lib/approved_cells.txt --withdrawn $(BUILD)/lib/withdrawn_cells.txt
 
@@ -104,5 +124,9 @@ TOP_SIGNOFF_VARS = $(if $(filter $(BUILD),$(TOP_BACKEND_BUILD)),,-D results=$(TO
   $(if $(filter $(ENGINE_HANDOFF),$(TOP_ENGINE_VIEWS)),,-D engine_views=$(TOP_ENGINE_VIEWS)) \
   $(if $(filter $(BUILD),$(ENGINE_BACKEND_BUILD)),,-D engine_results=$(ENGINE_FINAL_RESULTS))
 
+TOP_SIGNOFF_JOBS ?= $(NUM_CORES)
+
 top-signoff: top-eco
-	signoff run signoff/btc_top.toml -j $(NUM_CORES) --out $(TOP_SIGNOFF_OUT) $(TOP_SIGNOFF_VARS)
+	@mkdir -p $(dir $(STAGE_TIMES))
+	$(call timed,top-signoff,$(TOP_SIGNOFF_JOBS),\
+	  signoff run signoff/btc_top.toml -j $(TOP_SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) $(TOP_SIGNOFF_VARS))

@@ -20,8 +20,11 @@ export BTC_CTS_SDC = $(SDC_FILE)
 export FRAME_STORE_CLOCK_ADVANCE = 150
 
 # Timing repair
-# A tree rebuilt on new engine views is repaired again, so the hold margin
-# needs to cover only the change from placement to routed parasitics.
+# The hold margin covers the change from placement to routed parasitics. The
+# engine's early views can still differ from its final ones, which reach the
+# top in its ECO, so the engine pins keep 15 ps plus the allowance in every
+# repair before detailed route (flow/scripts/top_cts_pre.tcl). make passes
+# the allowance as ENGINE_PIN_ALLOWANCE_PS.
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 

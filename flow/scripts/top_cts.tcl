@@ -141,6 +141,7 @@ source $::env(BTC_ROOT)/flow/scripts/scan_reorder.tcl
 btc_reorder_scan_chains
 
 # Repair setup and hold
+# The repair keeps the engine pin margin set up in top_cts_pre.tcl.
 repair_timing_helper
 detailed_placement
 check_placement -verbose
