@@ -49,6 +49,8 @@ def parse_netlist(path):
             statement = []
             continue
         statement.append(token)
+    if current is not None or statement:
+        raise ValueError(f"{path} ends inside a module or a statement, so it is cut short")
 
     # Keep the statements that instantiate a cell or module
     instances = {}
@@ -125,7 +127,11 @@ def main():
             print(f"FAIL: {args.netlist} holds {top}, not {args.top}")
             return 1
     else:
-        modules = parse_netlist(args.netlist)
+        try:
+            modules = parse_netlist(args.netlist)
+        except ValueError as error:
+            print(f"FAIL: {error}")
+            return 1
         if not modules:
             print(f"FAIL: no module found in {args.netlist}")
             return 1

@@ -52,6 +52,10 @@ def lef_masters(paths):
 def netlist_instances(path):
     """(instance, master) of every cell in a structural Verilog netlist."""
     text = re.sub(r"//[^\n]*|/\*.*?\*/", "", read_text(path), flags=re.S)
+    opened = len(re.findall(r"\bmodule\b", text))
+    closed = len(re.findall(r"\bendmodule\b", text))
+    if opened == 0 or opened != closed or not text.rstrip().endswith("endmodule"):
+        fail(f"{path} has {opened} module and {closed} endmodule lines and is cut short or not a netlist")
     instances = []
     for statement in text.split(";"):
         match = re.match(r"\s*([A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*\(", statement, re.S)

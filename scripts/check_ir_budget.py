@@ -2,6 +2,7 @@
 
 import argparse
 import json
+import math
 import re
 import sys
 from pathlib import Path
@@ -10,6 +11,11 @@ BUDGET_PCT = 3.0
 SHARES_PCT = {"btc_top": 2.1, "btc_engine": 0.8}
 FIGURE = "ir_drop_pct"
 LIMIT_TEXT = re.compile(r"^\s*([-+0-9.eE]+)\s*%\s*\(at most ([-+0-9.eE]+)\)")
+RESULT_STATES = {"pass", "fail"}
+SUPPLIES = ("VDD", "VSS")
+
+# The items print the drop to five digits, the figure in full
+MATCH_PCT = 0.001
 
 
 def progress(message):
@@ -40,21 +46,37 @@ def read_report(path, level):
     if not isinstance(figures, dict) or FIGURE not in figures:
         fail(f"{path} has no figure {FIGURE}; run the ir check of {level}")
     drop = figures[FIGURE]
-    if not isinstance(drop, (int, float)) or isinstance(drop, bool):
+    if not isinstance(drop, (int, float)) or isinstance(drop, bool) or not math.isfinite(drop):
         fail(f"{path}: {FIGURE} is not a number: {drop!r}")
 
     # Read each supply net's item for the limit in force
-    items = report.get("checks", {}).get("ir", {}).get("items", [])
+    check = report.get("checks", {}).get("ir", {})
+    if check.get("status") not in RESULT_STATES:
+        fail(f"{path}: the ir check ended as {check.get('status')!r}, not with a result")
+    items = check.get("items", [])
     nets = [item for item in items if str(item.get("name", "")).startswith("drop/")]
     if not nets:
         fail(f"{path} has no drop items in its ir check")
     limits = set()
+    worst = None
     for item in nets:
-        match = LIMIT_TEXT.match(item.get("text", ""))
-        if not match:
+        if item.get("status") not in RESULT_STATES:
+            fail(f"{path}: {item.get('name')} ended as {item.get('status')!r}, not with a result")
+        match = LIMIT_TEXT.match(str(item.get("text", "")))
+        try:
+            value, limit = float(match.group(1)), float(match.group(2))
+        except (AttributeError, ValueError):
             fail(f"{path}: cannot read the drop and limit of {item.get('name')} from {item.get('text')!r}")
-        limits.add(float(match.group(2)))
-        progress(f"{level} {item['name']}: {float(match.group(1)):.4g}% (run limit {float(match.group(2)):g}%)")
+        worst = value if worst is None else max(worst, value)
+        limits.add(limit)
+        progress(f"{level} {item['name']}: {value:.4g}% (run limit {limit:g}%)")
+
+    # Expect both supplies, and the figure to be the worse of them
+    missing = sorted(f"drop/{net}" for net in SUPPLIES if f"drop/{net}" not in {item["name"] for item in nets})
+    if missing:
+        fail(f"{path} has no item {', '.join(missing)} in its ir check")
+    if abs(drop - worst) > MATCH_PCT:
+        fail(f"{path}: {FIGURE} is {drop:.4g}% but the worst supply item gives {worst:.4g}%")
     return float(drop), limits
 
 

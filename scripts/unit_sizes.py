@@ -9,6 +9,7 @@ import os
 import re
 import subprocess
 import sys
+import zlib
 from collections import Counter, defaultdict
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -66,12 +67,34 @@ PIPELINE = {
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"^ICG")
 
+# Lines of a Yosys statistics report
+STAT_HEADER = re.compile(r"^=== (.+) ===$")
+STAT_RULER = re.compile(r"^\s+[+|]")
+STAT_COUNT = re.compile(r"^\s*(\d+|-)\s+(\S+)\s+(\S.*?)\s*$")
+STAT_CHIP_AREA = re.compile(r"^\s*Chip area for (top )?module '.*': [\d.]+$")
+STAT_SEQUENTIAL = re.compile(r"^\s*of which used for sequential elements: ")
+STAT_NAMES = {"wires", "wire bits", "public wires", "public wire bits", "ports", "port bits",
+              "memories", "memory bits", "processes"}
+
+# Lines of a netlist from Yosys write_verilog
+NAME = r"(?:\\\S+|[A-Za-z_][\w$]*)"
+VERILOG_DECLARATION = re.compile(r"^\s*(input|output|inout|wire|reg)\b.*;\s*$")
+VERILOG_ASSIGN = re.compile(r"^\s*assign\b.*;\s*$")
+VERILOG_INSTANCE = re.compile(rf"^\s*({NAME})\s+({NAME})\s*\($")
+VERILOG_PIN = re.compile(r"^\s*\.\w+\(.*\),?\s*$")
+VERILOG_NOTE = re.compile(r"^\s*(\(\*.*\*\)|/\*.*\*/)\s*$")
+
+
+def fail(message):
+    print(f"unit_sizes: FAIL: {message}", flush=True)
+    sys.exit(1)
+
 
 def approved_views(library):
     views = sorted(glob.glob(os.path.join(library, "*_SS_nldm_*.lib.gz")))
     views = [view for view in views if "_SLVT_" not in view]
     if not views:
-        raise SystemExit(f"no approved SS views in {library}")
+        fail(f"no approved SS views in {library}")
     return views
 
 
@@ -88,11 +111,7 @@ def engine_stub(work):
 
 def synthesize(design, library, work):
     setup = DESIGNS[design]
-    views = approved_views(library)
-    macro_views = [os.path.join(KIT, "lib/NLDM", f"{name}.lib") for name in setup["macros"]]
-    for view in macro_views:
-        if not os.path.exists(view):
-            raise SystemExit(f"missing macro view {view}")
+    views = library_views(library, design)
     sources = []
     for folder in setup["sources"]:
         sources += sorted(glob.glob(os.path.join(ROOT, folder, "*.v")))
@@ -100,7 +119,7 @@ def synthesize(design, library, work):
     if "btc_engine" in setup.get("blocks", []):
         sources.append(engine_stub(work))
 
-    liberty = " ".join(f"-liberty {view}" for view in views + macro_views)
+    liberty = " ".join(f"-liberty {view}" for view in views)
     dont_use = " ".join(f"-dont_use {pattern}" for pattern in DONT_USE)
     constraints = os.path.join(work, "abc.constr")
     with open(constraints, "w") as handle:
@@ -116,7 +135,7 @@ def synthesize(design, library, work):
     netlist = os.path.join(work, f"{design}_units.json")
     script = [
         # Read cells and macros as black boxes
-        *[f"read_liberty -overwrite -setattr liberty_cell -lib {view}" for view in views + macro_views],
+        *[f"read_liberty -overwrite -setattr liberty_cell -lib {view}" for view in views],
         f"read_slang {' '.join(slang)}",
         "setattr -unset init",
         f"hierarchy -check -top {design}",
@@ -156,28 +175,55 @@ def synthesize(design, library, work):
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     if result.returncode != 0:
         sys.stdout.write(result.stdout[-4000:])
-        raise SystemExit(f"yosys failed, see {log}")
-    with open(netlist) as handle:
-        modules = json.load(handle)["modules"]
-    return modules, cell_areas(views + macro_views)
+        fail(f"yosys failed, see {log}")
+    try:
+        with open(netlist) as handle:
+            modules = json.load(handle)["modules"]
+    except (OSError, ValueError, KeyError) as error:
+        fail(f"cannot read the modules of {netlist}: {error}")
+    if design not in modules:
+        fail(f"no module {design} in {netlist}")
+    return modules
+
+
+def library_views(library, design):
+    views = approved_views(library)
+    macro_views = [os.path.join(KIT, "lib/NLDM", f"{name}.lib") for name in DESIGNS[design]["macros"]]
+    for view in macro_views:
+        if not os.path.exists(view):
+            fail(f"missing macro view {view}")
+    return views + macro_views
 
 
 def cell_areas(views):
+    # Take each cell's first area, which is the cell's own
     areas = {}
     for view in views:
         opener = gzip.open if view.endswith(".gz") else open
         cell = None
-        with opener(view, "rt") as handle:
-            for line in handle:
-                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
-                if match:
-                    cell = match.group(1)
-                    continue
-                match = re.match(r"\s*area\s*:\s*([\d.eE+-]+)", line)
-                if match and cell and cell not in areas:
-                    areas[cell] = float(match.group(1))
-    if not areas:
-        raise SystemExit("no cell areas in the Liberty views")
+        cells = 0
+        try:
+            with opener(view, "rt") as handle:
+                for number, line in enumerate(handle, 1):
+                    match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                    if match:
+                        if cell and cell not in areas:
+                            fail(f"{view}: cell {cell} has no area")
+                        cell = match.group(1)
+                        cells += 1
+                        continue
+                    match = re.match(r"\s*area\s*:\s*([^;]*?)\s*;?\s*$", line)
+                    if match and cell and cell not in areas:
+                        try:
+                            areas[cell] = float(match.group(1))
+                        except ValueError:
+                            fail(f"{view}:{number}: cannot read the area of {cell}: {line.strip()}")
+        except (OSError, EOFError, zlib.error) as error:
+            fail(f"cannot read {view}: {error}")
+        if cell and cell not in areas:
+            fail(f"{view}: cell {cell} has no area, or the file ends early")
+        if cells == 0:
+            fail(f"{view} holds no cell")
     return areas
 
 
@@ -215,7 +261,7 @@ def summarize(modules, areas):
                 local["blocks"] += 1
                 continue
             if kind not in areas:
-                raise SystemExit(f"no area for cell type {kind} in {name}")
+                fail(f"no area for cell type {kind} in {name}")
             if kind.startswith("fake"):
                 local["macros"] += 1
                 local["macro_area"] += areas[kind]
@@ -280,38 +326,135 @@ def unit_rows(design, figures):
     return rows, matched
 
 
+def stat_counts(path):
+    """Cell counts of the whole design from a Yosys statistics report."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+
+    # Take the design hierarchy block, or the only module's block
+    blocks = []
+    for number, line in enumerate(lines, 1):
+        header = STAT_HEADER.match(line)
+        if header:
+            blocks.append([header.group(1), number])
+    if not blocks:
+        fail(f"{path} has no statistics block")
+    named = [block for block in blocks if block[0] == "design hierarchy"]
+    if not named and len(blocks) > 1:
+        fail(f"{path} has {len(blocks)} module blocks and no design hierarchy")
+    name, first = (named or blocks)[-1]
+    following = [number for _, number in blocks if number > first]
+    last = following[0] - 1 if following else len(lines)
+
+    # Read every line of the block
+    counts = Counter()
+    total = None
+    section = "statistics"
+    finished = False
+    for number in range(first + 1, last + 1):
+        line = lines[number - 1]
+        if not line.strip() or STAT_RULER.match(line):
+            continue
+        if STAT_CHIP_AREA.match(line):
+            finished = True
+            continue
+        if finished and STAT_SEQUENTIAL.match(line):
+            continue
+        match = STAT_COUNT.match(line)
+        if not match or finished:
+            fail(f"{path}:{number}: cannot parse the line in block {name}: {line.strip()}")
+        count, label = match.group(1), match.group(3)
+        if label == "cells":
+            if total is not None:
+                fail(f"{path}:{number}: a second cells line in block {name}")
+            total, section = int(count), "cells"
+        elif label == "submodules":
+            section = "submodules"
+        elif section == "cells":
+            if count == "-" or " " in label:
+                fail(f"{path}:{number}: cannot parse the cell line: {line.strip()}")
+            counts[label] += int(count)
+        elif section == "statistics" and label not in STAT_NAMES and (name != "design hierarchy" or " " in label):
+            fail(f"{path}:{number}: cannot parse the line in block {name}: {line.strip()}")
+    if not finished:
+        fail(f"{path} ends before the chip area of block {name}")
+    if total is None:
+        fail(f"{path} has no cells line in block {name}")
+    if sum(counts.values()) != total:
+        fail(f"{path}: the cell lines of block {name} add up to {sum(counts.values())}, not {total}")
+    return counts
+
+
+def netlist_instances(path):
+    """(instance, master) of every instance in a netlist written by Yosys."""
+    instances = []
+    modules = set()
+    state = "outside"
+    module = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if state == "header":
+                state = "body" if text.endswith(";") else "header"
+                continue
+            if state == "instance":
+                if VERILOG_PIN.match(line):
+                    continue
+                if text == ");":
+                    state = "body"
+                    continue
+            elif not text or VERILOG_NOTE.match(line):
+                continue
+            elif state == "outside" and text.startswith("module "):
+                module = text.split()[1].split("(")[0].lstrip("\\")
+                modules.add(module)
+                state = "body" if text.endswith(";") else "header"
+                continue
+            elif state == "body":
+                if text == "endmodule":
+                    state = "outside"
+                    continue
+                if VERILOG_DECLARATION.match(line) or VERILOG_ASSIGN.match(line):
+                    continue
+                match = VERILOG_INSTANCE.match(line)
+                if match:
+                    instances.append((match.group(2).lstrip("\\"), match.group(1).lstrip("\\")))
+                    state = "instance"
+                    continue
+            fail(f"{path}:{number}: cannot parse the line: {text[:120]}")
+    if state != "outside":
+        fail(f"{path} ends inside module {module}")
+    if not modules:
+        fail(f"{path} holds no module")
+
+    # Leave out the instances of the netlist's own modules
+    return [(name, kind) for name, kind in instances if kind not in modules]
+
+
 def flat_figures(path):
     # Count cells and flops of the flow's netlist or its synthesis report
+    if not os.path.isfile(path):
+        fail(f"flat netlist or report not found: {path}")
     if os.path.basename(path) == "synth_stat.txt":
-        with open(path) as handle:
-            text = handle.read()
-        cells = re.search(r"^\s*(\d+)\s+\S+\s+cells$", text, re.M)
-        kinds = re.findall(r"^\s*(\d+)\s+\S+\s+(\w+)$", text, re.M)
-        if not cells or not kinds:
-            raise SystemExit(f"no cell lines in {path}")
-        counts = Counter()
-        for count, kind in kinds:
-            counts[kind] += int(count)
-        total = int(cells.group(1))
+        counts = stat_counts(path)
+        instances = []
+    elif path.endswith(".v"):
+        instances = netlist_instances(path)
+        counts = Counter(kind for _, kind in instances)
     else:
-        counts = Counter()
-        with open(path) as handle:
-            for line in handle:
-                match = re.match(r"^\s*(\w+)\s+\\?\S+\s*\($", line)
-                if match and match.group(1) != "module":
-                    counts[match.group(1)] += 1
-        total = sum(counts.values())
+        fail(f"{path} is neither a synth_stat.txt nor a netlist")
+    total = sum(counts.values())
     macros = sum(count for kind, count in counts.items()
                  if kind.startswith("fake") or any(kind == block for setup in DESIGNS.values()
                                                    for block in setup.get("blocks", [])))
     flops = sum(count for kind, count in counts.items() if FLOP.match(kind))
     gates = sum(count for kind, count in counts.items() if CLOCK_GATE.match(kind))
     if total == 0 or flops == 0:
-        raise SystemExit(f"no cells or flops parsed from {path}")
-    return total - macros, flops, gates
+        fail(f"no cells or flops parsed from {path}")
+    return total - macros, flops, gates, instances
 
 
-def flat_flops(path, design, figures):
+def flat_flops(instances, design, figures):
     # Split the flat netlist's flops by unit from their hierarchical names
     units = {}
     for instance, kind in figures[design]["children"]:
@@ -323,20 +466,18 @@ def flat_flops(path, design, figures):
             units[instance] = (instance, kind)
     flops = Counter()
     carry = Counter()
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^\s*(\w+)\s+\\?(\S+)\s*\($", line)
-            if not match or not FLOP.match(match.group(1)):
-                continue
-            name = register_name(match.group(2))
-            owner = max((prefix for prefix in units if name.startswith(prefix + ".")), key=len, default=None)
-            if owner is None:
-                label, kind, local = f"{design} (own logic)", design, name
-            else:
-                (label, kind), local = units[owner], name[len(owner) + 1:]
-            flops[label] += 1
-            if any(re.match(pattern, local) for pattern in PIPELINE.get(base_name(kind), [])):
-                carry[label] += 1
+    for instance, kind in instances:
+        if not FLOP.match(kind):
+            continue
+        name = register_name(instance)
+        owner = max((prefix for prefix in units if name.startswith(prefix + ".")), key=len, default=None)
+        if owner is None:
+            label, kind, local = f"{design} (own logic)", design, name
+        else:
+            (label, kind), local = units[owner], name[len(owner) + 1:]
+        flops[label] += 1
+        if any(re.match(pattern, local) for pattern in PIPELINE.get(base_name(kind), [])):
+            carry[label] += 1
     return flops, carry
 
 
@@ -349,11 +490,24 @@ def main():
     parser.add_argument("--flat", help="the flow's synth_stat.txt or 1_2_yosys.v to compare with")
     args = parser.parse_args()
 
+    # Read the inputs before the synthesis
+    if args.flat:
+        print(f"reading {args.flat}", flush=True)
+        flat = flat_figures(args.flat)
+    areas = cell_areas(library_views(args.library, args.design))
+    print(f"{len(areas)} cell areas from the Liberty views", flush=True)
+
     os.makedirs(args.work, exist_ok=True)
-    modules, areas = synthesize(args.design, args.library, args.work)
+    modules = synthesize(args.design, args.library, args.work)
     figures = summarize(modules, areas)
     rows, matched = unit_rows(args.design, figures)
     whole = totals(figures, args.design, Counter())
+
+    # Check that the units add up to the whole
+    for figure in ("cells", "flops", "pipeline", "gates"):
+        summed = sum(entry[figure] for _, _, _, entry in rows)
+        if summed != whole[figure]:
+            fail(f"the units hold {summed} {figure}, the design {whole[figure]}")
 
     # Check that every pipeline pattern names registers
     for module, patterns in PIPELINE.items():
@@ -361,7 +515,7 @@ def main():
             continue
         for pattern in patterns:
             if matched[(module, pattern)] == 0:
-                raise SystemExit(f"pipeline pattern {pattern} matches no flop of {module}")
+                fail(f"pipeline pattern {pattern} matches no flop of {module}")
 
     # Print the table
     print(f"{'unit':44s} {'module':24s} {'n':>2s} {'cells':>7s} {'flops':>6s} {'carry':>6s} "
@@ -378,18 +532,18 @@ def main():
         print(f"carry {module} {pattern}: {count} bits")
 
     if args.flat:
-        cells, flops, gates = flat_figures(args.flat)
+        cells, flops, gates, instances = flat
         print(f"flat netlist {args.flat}: {cells} cells, {flops} flops, {gates} clock gates, macros apart")
         print(f"units against flat: cells {100.0 * (whole['cells'] - cells) / cells:+.1f}%, "
               f"flops {100.0 * (whole['flops'] - flops) / flops:+.1f}%")
         if args.flat.endswith(".v"):
-            split, carry = flat_flops(args.flat, args.design, figures)
+            split, carry = flat_flops(instances, args.design, figures)
             print(f"{'flat netlist flops by unit':44s} {'flops':>6s} {'carry':>6s}")
             for label, _, _, _ in rows:
                 print(f"{label:44s} {split[label]:6d} {carry[label]:6d}")
             print(f"{'total':44s} {sum(split.values()):6d} {sum(carry.values()):6d}")
             if sum(split.values()) != flops:
-                raise SystemExit("flat flops left without a unit")
+                fail("flat flops left without a unit")
 
     with open(os.path.join(args.work, f"{args.design}_units.csv"), "w") as handle:
         handle.write("unit,module,instances,cells,flops,carry,gates,area\n")

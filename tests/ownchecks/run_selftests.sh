@@ -85,6 +85,8 @@ run_case hold_area_missing_lef fail "masters have no size" \
 run_case hold_area_no_buffers fail "no hold buffer found" \
   $PYTHON scripts/check_hold_area.py --netlist $CASES/hold_area_within.v --lef $KIT_LEF/asap7sc7p5t_28_L_1x_220121a.lef \
   --hold-pattern '^spare[0-9]+$' --require-buffers
+run_case hold_area_truncated fail "has 1 module and 0 endmodule lines and is cut short" \
+  $PYTHON scripts/check_hold_area.py --netlist $CASES/hold_area_truncated.v --lef $KIT_LEF/asap7sc7p5t_28_L_1x_220121a.lef
 
 # Cell check of a database, as at the clock-tree stage
 for name in withdrawn_cell approved_cells; do
@@ -102,6 +104,9 @@ EOF
 done
 run_case cells_odb_withdrawn fail "withdrawn cell XOR2xp5_ASAP7_75t_R" \
   $PYTHON scripts/check_cells.py --odb "$WORK/cells_withdrawn_cell.odb" \
+  --approved $LIB/approved_cells.txt --withdrawn $LIB/withdrawn_cells.txt
+run_case cells_truncated fail "cells_truncated.v ends inside a module or a statement" \
+  $PYTHON scripts/check_cells.py $CASES/cells_truncated.v --allow 'fakeram7_*' \
   --approved $LIB/approved_cells.txt --withdrawn $LIB/withdrawn_cells.txt
 run_case cells_odb_approved pass "PASS: every cell is approved" \
   $PYTHON scripts/check_cells.py --odb "$WORK/cells_approved_cells.odb" --top parity_stage \
@@ -133,6 +138,10 @@ run_case ir_engine_default_limit fail "btc_engine was judged against 5%" \
   $PYTHON scripts/check_ir_budget.py --engine-report $CASES/ir_engine_default_limit.json --top-report $CASES/ir_top_within.json
 run_case ir_top_no_figure fail "has no figure ir_drop_pct" \
   $PYTHON scripts/check_ir_budget.py --engine-report $CASES/ir_engine_within.json --top-report $CASES/ir_top_no_figure.json
+run_case ir_figure_mismatch fail "ir_drop_pct is 0.41% but the worst supply item gives 0.61%" \
+  $PYTHON scripts/check_ir_budget.py --engine-report $CASES/ir_engine_figure_mismatch.json --top-report $CASES/ir_top_within.json
+run_case ir_one_supply fail "has no item drop/VSS in its ir check" \
+  $PYTHON scripts/check_ir_budget.py --engine-report $CASES/ir_engine_one_supply.json --top-report $CASES/ir_top_within.json
 run_case ir_reports_swapped fail "is a report of 'btc_top', expected btc_engine" \
   $PYTHON scripts/check_ir_budget.py --engine-report $CASES/ir_top_within.json --top-report $CASES/ir_engine_within.json
 
@@ -198,6 +207,20 @@ run_case port_depth_unknown_port fail "rst_n +none +1 +FAIL: in no class" \
   port_case port_depth_good port_unknown
 run_case port_depth_missing_rtl fail "no RTL folder" \
   port_case port_depth_no_such_case port_missing "rst_n=core reset"
+
+# Unit sizes, on reports that are cut short or do not parse
+# Each input is read before the synthesis, so these cases take no Yosys run.
+unit_case() {
+  $PYTHON scripts/unit_sizes.py --work "$WORK/unit_sizes" --library $LIB --flat "$@"
+}
+run_case unit_sizes_stat_truncated fail "synth_stat.txt ends before the chip area of block btc_engine" \
+  unit_case $CASES/unit_sizes_stat_truncated/synth_stat.txt
+run_case unit_sizes_stat_bad_line fail "synth_stat.txt:18: cannot parse the line in block btc_engine" \
+  unit_case $CASES/unit_sizes_stat_bad_line/synth_stat.txt
+run_case unit_sizes_stat_short_sum fail "the cell lines of block btc_engine add up to 73, not 80" \
+  unit_case $CASES/unit_sizes_stat_short_sum/synth_stat.txt
+run_case unit_sizes_netlist_truncated fail "unit_sizes_netlist_truncated.v ends inside module btc_engine" \
+  unit_case $CASES/unit_sizes_netlist_truncated.v
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
