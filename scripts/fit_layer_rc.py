@@ -2,6 +2,7 @@
 # Layer RC fit from routed nets
 
 import argparse
+import math
 import re
 import sys
 
@@ -9,6 +10,7 @@ import numpy
 
 STACK = re.compile(r"^# stack:(.*)$")
 LAYER = re.compile(r"^([^()]+)(?:\(([^)]*)\))?$")
+NET_KINDS = {"signal", "clock"}
 
 
 def progress(message):
@@ -20,32 +22,54 @@ def fail(message):
     sys.exit(1)
 
 
+def number(text, path, line_number):
+    try:
+        value = float(text)
+    except ValueError:
+        fail(f"{path}:{line_number}: cannot read {text.strip()!r} as a number")
+    if not math.isfinite(value) or value < 0:
+        fail(f"{path}:{line_number}: {text.strip()} is not a length, resistance or capacitance")
+    return value
+
+
 def read_nets(path):
     layers = None
     nets = []
     with open(path) as handle:
-        for number, line in enumerate(handle, 1):
+        for line_number, line in enumerate(handle, 1):
             line = line.strip()
             if not line:
                 continue
             found = STACK.match(line)
             if found:
+                if layers is not None:
+                    fail(f"{path}:{line_number}: a second '# stack:' line")
                 layers = []
                 for entry in found.group(1).split():
-                    name, kind = LAYER.match(entry).groups()
+                    layer = LAYER.match(entry)
+                    if not layer:
+                        fail(f"{path}:{line_number}: cannot read the layer {entry!r}")
+                    name, kind = layer.groups()
                     layers.append((name, "routing" if kind == "routing" else "via" if kind else "other"))
+                if not layers:
+                    fail(f"{path}:{line_number}: the stack names no layer")
+                continue
+            if line.startswith("#"):
                 continue
             if layers is None:
-                fail(f"{path}:{number}: net before the '# stack:' line")
+                fail(f"{path}:{line_number}: net before the '# stack:' line")
             fields = line.split(",")
             if len(fields) != 6 + len(layers):
-                fail(f"{path}:{number}: {len(fields)} fields, expected {6 + len(layers)}")
-            name, kind = fields[0], fields[1]
+                fail(f"{path}:{line_number}: {len(fields)} fields, expected {6 + len(layers)}")
+            name, kind = fields[0].strip(), fields[1].strip()
+            if kind not in NET_KINDS:
+                fail(f"{path}:{line_number}: net type {kind!r}, not {' or '.join(sorted(NET_KINDS))}")
+            values = [number(field, path, line_number) for field in fields[2:]]
+
             # Take ohm and farad to the flow's kohm and fF
-            estimate_res, extracted_res = (float(fields[index]) / 1e3 for index in (2, 4))
-            estimate_cap, extracted_cap = (float(fields[index]) * 1e15 for index in (3, 5))
-            lengths = [float(value) for value in fields[6:]]
-            nets.append((name, kind, estimate_res, estimate_cap, extracted_res, extracted_cap, lengths))
+            estimate_res, extracted_res = values[0] / 1e3, values[2] / 1e3
+            estimate_cap, extracted_cap = values[1] * 1e15, values[3] * 1e15
+            nets.append((name, kind, estimate_res, estimate_cap, extracted_res, extracted_cap, values[4:]))
     if layers is None:
         fail(f"{path} has no '# stack:' line")
     if not nets:

@@ -208,6 +208,12 @@ run_case port_depth_unknown_port fail "rst_n +none +1 +FAIL: in no class" \
 run_case port_depth_missing_rtl fail "no RTL folder" \
   port_case port_depth_no_such_case port_missing "rst_n=core reset"
 
+# Layer RC fit
+run_case net_rc_good pass "set_layer_rc -layer M2 -resistance 1.9999" \
+  $PYTHON scripts/fit_layer_rc.py $CASES/net_rc_good.csv
+run_case net_rc_nan fail "net_rc_nan.csv:63: -nan is not a length, resistance or capacitance" \
+  $PYTHON scripts/fit_layer_rc.py $CASES/net_rc_nan.csv
+
 # Unit sizes, on reports that are cut short or do not parse
 # Each input is read before the synthesis, so these cases take no Yosys run.
 unit_case() {
