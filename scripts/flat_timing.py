@@ -18,6 +18,10 @@ RESULT = re.compile(r"^FLAT_RESULT (setup|hold) wns (\S+) tns (\S+)$", re.M)
 UNANNOTATED = re.compile(r"^Found (\d+) unannotated drivers\.$", re.M)
 PARTIAL = re.compile(r"^Found (\d+) partially unannotated drivers\.$", re.M)
 GATE_CONDITION = re.compile(r'(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";')
+PORT_COLUMNS = ["instance", "port", "direction", "slack", "slew", "loads", "clock"]
+
+# OpenSTA gives about 1e30 as the worst slack when no path is timed
+NO_PATH = 1e29
 ANNOTATION = re.compile(r"^FLAT_ANNOTATION no_net (\d+) no_load (\d+) wired (\d+) unresolved (\d+)$", re.M)
 
 
@@ -94,6 +98,37 @@ def run_session(corner, mode, log_path, environment, threads, timeout):
         fail(f"OpenSTA gave no {check} result at the {corner} corner (status {result.returncode}): "
              + ("; ".join(errors) or "see the log"))
     return text
+
+
+def read_port_slack(path, instances):
+    """{(instance, port): row} from a port slack file of flat_timing.tcl, every row checked."""
+    if not Path(path).is_file():
+        fail(f"port slack file not found: {path}")
+    lines = Path(path).read_text(errors="replace").splitlines()
+    if not lines or lines[0].split("\t") != PORT_COLUMNS:
+        fail(f"port slack file {path} is empty or has other columns")
+    rows = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        row = dict(zip(PORT_COLUMNS, fields))
+        try:
+            if len(fields) != len(PORT_COLUMNS) or row["direction"] not in ("input", "output", "inout"):
+                raise ValueError
+            if row["slack"] != "INF":
+                float(row["slack"])
+            float(row["slew"])
+            if int(row["loads"]) < 0 or row["clock"] not in ("0", "1"):
+                raise ValueError
+        except ValueError:
+            fail(f"{path}:{number}: cannot parse the port slack line: {line!r}")
+        key = (row["instance"], row["port"])
+        if key in rows:
+            fail(f"{path}:{number}: port {'/'.join(key)} listed twice")
+        rows[key] = row
+    listed = sorted({instance for instance, _ in rows})
+    if listed != sorted(instances):
+        fail(f"{path} lists the ports of {' '.join(listed) or 'no instance'}, not of {' '.join(sorted(instances))}")
+    return rows
 
 
 def annotation_problems(text, corner, listing):
@@ -197,8 +232,16 @@ def main():
         else:
             problems += annotation
         found = RESULT.search(text)
-        wns, tns = float(found.group(2)), float(found.group(3))
+        try:
+            wns, tns = float(found.group(2)), float(found.group(3))
+        except ValueError:
+            fail(f"cannot read the {check} result at the {corner} corner: {found.group(0)}")
+        if not (abs(wns) < NO_PATH and abs(tns) < NO_PATH):
+            fail(f"no {check} path was timed at the {corner} corner (WNS {found.group(2)}); see {log_path}")
         progress(f"{corner} {check}: WNS {wns:.2f} ps, TNS {tns:.2f} ps; paths in {paths}")
+        if args.port_slack:
+            slack = read_port_slack(ports, args.instances)
+            progress(f"{corner}: slack at {len(slack)} engine ports in {ports}")
         if wns < 0:
             problems.append(f"{corner} {check}: negative slack, WNS {wns:.2f} ps, TNS {tns:.2f} ps")
 

@@ -6,20 +6,9 @@ import sys
 from pathlib import Path
 
 from flat_timing import (CORNERS, ENGINE_INSTANCES, PROJECT, annotation_problems, fail, liberty_files, need_file,
-                         progress, run_session)
+                         progress, read_port_slack, run_session)
 
 HANDOFF = PROJECT / "build" / "btc_engine" / "handoff"
-
-
-def read_ports(path):
-    """{(instance, port): row} from a port slack file of flat_timing.tcl."""
-    if not Path(path).is_file():
-        fail(f"port slack file not found: {path}")
-    with open(path) as handle:
-        rows = list(csv.DictReader(handle, delimiter="\t"))
-    if not rows or set(rows[0]) != {"instance", "port", "direction", "slack", "slew", "loads", "clock"}:
-        fail(f"port slack file {path} is empty or has other columns")
-    return {(row["instance"], row["port"]): row for row in rows}
 
 
 def slack(row):
@@ -77,7 +66,7 @@ def main():
             if model == "flat" and args.flat_ports:
                 ports = Path(args.flat_ports) / f"{args.mode}_{corner}_{check}_ports.tsv"
                 progress(f"{corner} flat: port slack from {ports}")
-                tables[model, corner] = read_ports(ports)
+                tables[model, corner] = read_port_slack(ports, args.instances)
                 continue
             environment = dict(common,
                                FLAT_LIBERTY=" ".join(liberty_files(args.lib_dir, corner, work)),
@@ -91,7 +80,7 @@ def main():
             problems = annotation_problems(log, corner, work / f"{name}_unannotated.txt")
             if problems:
                 fail(f"{model} at the {corner} corner: {problems[0]}")
-            tables[model, corner] = read_ports(ports)
+            tables[model, corner] = read_port_slack(ports, args.instances)
 
     # Join the four tables port by port
     # The views also carry the supply pins, which the netlist leaves out.

@@ -149,34 +149,45 @@ run_case ir_reports_swapped fail "is a report of 'btc_top', expected btc_engine"
 run_case flat_long_path fail "slow setup: negative slack" \
   $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_long_path.v \
   --top-spef $CASES/timing_top.spef --engine-spef $CASES/timing_engine_long_path.spef \
-  --sdc $CASES/timing.sdc --instances u_engine0 --work "$WORK/flat_long"
+  --sdc $CASES/timing.sdc --instances u_engine0 --lib-dir $LIB --work "$WORK/flat_long"
 run_case flat_short_path pass "flat_timing: PASS" \
   $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_short_path.v \
   --top-spef $CASES/timing_top.spef --engine-spef $CASES/timing_engine_short_path.spef \
-  --sdc $CASES/timing.sdc --instances u_engine0 --work "$WORK/flat_short"
+  --sdc $CASES/timing.sdc --instances u_engine0 --port-slack --lib-dir $LIB --work "$WORK/flat_short"
+run_case flat_no_clock fail "no setup path was timed at the slow corner" \
+  $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_short_path.v \
+  --top-spef $CASES/timing_top.spef --engine-spef $CASES/timing_engine_short_path.spef \
+  --sdc $CASES/timing_no_clock.sdc --instances u_engine0 --lib-dir $LIB --work "$WORK/flat_no_clock"
+
+# The flat port slack is read before any view is, so the netlist stands in for the views
+run_case port_slack_truncated fail "func_slow_setup_ports.tsv:4: cannot parse the port slack line" \
+  $PYTHON scripts/port_slack_table.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_short_path.v \
+  --top-spef $CASES/timing_top.spef --engine-spef $CASES/timing_engine_short_path.spef \
+  --view-slow $CASES/timing_engine_short_path.v --view-fast $CASES/timing_engine_short_path.v \
+  --flat-ports $CASES/port_slack_truncated --sdc $CASES/timing.sdc --instances u_engine0 --lib-dir $LIB --work "$WORK/port_slack"
 run_case flat_without_spef fail "SPEF are needed" \
   $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_short_path.v \
-  --sdc $CASES/timing.sdc --instances u_engine0 --work "$WORK/flat_nospef"
+  --sdc $CASES/timing.sdc --instances u_engine0 --lib-dir $LIB --work "$WORK/flat_nospef"
 run_case flat_sdc_warning fail "warnings while reading the constraints" \
   $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_short_path.v \
   --top-spef $CASES/timing_top.spef --engine-spef $CASES/timing_engine_short_path.spef \
-  --sdc $CASES/timing_output_as_input.sdc --instances u_engine0 --work "$WORK/flat_sdc"
+  --sdc $CASES/timing_output_as_input.sdc --instances u_engine0 --lib-dir $LIB --work "$WORK/flat_sdc"
 run_case flat_wrong_instance fail "no btc_engine instance u_engine1" \
   $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_short_path.v \
   --top-spef $CASES/timing_top.spef --engine-spef $CASES/timing_engine_short_path.spef \
-  --sdc $CASES/timing.sdc --instances u_engine0 u_engine1 --work "$WORK/flat_instance"
+  --sdc $CASES/timing.sdc --instances u_engine0 u_engine1 --lib-dir $LIB --work "$WORK/flat_instance"
 run_case flat_unannotated_driver fail "slow: drivers with loads but no parasitics: 1, first u_out/Y" \
   $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_short_path.v \
   --top-spef $CASES/timing_top_missing_net.spef --engine-spef $CASES/timing_engine_short_path.spef \
-  --sdc $CASES/timing.sdc --instances u_engine0 --work "$WORK/flat_unannotated"
+  --sdc $CASES/timing.sdc --instances u_engine0 --lib-dir $LIB --work "$WORK/flat_unannotated"
 run_case flat_port_net_missing fail "slow: drivers whose parasitics miss some loads: 1, first u_in/Y" \
   $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_short_path.v \
   --top-spef $CASES/timing_top.spef --engine-spef $CASES/timing_engine_missing_port_net.spef \
-  --sdc $CASES/timing.sdc --instances u_engine0 --work "$WORK/flat_port_net"
+  --sdc $CASES/timing.sdc --instances u_engine0 --lib-dir $LIB --work "$WORK/flat_port_net"
 run_case flat_spare_ties pass "1 with no net and 1 with no load have no wire, 0 have loads" \
   $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top_spare_tie.v --engine-netlist $CASES/timing_engine_short_path.v \
   --top-spef $CASES/timing_top.spef --engine-spef $CASES/timing_engine_short_path.spef \
-  --sdc $CASES/timing.sdc --instances u_engine0 --work "$WORK/flat_spare_ties"
+  --sdc $CASES/timing.sdc --instances u_engine0 --lib-dir $LIB --work "$WORK/flat_spare_ties"
 
 # Engine abstract
 ABSTRACT_CASES=tests/cases/abstract
