@@ -5,6 +5,9 @@ import re
 import sys
 
 
+PIN_STATEMENT = re.compile(r"^\s*(DIRECTION|USE|SHAPE|PORT|END|ANTENNA\w*)\b")
+
+
 def strip(text):
     text = re.sub(r'"[^"]*"', "", text)
     return re.sub(r"#[^\n]*", "", text)
@@ -30,17 +33,26 @@ def read_tech(path):
     return layers, scale
 
 
-def read_rects(body, scale):
+def read_rects(body, scale, where):
     rects = []
     layer = None
     for line in body.splitlines():
-        named = re.match(r"\s*LAYER\s+(\S+)\s*;", line)
+        named = re.match(r"\s*LAYER\s+(\S+)\s*;\s*$", line)
         if named:
             layer = named.group(1)
-        found = re.match(r"\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;", line)
+            continue
+        found = re.match(r"\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;\s*$", line)
         if found and layer:
-            x0, y0, x1, y1 = (round(float(value) * scale) for value in found.groups())
-            rects.append((layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+            try:
+                x0, y0, x1, y1 = (round(float(value) * scale) for value in found.groups())
+            except ValueError:
+                found = None
+            else:
+                rects.append((layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+                continue
+        if not line.strip() or PIN_STATEMENT.match(line):
+            continue
+        sys.exit(f"check_abstract: FAIL: {where}: cannot parse the line {line.strip()!r}")
     return rects
 
 
@@ -101,17 +113,33 @@ def main():
     if args.top_layer not in names:
         sys.exit(f"check_abstract: FAIL: {args.top_layer} is no routing layer of {args.tech}")
     rules = {layer[0]: layer[1:] for layer in layers}
+    macro = re.search(r"^\s*MACRO\s+(\S+)\s*$", text, re.M)
+    if not macro or not re.search(rf"^\s*END\s+{re.escape(macro.group(1))}\s*$", text, re.M) or \
+            not re.search(r"^\s*END\s+LIBRARY\s*$", text, re.M):
+        sys.exit(f"check_abstract: FAIL: {args.lef} has no MACRO closed by its END and END LIBRARY, so it is cut short")
     size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
     obs = re.search(r"^\s*OBS\s*\n(.*?)^\s*END\s*$", text, re.S | re.M)
     if not size or not obs:
         sys.exit(f"check_abstract: FAIL: {args.lef} has no SIZE or no OBS")
     width, height = round(float(size.group(1)) * scale), round(float(size.group(2)) * scale)
     outline = (0, 0, width, height)
-    blocked = read_rects(obs.group(1), scale)
+    blocked = read_rects(obs.group(1), scale, f"{args.lef} OBS")
     pins = {}
-    for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
+    pin_count = len(re.findall(r"^\s*PIN\s+\S+\s*$", text, re.M))
+    found_pins = re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.S | re.M)
+    if len(found_pins) != pin_count:
+        sys.exit(f"check_abstract: FAIL: {args.lef} opens {pin_count} pins but closes {len(found_pins)}")
+    for name, body in found_pins:
+        shapes = read_rects(body, scale, f"{args.lef} pin {name}")
         if not re.search(r"USE\s+(POWER|GROUND)", body):
-            pins[name] = read_rects(body, scale)
+            pins[name] = shapes
+    if not pins:
+        sys.exit(f"check_abstract: FAIL: {args.lef} has no signal pin")
+    tech_layers = set(re.findall(r"^\s*LAYER\s+(\S+)\s*$", strip(open(args.tech).read()), re.M))
+    unknown = sorted({layer for layer, *_ in blocked + [rect for rects in pins.values() for rect in rects]
+                      if layer not in tech_layers})
+    if unknown:
+        sys.exit(f"check_abstract: FAIL: {args.lef} draws on {', '.join(unknown)}, which {args.tech} does not define")
     print(f"check_abstract: {width / scale:g} x {height / scale:g} um, {len(pins)} signal pins, "
           f"{len(blocked)} obstruction rectangles")
     faults = []

@@ -200,6 +200,10 @@ run_case abstract_pins pass "check_abstract: PASS" \
   $PYTHON scripts/check_abstract.py $ABSTRACT_CASES/engine_pins.lef --tech $TECH_LEF --top-layer M6
 run_case abstract_missing fail "No such file" \
   $PYTHON scripts/check_abstract.py $ABSTRACT_CASES/no_such_abstract.lef --tech $TECH_LEF --top-layer M6
+run_case abstract_truncated fail "abstract_truncated.lef has no MACRO closed by its END and END LIBRARY" \
+  $PYTHON scripts/check_abstract.py $CASES/abstract_truncated.lef --tech $TECH_LEF --top-layer M6
+run_case abstract_polygon fail "pin clk: cannot parse the line 'POLYGON" \
+  $PYTHON scripts/check_abstract.py $CASES/abstract_polygon.lef --tech $TECH_LEF --top-layer M6
 
 # Port depth of a small top
 port_case() {
