@@ -85,6 +85,8 @@ run_case hold_area_missing_lef fail "masters have no size" \
 run_case hold_area_no_buffers fail "no hold buffer found" \
   $PYTHON scripts/check_hold_area.py --netlist $CASES/hold_area_within.v --lef $KIT_LEF/asap7sc7p5t_28_L_1x_220121a.lef \
   --hold-pattern '^spare[0-9]+$' --require-buffers
+run_case hold_area_truncated fail "has 1 module and 0 endmodule lines and is cut short" \
+  $PYTHON scripts/check_hold_area.py --netlist $CASES/hold_area_truncated.v --lef $KIT_LEF/asap7sc7p5t_28_L_1x_220121a.lef
 
 # Cell check of a database, as at the clock-tree stage
 for name in withdrawn_cell approved_cells; do
@@ -102,6 +104,9 @@ EOF
 done
 run_case cells_odb_withdrawn fail "withdrawn cell XOR2xp5_ASAP7_75t_R" \
   $PYTHON scripts/check_cells.py --odb "$WORK/cells_withdrawn_cell.odb" \
+  --approved $LIB/approved_cells.txt --withdrawn $LIB/withdrawn_cells.txt
+run_case cells_truncated fail "cells_truncated.v ends inside a module or a statement" \
+  $PYTHON scripts/check_cells.py $CASES/cells_truncated.v --allow 'fakeram7_*' \
   --approved $LIB/approved_cells.txt --withdrawn $LIB/withdrawn_cells.txt
 run_case cells_odb_approved pass "PASS: every cell is approved" \
   $PYTHON scripts/check_cells.py --odb "$WORK/cells_approved_cells.odb" --top parity_stage \
@@ -133,6 +138,10 @@ run_case ir_engine_default_limit fail "btc_engine was judged against 5%" \
   $PYTHON scripts/check_ir_budget.py --engine-report $CASES/ir_engine_default_limit.json --top-report $CASES/ir_top_within.json
 run_case ir_top_no_figure fail "has no figure ir_drop_pct" \
   $PYTHON scripts/check_ir_budget.py --engine-report $CASES/ir_engine_within.json --top-report $CASES/ir_top_no_figure.json
+run_case ir_figure_mismatch fail "ir_drop_pct is 0.41% but the worst supply item gives 0.61%" \
+  $PYTHON scripts/check_ir_budget.py --engine-report $CASES/ir_engine_figure_mismatch.json --top-report $CASES/ir_top_within.json
+run_case ir_one_supply fail "has no item drop/VSS in its ir check" \
+  $PYTHON scripts/check_ir_budget.py --engine-report $CASES/ir_engine_one_supply.json --top-report $CASES/ir_top_within.json
 run_case ir_reports_swapped fail "is a report of 'btc_top', expected btc_engine" \
   $PYTHON scripts/check_ir_budget.py --engine-report $CASES/ir_top_within.json --top-report $CASES/ir_engine_within.json
 
@@ -140,34 +149,45 @@ run_case ir_reports_swapped fail "is a report of 'btc_top', expected btc_engine"
 run_case flat_long_path fail "slow setup: negative slack" \
   $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_long_path.v \
   --top-spef $CASES/timing_top.spef --engine-spef $CASES/timing_engine_long_path.spef \
-  --sdc $CASES/timing.sdc --instances u_engine0 --work "$WORK/flat_long"
+  --sdc $CASES/timing.sdc --instances u_engine0 --lib-dir $LIB --work "$WORK/flat_long"
 run_case flat_short_path pass "flat_timing: PASS" \
   $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_short_path.v \
   --top-spef $CASES/timing_top.spef --engine-spef $CASES/timing_engine_short_path.spef \
-  --sdc $CASES/timing.sdc --instances u_engine0 --work "$WORK/flat_short"
+  --sdc $CASES/timing.sdc --instances u_engine0 --port-slack --lib-dir $LIB --work "$WORK/flat_short"
+run_case flat_no_clock fail "no setup path was timed at the slow corner" \
+  $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_short_path.v \
+  --top-spef $CASES/timing_top.spef --engine-spef $CASES/timing_engine_short_path.spef \
+  --sdc $CASES/timing_no_clock.sdc --instances u_engine0 --lib-dir $LIB --work "$WORK/flat_no_clock"
+
+# The flat port slack is read before any view is, so the netlist stands in for the views
+run_case port_slack_truncated fail "func_slow_setup_ports.tsv:4: cannot parse the port slack line" \
+  $PYTHON scripts/port_slack_table.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_short_path.v \
+  --top-spef $CASES/timing_top.spef --engine-spef $CASES/timing_engine_short_path.spef \
+  --view-slow $CASES/timing_engine_short_path.v --view-fast $CASES/timing_engine_short_path.v \
+  --flat-ports $CASES/port_slack_truncated --sdc $CASES/timing.sdc --instances u_engine0 --lib-dir $LIB --work "$WORK/port_slack"
 run_case flat_without_spef fail "SPEF are needed" \
   $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_short_path.v \
-  --sdc $CASES/timing.sdc --instances u_engine0 --work "$WORK/flat_nospef"
+  --sdc $CASES/timing.sdc --instances u_engine0 --lib-dir $LIB --work "$WORK/flat_nospef"
 run_case flat_sdc_warning fail "warnings while reading the constraints" \
   $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_short_path.v \
   --top-spef $CASES/timing_top.spef --engine-spef $CASES/timing_engine_short_path.spef \
-  --sdc $CASES/timing_output_as_input.sdc --instances u_engine0 --work "$WORK/flat_sdc"
+  --sdc $CASES/timing_output_as_input.sdc --instances u_engine0 --lib-dir $LIB --work "$WORK/flat_sdc"
 run_case flat_wrong_instance fail "no btc_engine instance u_engine1" \
   $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_short_path.v \
   --top-spef $CASES/timing_top.spef --engine-spef $CASES/timing_engine_short_path.spef \
-  --sdc $CASES/timing.sdc --instances u_engine0 u_engine1 --work "$WORK/flat_instance"
+  --sdc $CASES/timing.sdc --instances u_engine0 u_engine1 --lib-dir $LIB --work "$WORK/flat_instance"
 run_case flat_unannotated_driver fail "slow: drivers with loads but no parasitics: 1, first u_out/Y" \
   $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_short_path.v \
   --top-spef $CASES/timing_top_missing_net.spef --engine-spef $CASES/timing_engine_short_path.spef \
-  --sdc $CASES/timing.sdc --instances u_engine0 --work "$WORK/flat_unannotated"
+  --sdc $CASES/timing.sdc --instances u_engine0 --lib-dir $LIB --work "$WORK/flat_unannotated"
 run_case flat_port_net_missing fail "slow: drivers whose parasitics miss some loads: 1, first u_in/Y" \
   $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top.v --engine-netlist $CASES/timing_engine_short_path.v \
   --top-spef $CASES/timing_top.spef --engine-spef $CASES/timing_engine_missing_port_net.spef \
-  --sdc $CASES/timing.sdc --instances u_engine0 --work "$WORK/flat_port_net"
+  --sdc $CASES/timing.sdc --instances u_engine0 --lib-dir $LIB --work "$WORK/flat_port_net"
 run_case flat_spare_ties pass "1 with no net and 1 with no load have no wire, 0 have loads" \
   $PYTHON scripts/flat_timing.py --top-netlist $CASES/timing_top_spare_tie.v --engine-netlist $CASES/timing_engine_short_path.v \
   --top-spef $CASES/timing_top.spef --engine-spef $CASES/timing_engine_short_path.spef \
-  --sdc $CASES/timing.sdc --instances u_engine0 --work "$WORK/flat_spare_ties"
+  --sdc $CASES/timing.sdc --instances u_engine0 --lib-dir $LIB --work "$WORK/flat_spare_ties"
 
 # Engine abstract
 ABSTRACT_CASES=tests/cases/abstract
@@ -180,6 +200,10 @@ run_case abstract_pins pass "check_abstract: PASS" \
   $PYTHON scripts/check_abstract.py $ABSTRACT_CASES/engine_pins.lef --tech $TECH_LEF --top-layer M6
 run_case abstract_missing fail "No such file" \
   $PYTHON scripts/check_abstract.py $ABSTRACT_CASES/no_such_abstract.lef --tech $TECH_LEF --top-layer M6
+run_case abstract_truncated fail "abstract_truncated.lef has no MACRO closed by its END and END LIBRARY" \
+  $PYTHON scripts/check_abstract.py $CASES/abstract_truncated.lef --tech $TECH_LEF --top-layer M6
+run_case abstract_polygon fail "pin clk: cannot parse the line 'POLYGON" \
+  $PYTHON scripts/check_abstract.py $CASES/abstract_polygon.lef --tech $TECH_LEF --top-layer M6
 
 # Port depth of a small top
 port_case() {
@@ -198,6 +222,26 @@ run_case port_depth_unknown_port fail "rst_n +none +1 +FAIL: in no class" \
   port_case port_depth_good port_unknown
 run_case port_depth_missing_rtl fail "no RTL folder" \
   port_case port_depth_no_such_case port_missing "rst_n=core reset"
+
+# Layer RC fit
+run_case net_rc_good pass "set_layer_rc -layer M2 -resistance 1.9999" \
+  $PYTHON scripts/fit_layer_rc.py $CASES/net_rc_good.csv
+run_case net_rc_nan fail "net_rc_nan.csv:63: -nan is not a length, resistance or capacitance" \
+  $PYTHON scripts/fit_layer_rc.py $CASES/net_rc_nan.csv
+
+# Unit sizes, on reports that are cut short or do not parse
+# Each input is read before the synthesis, so these cases take no Yosys run.
+unit_case() {
+  $PYTHON scripts/unit_sizes.py --work "$WORK/unit_sizes" --library $LIB --flat "$@"
+}
+run_case unit_sizes_stat_truncated fail "synth_stat.txt ends before the chip area of block btc_engine" \
+  unit_case $CASES/unit_sizes_stat_truncated/synth_stat.txt
+run_case unit_sizes_stat_bad_line fail "synth_stat.txt:18: cannot parse the line in block btc_engine" \
+  unit_case $CASES/unit_sizes_stat_bad_line/synth_stat.txt
+run_case unit_sizes_stat_short_sum fail "the cell lines of block btc_engine add up to 73, not 80" \
+  unit_case $CASES/unit_sizes_stat_short_sum/synth_stat.txt
+run_case unit_sizes_netlist_truncated fail "unit_sizes_netlist_truncated.v ends inside module btc_engine" \
+  unit_case $CASES/unit_sizes_netlist_truncated.v
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
