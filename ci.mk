@@ -19,7 +19,7 @@ ci:
 	  ci-tests signoff-function-engine signoff-function-top ci-flow
 	@echo "ci: PASS"
 
-ci-tests: model-test siso-test ownchecks-selftest check-cells-selftest rtl-structure
+ci-tests: model-test siso-test ownchecks-selftest check-cells-selftest rtl-structure schedule-test
 
 ci-function: signoff-function-engine signoff-function-top
 
@@ -44,6 +44,7 @@ siso-test:
 # Own checks on their bad cases
 ownchecks-selftest: lib
 	OWNCHECKS_WORK=$(BUILD)/ownchecks/selftests bash tests/ownchecks/run_selftests.sh
+	VIEWS_WORK=$(BUILD)/ownchecks/views PYTHON=$(PYTHON) bash tests/cases/views/run.sh
 
 # Lock, design, bench, coverage and mutants of each level
 signoff-function-engine:

@@ -2,7 +2,7 @@
 
 .PHONY: signoff pictures own-checks own-cells-engine own-cells-top own-scan-engine own-scan-top \
         own-reset-engine own-reset-top own-hold-engine own-hold-top own-floorplan-engine \
-        own-floorplan-top own-ir own-flat-func own-flat-shift
+        own-floorplan-top own-ir own-flat-func own-flat-shift own-pinreg-top
 
 # Inputs
 # Each path can be pointed at a build elsewhere on the command line.

@@ -243,5 +243,38 @@ run_case unit_sizes_stat_short_sum fail "the cell lines of block btc_engine add 
 run_case unit_sizes_netlist_truncated fail "unit_sizes_netlist_truncated.v ends inside module btc_engine" \
   unit_case $CASES/unit_sizes_netlist_truncated.v
 
+
+# Port register distance of a small placed design
+PINREG_CASES=tests/cases/pinreg
+for variant in good far unregistered wrong_clock; do
+  echo "== making the port register case, $variant"
+  rm -f "$WORK/pinreg_$variant.odb"
+  FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} CASE_NETLIST=$PINREG_CASES/port_registers.v CASE_VARIANT=$variant \
+    CASE_DATABASE="$WORK/pinreg_$variant.odb" \
+    openroad -no_init -exit $PINREG_CASES/port_registers.tcl > "$WORK/pinreg_$variant.odb.log" 2>&1
+done
+pinreg_case() {
+  openroad -no_init -no_splash -python -exit scripts/check_port_registers.py --odb "$1" \
+    --core smp_valid smp_data smp_ready bit_ready bit_valid --fabric 'ahb_*' \
+    --exclude "clk=core clock" "hclk=fabric clock" "${@:2}"
+}
+run_case pinreg_near pass "check_port_registers: PASS: 6 core-clock port bits within 20 um" \
+  pinreg_case "$WORK/pinreg_good.odb"
+run_case pinreg_far fail "smp_valid: register u_valid_reg 41.65 um from its pin, over 20 um" \
+  pinreg_case "$WORK/pinreg_far.odb"
+run_case pinreg_unregistered fail "smp_valid: no register found" \
+  pinreg_case "$WORK/pinreg_unregistered.odb"
+run_case pinreg_wrong_clock fail "smp_data\[0\]: registers clocked from hclk, not clk" \
+  pinreg_case "$WORK/pinreg_wrong_clock.odb"
+run_case pinreg_unknown_port fail "ahb_hsel: in no port class" \
+  pinreg_case "$WORK/pinreg_good.odb" --fabric
+run_case pinreg_missing_database fail "database .*no_such_case.odb not found" \
+  pinreg_case "$WORK/no_such_case.odb"
+run_case pinreg_not_a_database fail "database file is not an OpenDB Database" \
+  pinreg_case $PINREG_CASES/port_registers.v
+head -c 4000 "$WORK/pinreg_good.odb" > "$WORK/pinreg_cut.odb"
+run_case pinreg_cut_database fail "pinreg_cut.odb is invalid" \
+  pinreg_case "$WORK/pinreg_cut.odb"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
