@@ -30,6 +30,9 @@ Views
 and the top through its ECO, then copies the files below and writes
 ``manifest.txt`` with the size and SHA-256 of each. With
 ``HANDOFF_PREREQUISITES=`` it collects the results already in ``build/``.
+With ``HANDOFF_TOP_PARASITICS=placement`` the top's SPEF files hold the
+placement estimate instead of the extraction, for a trial on the top's
+clock-tree database before it is routed. Never hand such a folder on.
 ``make handoff-check`` checks a folder against its manifest and fails on a
 file that is missing, empty, changed or not a hand-off view.
 
@@ -45,15 +48,15 @@ folder       files                               contents, corner or mode
 ``engine/``  ``btc_engine_slow.spef``,           one extraction, named for each corner
              ``btc_engine_typical.spef``,
              ``btc_engine_fast.spef``
-``engine/``  ``btc_engine_func.sdc``,            func and shift, port delays at SS
-             ``btc_engine_shift.sdc``
+``engine/``  ``btc_engine_MODE_CORNER.sdc``,     func and shift, each at ``slow`` (SS),
+             six files                           ``typical`` (TT) and ``fast`` (FF)
 ``top/``     ``btc_top.gds``                     layout of the top's ECO result, engines merged
 ``top/``     ``btc_top.v``                       netlist, with the engines and memories as cells
 ``top/``     ``btc_top_slow.spef``,              one extraction, named for each corner
              ``btc_top_typical.spef``,
              ``btc_top_fast.spef``
-``top/``     ``btc_top_func.sdc``,               func and shift, port delays at SS
-             ``btc_top_shift.sdc``
+``top/``     ``btc_top_MODE_CORNER.sdc``,        func and shift, each at ``slow`` (SS),
+             six files                           ``typical`` (TT) and ``fast`` (FF)
 ``lib/``     ``approved_cells.txt``,             SS, TT and FF of the kit's AO, OA, INVBUF,
              ``withdrawn_cells.txt``,            SIMPLE and SEQ views in RVT, LVT and SLVT
              ``files.txt`` and the filtered
@@ -78,22 +81,42 @@ the cell views of the timer run that wrote them. Sign-off extracts its own SS
 and FF parasitics, and no run has compared the two extractions.
 
 The SDC files are read as sign-off reads them (``scan_en`` held at 0 in func
-and at 1 in shift) on the routed layout at SS, and written with every port
-delay as a plain number against the clock edge at the clock port. Sign-off
-counts port delays from the clock arrival at the register nearest the
-register mean. The hand-off adds that register's SS arrival to every input
-delay and subtracts it from every output delay. The numbers therefore hold
-at SS only. At FF the clock arrives earlier, so the input hold budgets in
-these files are optimistic and the output hold budgets pessimistic by the
-difference in latency. On the routed engine of run engine-14 the register
-the budgets count from is clocked at 398.7 ps (early) and 462.1 ps (late) at
-SS and at 229.2 ps and 263.1 ps at FF, so the SS file read at FF moves port
-slacks by up to 199 ps for setup and 170 ps for hold, and gives a worst hold
-of -130.6 ps where sign-off reads +5.9 ps. Time hold at FF with the
-constraints as sign-off reads them, or shift the port delays by that
-difference. Read at SS, every port slack of the written files equals that of
-the constraints as sign-off reads them to 0.001 ps (engine-14 in both modes).
-The top's files have been compared so only on its clock-tree database.
+and at 1 in shift) on the routed layout with the hand-off SPEF, once for each
+mode and corner, and written with every port delay as a plain number against
+the clock edge at the clock port. Sign-off counts port delays from the clock
+arrival at the register nearest the register mean, and that arrival depends
+on the corner. Each file adds the register's arrival at its own corner to
+every input delay and subtracts it from every output delay, the early arrival
+for ``-min`` and the late one for ``-max``. A file therefore holds at its own
+corner only. Time setup at SS with the ``slow`` files and hold at FF with the
+``fast`` files. An SS file read at FF moves every engine port slack, by up to
+199 ps for setup and 170 ps for hold (run engine-14), because the engine's
+clock arrives that much earlier at FF.
+
+The register that the engine's budgets count from is clocked as follows on
+the routed engine (run engine-14):
+
+=====  ==============================  ==============================
+mode   SS, early / late                FF, early / late
+=====  ==============================  ==============================
+func   398.7 / 462.1 ps                229.2 / 263.1 ps
+shift  422.3 / 475.8 ps                237.4 / 266.9 ps
+=====  ==============================  ==============================
+
+At TT it is clocked at 288.9 / 333.3 ps in func and 304.0 / 342.2 ps in shift.
+
+``make handoff`` checks every written file. A second timer session reads the
+file alone, as you would, and compares the setup and hold slack of every port,
+and the worst slack of the block, with the first reading. The target fails on
+any difference above 0.001 ps. On engine-14 all twelve engine readings agree,
+the largest difference being 0.001 ps in shift at SS, where slacks near
+9.4 ns reach the timer's single-precision step. Elsewhere it is at most
+0.0001 ps. The top's twelve files agree to 0.0002 ps, but only on the
+clock-tree database of run top-14 with the placement estimate as its SPEF,
+because no routed top exists yet. ``make handoff-selftest`` shows the check
+failing on a copy of a written file with one input delay 1 ps late
+(``tests/cases/handoff``), and the same change in the engine's FF file is
+reported as ``ld_data[46] min: 50.141933 ps, sign-off reading 49.141926 ps``.
 
 Pins and supply
 ---------------
@@ -177,34 +200,76 @@ hold. The SDC adds 5% on-chip variation and 10% on the fakeram views.
 The port budgets count from the mean clock arrival at the top's registers of
 each clock, so you must balance the equalizer's and the framer's clocks to
 the latency of ``clk`` and the AHB-Lite master's clock to that of ``hclk``.
-The latencies below were measured at SS. No run has yet reported them at TT
-or FF.
 
-==========================================  ====================================  ================  ================
-path                                        SS                                    TT                FF
-==========================================  ====================================  ================  ================
-``clk`` port to the top's registers, mean   656.1 ps at sign-off, range 591.3 to  not yet measured  not yet measured
-                                            752.8 ps (run top-12)
-``clk`` port to the engine ``clk`` pins     303.8 to 319.8 ps at the tree stage   not yet measured  not yet measured
-                                            (run top-12)
-engine ``clk`` pin to its registers         329.0 to 417.0 ps in the views, mean  not yet measured  not yet measured
-                                            425.8 ps at sign-off (run engine-11)
-``clk`` port to the frame-store clock pins  521.2 to 535.0 ps at the tree stage   not yet measured  not yet measured
-                                            (run top-12)
-``hclk`` port to the fabric registers,      267.4 ps at sign-off (run top-12)     not yet measured  not yet measured
-mean
-==========================================  ====================================  ================  ================
+A register's latency below is the midpoint of its early and late arrival with
+the SDC's 5% derates, and a mean is taken over those midpoints, as sign-off
+does. The engine's figures come from its routed layout with the hand-off SPEF
+(run engine-14). The top's come from the clock-tree database of run top-14
+with the placement estimate and engine-14's hand-off views, because no top
+has yet been routed against those views. They move with the top's routing
+and ECO.
 
-The tree stage put the top's register mean at 677.7 ps on the placement
-estimate and aimed the engine pins at 677.7 - 373.0 = 304.7 ps, where
-373.0 ps is the midpoint of the latency in the engine's views (run top-12).
-For the routed top, only the final report gives an engine pin,
-``u_engine3/clk`` at 284.7 ps as a capture clock with the early derate of
-0.95 (run top-12). At sign-off the top's core port registers lie within
-37.0 ps of their mean and the fabric port registers within 8.5 ps, against
-limits of 45.45 ps and 125 ps (run top-12). The engine's port registers lie
-within 29.1 ps of its own mean (run engine-11). How the tree is built is
+==============================================  ===============  ===============  ===============
+path                                            SS               TT               FF
+==============================================  ===============  ===============  ===============
+engine ``clk`` pin to its registers, mean       430.4 ps         311.1 ps         246.2 ps
+engine ``clk`` pin to its registers, range      409.1 to         297.0 to         234.4 to
+                                                468.8 ps         345.3 ps         278.9 ps
+engine views, clock tree path (rise)            340.8 to         257.3 to         209.0 to
+                                                433.4 ps         329.4 ps         271.2 ps
+``clk`` port to the engine ``clk`` pins,        226.9 to         176.6 to         148.6 to
+early to late (top-14 tree)                     296.8 ps         229.5 ps         191.9 ps
+``clk`` port to the top's registers, mean       690.9 ps         504.9 ps         397.8 ps
+(top-14 tree)
+``clk`` port to the top's registers, range      652.6 to         475.8 to         374.4 to
+(top-14 tree)                                   776.2 ps         582.0 ps         470.8 ps
+``clk`` port to the frame-store clock pins,     441.0 to         331.6 to         268.3 to
+early to late (top-14 tree)                     517.2 ps         386.0 ps         309.7 ps
+``hclk`` port to the fabric registers, mean     293.1 ps         215.2 ps         172.0 ps
+(top-14 tree)
+==============================================  ===============  ===============  ===============
+
+The engine's SDC drives ``clk`` through a ``BUFx2_ASAP7_75t_R``, which adds
+about 66 ps at SS and 30 ps at FF before the pin. The views are written
+without that driver, because the top drives the pin from its own tree, so
+their clock tree path starts at the pin. The top's tree stage balances the
+engine pins to the midpoint of the views' range. The last routed top read a
+``clk`` register mean of 656.1 ps and an ``hclk`` mean of 267.4 ps at SS at
+sign-off, with its core port registers within 37.0 ps and its fabric port
+registers within 8.5 ps of their means, against limits of 45.45 ps and
+125 ps (run top-12, with engine-11's views). How the tree is built is
 described in *Block turbo decoder specification*, section Clock tree.
+
+Engine port registers
+~~~~~~~~~~~~~~~~~~~~~
+
+The top is built against the engine's views, and its hold margin at each
+engine pin holds only while the engine's port registers keep the latency
+that the views give. The engine's tree must therefore bring its 370 port
+registers within 45.45 ps of the register mean less a routing allowance, and
+after the tree only routing may move them (*Block turbo decoder:
+architecture*, section Build schedule). The allowance has not been set yet.
+Engine-14 does not meet this rule:
+
+====================================  ===============  ===============  ===============
+port registers from the mean          SS               TT               FF
+====================================  ===============  ===============  ===============
+tree database, placement estimate     -16.3 to         -12.3 to         -10.0 to
+                                      +56.8 ps         +41.7 ps         +32.0 ps
+routed, before the ECO                -11.5 to                          -8.3 to
+                                      +54.7 ps                          +31.6 ps
+after the ECO (hand-off)              -8.7 to          -7.5 to          -6.8 to
+                                      +34.1 ps         +25.9 ps         +18.4 ps
+====================================  ===============  ===============  ===============
+
+Routing moved the latest port register by 2.1 ps at SS and 0.4 ps at FF.
+The ECO then took buffers out of the delay chains above the late port
+registers, which moved them by 20.6 ps at SS. The views' clock tree path
+moved with it, from 353.4 to 467.3 ps in the early views of the engine's
+tree to 340.8 to 433.4 ps in the hand-off views at SS, and from 217.2 to
+289.5 ps to 209.0 to 271.2 ps at FF. Top-14 was built against the hand-off
+views, so its tree already has the final latency. A top built against the
+early views would see every engine pin's latency move by these amounts.
 
 Port budgets
 ------------
@@ -345,6 +410,29 @@ the top with its engines gives setup +458.9 ps and hold +0.05 ps (run top-12).
 No test patterns come with the hand-off, and no run has measured fault
 coverage.
 
+Scan ports in shift mode (constraints under revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift constraints are being revised so that every scan port is timed.
+This section gives only what the current engine shift SDC gives, read as
+sign-off reads it on the routed engine (run engine-14), and will be replaced
+once the revised constraints have been measured. The budget is 2,500 ps each
+way, ``scan_en`` is held at 1 by case analysis, and 220 of the engine's 244
+ports have no timed path in this mode, among them every ``scan_in`` and
+three of the four ``scan_out`` ports:
+
+==================================  ====================  ====================  ====================
+port                                SS, setup / hold      TT, setup / hold      FF, setup / hold
+==================================  ====================  ====================  ====================
+``scan_out[1]``                     7,301.4 / 139.2 ps    7,356.3 / 93.7 ps     7,387.9 / 67.0 ps
+``scan_out[0]``, ``[2]``, ``[3]``   no timed path         no timed path         no timed path
+``scan_in[0]`` to ``[3]``           no timed path         no timed path         no timed path
+``scan_en``                         held at 1             held at 1             held at 1
+==================================  ====================  ====================  ====================
+
+Until the revised constraints are in, the untimed scan ports are covered only
+by the scan shift simulation and by the flat shift timing of the top.
+
 IR drop
 -------
 
@@ -356,13 +444,10 @@ level   share   measured at sign-off                             run
 ======  ======  ===============================================  ===========
 engine  0.8%    0.41% on VDD, the worst rail                     engine-11
 top     2.1%    1.71% on VDD and 1.74% on VSS at 293.2 mW        top-11
-top     2.1%    1.74% at 293.1 mW                                top-12
 ======  ======  ===============================================  ===========
 
-Run top-12 kept the grid of top-11. Its 1.74% is the figure that the results
-table in *Cocos-BTC block turbo decoder*, section Targets and measured
-results, gives for it, while the record of the run gives no IR line. Added up, the two levels
-drop 2.15% of the 3%. The own IR check that judges this sum last ran on
+Run top-12 kept the grid of top-11, and its record gives no IR figure, so the
+top's drop is top-11's. Added up, the two levels drop 2.15% of the 3%. The own IR check that judges this sum last ran on
 top-09, where it failed at 4.96% on the old grid, and has not yet run on
 engine-11 and top-12. Every figure in this section is an estimate (see
 section Typical-only memory views).
@@ -410,8 +495,8 @@ figures rest on it and are estimates:
   and the flat timing. The TT view is used at SS and FF with 10% derate
   instead of 5%.
 * The engine's typical view, and through it the top's power and IR
-  figures: 61.8 mW an engine (run engine-11), 293.1 mW for the top
-  (run top-12) and the drops in section IR drop. Sign-off also assumes
+  figures: 61.8 mW an engine (run engine-11), 293.2 mW for the top
+  (run top-11) and the drops in section IR drop. Sign-off also assumes
   5 mW for each 64x256, 3 mW for each two-port and 9 mW for each 256x256
   macro.
 * The frame store's clock advance of 150 ps, chosen for the 50 ps hold of

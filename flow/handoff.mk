@@ -10,15 +10,16 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 # A trial hand-off into another folder then leaves the build's stamps alone.
 HANDOFF_STAMPS ?= $(abspath $(HANDOFF_DIR)/..)/stamps
 
-.PHONY: handoff-top-spef handoff-engine-sdc handoff-top-sdc handoff-check
+.PHONY: handoff-top-spef handoff-engine-sdc handoff-top-sdc handoff-check handoff-selftest
 
 # Expected files
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
+HANDOFF_SDC_FILES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc))
 HANDOFF_ENGINE_VIEWS = btc_engine.lef btc_engine.v \
   $(foreach corner,$(HANDOFF_CORNERS),btc_engine_$(corner).lib btc_engine_$(corner).spef)
-HANDOFF_ENGINE_FILES = btc_engine.gds $(HANDOFF_ENGINE_VIEWS) $(foreach mode,$(HANDOFF_MODES),btc_engine_$(mode).sdc)
-HANDOFF_TOP_FILES = btc_top.gds btc_top.v $(foreach mode,$(HANDOFF_MODES),btc_top_$(mode).sdc) \
+HANDOFF_ENGINE_FILES = btc_engine.gds $(HANDOFF_ENGINE_VIEWS) $(call HANDOFF_SDC_FILES,btc_engine)
+HANDOFF_TOP_FILES = btc_top.gds btc_top.v $(call HANDOFF_SDC_FILES,btc_top) \
   $(foreach corner,$(HANDOFF_CORNERS),btc_top_$(corner).spef)
 HANDOFF_LIB_FILES = approved_cells.txt withdrawn_cells.txt files.txt
 HANDOFF_FILES = $(addprefix engine/,$(HANDOFF_ENGINE_FILES)) $(addprefix top/,$(HANDOFF_TOP_FILES)) \
@@ -26,8 +27,11 @@ HANDOFF_FILES = $(addprefix engine/,$(HANDOFF_ENGINE_FILES)) $(addprefix top/,$(
 
 # Top parasitics, one corner a session
 # The top's flow has no typical corner, so its typical views are named here.
+# HANDOFF_TOP_PARASITICS=placement writes the placement estimate instead of
+# the extraction, for a trial on the top's tree database before it is routed.
 HANDOFF_TOP_TYPICAL = $(sort $(wildcard $(BUILD)/lib/*_TT_nldm_*.lib.gz)) \
   $(KIT)/lib/NLDM/fakeram7_256x256.lib $(TOP_ENGINE_VIEWS)/btc_engine_typical.lib
+HANDOFF_TOP_PARASITICS ?= extracted
 
 handoff-top-spef: $(HANDOFF_PREREQUISITES)
 	$(call stage,$(HANDOFF_STAMPS)/handoff-top-spef,$(HANDOFF_DIR)/top/btc_top_fast.spef,\
@@ -37,38 +41,42 @@ handoff-top-spef: $(HANDOFF_PREREQUISITES)
 	    start=$$SECONDS; \
 	    $(call top_backend,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_handoff.tcl \
 	      RUN_LOG_NAME_STEM=handoff_$$corner HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR)/top \
-	      TYPICAL_LIB_FILES="$(HANDOFF_TOP_TYPICAL)") || exit 1; \
+	      HANDOFF_PARASITICS=$(HANDOFF_TOP_PARASITICS) TYPICAL_LIB_FILES="$(HANDOFF_TOP_TYPICAL)") || exit 1; \
 	    echo "handoff-top-spef: $$corner corner took $$((SECONDS - start)) s"; \
 	  done)
 
-# Mode constraints, one session a level and mode
-# The constraints are read as sign-off reads them, on the slow corner of the
-# routed layout with the hand-off parasitics, and written with every port
-# delay as a number (flow/scripts/handoff_sdc.tcl).
-HANDOFF_SDC_SETTINGS = FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_sdc.tcl \
-  RUN_LOG_NAME_STEM=handoff_sdc_$$mode HANDOFF_MODE=$$mode
+# Mode constraints, one file a level, mode and corner
+# The constraints are read as sign-off reads them, on the routed layout with
+# the hand-off parasitics of the corner, and written with every port delay as
+# a number (flow/scripts/handoff_sdc.tcl). A second session reads the written
+# file alone and fails on any port slack more than 0.001 ps away from the
+# first reading.
+# $(call handoff_sdc,target,ORFS call,level,folder,SPEF folder,settings)
+handoff_sdc = for mode in $(HANDOFF_MODES); do \
+  for corner in $(HANDOFF_CORNERS); do \
+    echo "$(1): $$mode mode, $$corner corner"; \
+    for step in write check; do \
+      $(call $(2),FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_sdc.tcl \
+        RUN_LOG_NAME_STEM=handoff_sdc_$${step}_$${mode}_$$corner HANDOFF_STEP=$$step \
+        HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC=$(CURDIR)/constraints/$(3)_$$mode.sdc \
+        HANDOFF_SPEF=$(5)/$(3)_$$corner.spef HANDOFF_DIR=$(HANDOFF_DIR)/$(4) $(6)) || exit 1; \
+    done; \
+  done; \
+done
 
 handoff-engine-sdc: $(HANDOFF_PREREQUISITES)
-	$(call stage,$(HANDOFF_STAMPS)/handoff-engine-sdc,$(HANDOFF_DIR)/engine/btc_engine_shift.sdc,\
-	  $(ENGINE_FINAL_RESULTS)/6_final.odb $(ENGINE_HANDOFF)/btc_engine_slow.spef \
+	$(call stage,$(HANDOFF_STAMPS)/handoff-engine-sdc,$(HANDOFF_DIR)/engine/btc_engine_shift_fast.sdc,\
+	  $(ENGINE_FINAL_RESULTS)/6_final.odb $(addprefix $(ENGINE_HANDOFF)/,$(filter %.spef %.lib,$(HANDOFF_ENGINE_VIEWS))) \
 	  $(foreach mode,$(HANDOFF_MODES),constraints/btc_engine_$(mode).sdc) /opt/signoff/sdc.tcl \
 	  flow/scripts/handoff_sdc.tcl,\
-	  for mode in $(HANDOFF_MODES); do \
-	    echo "handoff-engine-sdc: $$mode mode"; \
-	    $(call backend,$(HANDOFF_SDC_SETTINGS) HANDOFF_SDC=$(CURDIR)/constraints/btc_engine_$$mode.sdc \
-	      HANDOFF_SPEF=$(ENGINE_HANDOFF)/btc_engine_slow.spef HANDOFF_DIR=$(HANDOFF_DIR)/engine) || exit 1; \
-	  done)
+	  $(call handoff_sdc,handoff-engine-sdc,backend,btc_engine,engine,$(ENGINE_HANDOFF)))
 
 handoff-top-sdc: handoff-top-spef
-	$(call stage,$(HANDOFF_STAMPS)/handoff-top-sdc,$(HANDOFF_DIR)/top/btc_top_shift.sdc,\
+	$(call stage,$(HANDOFF_STAMPS)/handoff-top-sdc,$(HANDOFF_DIR)/top/btc_top_shift_fast.sdc,\
 	  $(HANDOFF_STAMPS)/handoff-top-spef $(TOP_FINAL_RESULTS)/6_final.odb \
 	  $(foreach mode,$(HANDOFF_MODES),constraints/btc_top_$(mode).sdc) /opt/signoff/sdc.tcl \
 	  flow/scripts/handoff_sdc.tcl,\
-	  for mode in $(HANDOFF_MODES); do \
-	    echo "handoff-top-sdc: $$mode mode"; \
-	    $(call top_backend,$(HANDOFF_SDC_SETTINGS) HANDOFF_SDC=$(CURDIR)/constraints/btc_top_$$mode.sdc \
-	      HANDOFF_SPEF=$(HANDOFF_DIR)/top/btc_top_slow.spef HANDOFF_DIR=$(HANDOFF_DIR)/top) || exit 1; \
-	  done)
+	  $(call handoff_sdc,handoff-top-sdc,top_backend,btc_top,top,$(HANDOFF_DIR)/top,TYPICAL_LIB_FILES="$(HANDOFF_TOP_TYPICAL)"))
 
 # Views of both levels and the approved library
 HANDOFF_INPUTS = $(addprefix $(HANDOFF_STAMPS)/,handoff-top-spef handoff-engine-sdc handoff-top-sdc) \
@@ -99,8 +107,9 @@ handoff: handoff-engine-sdc handoff-top-sdc
 
 # Check every expected file against the manifest
 # The library views are the ones that the approved library lists. A file that
-# is no longer a view (btc_engine.sdc of earlier hand-offs) stays in the folder
-# until it is removed, so the check refuses it.
+# is no longer a view (btc_engine.sdc, or the SDC of one mode for every corner
+# of earlier hand-offs) stays in the folder until it is removed, so the check
+# refuses it.
 handoff-check:
 	@echo "handoff-check: $(HANDOFF_DIR)"
 	@failed=0; \
@@ -125,3 +134,34 @@ handoff-check:
 	fi; \
 	if [ $$failed -ne 0 ]; then echo "handoff-check: FAIL ($$failed)"; exit 1; fi; \
 	echo "handoff-check: PASS, $$(grep -vc '^#' $(HANDOFF_DIR)/manifest.txt) files"
+
+# Constraint comparison on its own case
+# A netlist of three registers is timed at FF without wires. The written file
+# must pass, and a copy with one input delay 1 ps later must fail.
+HANDOFF_CASES = tests/cases/handoff
+HANDOFF_SELFTEST = $(BUILD)/handoff_selftest
+HANDOFF_CASE_VIEWS = $(addprefix $(BUILD)/lib/,asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz \
+  asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib.gz)
+handoff_case = DESIGN_NAME=handoff_case HANDOFF_NETLIST=$(HANDOFF_CASES)/ports.v \
+  HANDOFF_SDC=$(HANDOFF_CASES)/ports.sdc HANDOFF_MODE=func HANDOFF_CORNER=fast \
+  HANDOFF_DIR=$(HANDOFF_SELFTEST) LOG_DIR=$(HANDOFF_SELFTEST) FAST_LIB_FILES="$(HANDOFF_CASE_VIEWS)" \
+  sta -no_init -no_splash -exit flow/scripts/handoff_sdc.tcl
+
+handoff-selftest: lib
+	@mkdir -p $(HANDOFF_SELFTEST)
+	@echo "handoff-selftest: write the case's constraints at FF"
+	@HANDOFF_STEP=write $(handoff_case) > $(HANDOFF_SELFTEST)/write.log 2>&1 || \
+	  { cat $(HANDOFF_SELFTEST)/write.log; echo "handoff-selftest: FAIL, the case was not written"; exit 1; }
+	@echo "handoff-selftest: the written file, expected to pass"
+	@HANDOFF_STEP=check $(handoff_case) > $(HANDOFF_SELFTEST)/check.log 2>&1 || \
+	  { cat $(HANDOFF_SELFTEST)/check.log; echo "handoff-selftest: FAIL, the written file differs"; exit 1; }
+	@grep -h "^Compared" $(HANDOFF_SELFTEST)/check.log
+	@echo "handoff-selftest: one input delay 1 ps late, expected to fail"
+	@if HANDOFF_STEP=check HANDOFF_PLAIN=$(HANDOFF_CASES)/ports_func_fast_late_input.sdc $(handoff_case) \
+	  > $(HANDOFF_SELFTEST)/late_input.log 2>&1; then \
+	  echo "handoff-selftest: FAIL, the late input delay was not found"; exit 1; fi
+	@grep -q "^  in_valid max: " $(HANDOFF_SELFTEST)/late_input.log && \
+	  grep -q "1 of 8 slacks differ" $(HANDOFF_SELFTEST)/late_input.log || \
+	  { cat $(HANDOFF_SELFTEST)/late_input.log; echo "handoff-selftest: FAIL, not the expected difference"; exit 1; }
+	@grep -h "^  in_valid" $(HANDOFF_SELFTEST)/late_input.log
+	@echo "handoff-selftest: PASS"
