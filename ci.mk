@@ -42,7 +42,7 @@ siso-test:
 	BUILD_DIR=$(BUILD)/siso JOBS=$(SIGNOFF_CORES) bash tests/siso/run.sh 4
 
 # Own checks on their bad cases
-ownchecks-selftest: lib
+ownchecks-selftest: lib handoff-selftest
 	OWNCHECKS_WORK=$(BUILD)/ownchecks/selftests bash tests/ownchecks/run_selftests.sh
 	VIEWS_WORK=$(BUILD)/ownchecks/views PYTHON=$(PYTHON) bash tests/cases/views/run.sh
 
