@@ -26,8 +26,18 @@ proc check_result {name problems} {
   lappend failures $name
 }
 
+# Name the mode for the constraints
+# With CI_MODE the file is read as sign-off reads that mode, with its case
+# values, and every port must then have a timed path. Without it the file is
+# read as the flow reads it.
+set mode ""
+if {[info exists ::env(CI_MODE)] && $::env(CI_MODE) ne ""} {
+  set mode $::env(CI_MODE)
+  set ::env(SIGNOFF_MODE) $mode
+}
+
 # Read the committed constraints, where any warning is a failure
-puts "Reading $::env(CI_SDC)"
+puts "Reading $::env(CI_SDC)[expr {$mode ne "" ? " in mode $mode" : ""}]"
 set problems {}
 set sdc_log ""
 if {[catch {tee -variable sdc_log [list read_sdc $::env(CI_SDC)]} message]} {
@@ -50,6 +60,18 @@ foreach line [split $setup_log "\n"] {
   }
 }
 check_result "every endpoint constrained and clocked" $problems
+
+# Look for ports without a timed path in the named mode
+# Only the ports in CI_HELD_PORTS may be held by case analysis, and only
+# those in CI_ASYNC_PORTS may go without a hold check.
+if {$mode ne ""} {
+  source [file join [file dirname [file normalize [info script]]] port_timing.tcl]
+  set held_ports [expr {[info exists ::env(CI_HELD_PORTS)] ? $::env(CI_HELD_PORTS) : {}}]
+  set async_ports [expr {[info exists ::env(CI_ASYNC_PORTS)] ? $::env(CI_ASYNC_PORTS) : {}}]
+  set rows [port_timing]
+  report_port_timing $rows
+  check_result "every port timed in mode $mode" [port_timing_problems $rows $held_ports $async_ports]
+}
 
 # Check the macros: inside the core, on the grid, apart from each other
 set core [$block getCoreArea]
