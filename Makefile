@@ -140,6 +140,8 @@ engine-place: engine-floorplan
 engine-ci: engine-place
 	$(call orfs,btc_engine,run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
 	  CI_DATABASE=3_5_place_dp.odb CI_SDC=$(CURDIR)/constraints/btc_engine_func.sdc)
+	$(call orfs,btc_engine,run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_shift \
+	  CI_DATABASE=3_5_place_dp.odb CI_SDC=$(CURDIR)/constraints/btc_engine_shift.sdc CI_MODE=shift)
 	$(call orfs,btc_engine,run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan)
 	$(PYTHON) scripts/check_cells.py $(ENGINE_RESULTS)/3_5_place_dp.v --allow 'fake*' \
 	  --approved $(BUILD)/lib/approved_cells.txt --withdrawn $(BUILD)/lib/withdrawn_cells.txt
@@ -187,6 +189,8 @@ top-place: top-floorplan engine-tree-views
 top-ci: top-place
 	$(call orfs,btc_top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
 	  CI_DATABASE=3_5_place_dp.odb CI_SDC=$(CURDIR)/constraints/btc_top_func.sdc)
+	$(call orfs,btc_top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_shift \
+	  CI_DATABASE=3_5_place_dp.odb CI_SDC=$(CURDIR)/constraints/btc_top_shift.sdc CI_MODE=shift CI_ASYNC_PORTS=rst_n)
 	$(call orfs,btc_top,run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan)
 	$(PYTHON) scripts/check_cells.py $(TOP_RESULTS)/3_5_place_dp.v --allow 'fake*' --allow btc_engine \
 	  --approved $(BUILD)/lib/approved_cells.txt --withdrawn $(BUILD)/lib/withdrawn_cells.txt

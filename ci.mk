@@ -1,7 +1,7 @@
 # Continuous integration checks
 
 .PHONY: ci ci-tests ci-function ci-flow model-test siso-test ownchecks-selftest rtl-structure \
-        signoff-function-engine signoff-function-top signoff-early-engine signoff-early-top
+        signoff-function-engine signoff-function-top signoff-early-engine signoff-early-top shift-selftest
 
 SIGNOFF_CORES ?= 4
 
@@ -23,7 +23,11 @@ ci-tests: model-test siso-test ownchecks-selftest check-cells-selftest rtl-struc
 
 ci-function: signoff-function-engine signoff-function-top
 
-ci-flow: engine-ci signoff-early-engine signoff-early-top
+ci-flow: engine-ci signoff-early-engine signoff-early-top shift-selftest
+
+# Shift constraints on their bad cases
+shift-selftest: engine-place
+	WORK_HOME=$(BUILD)/btc_engine BTC_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) bash tests/cases/shift/run_selftests.sh
 
 # Model and vectors
 model-test:

@@ -298,7 +298,9 @@ ports                                        clock   func, in / out   shift, in 
 ``rst_n`` is bounded to 909 ps from the pin to its synchronizers, without
 clock latency and without a hold check. Every path between the two clocks is
 bounded to 909 ps in the same way. In func mode ``scan_en`` is held at 0 and
-the scan ports keep only a nominal 300 ps.
+the scan ports keep only a nominal 300 ps. In shift mode ``scan_en`` also
+has its 2,500 ps input delay on ``hclk``, since it reaches the fabric clock's
+gates.
 
 Inside the top, each engine port has 300 ps each way from the engine's
 register mean in func mode, and its scan ports 2,500 ps in shift mode. Only
@@ -410,28 +412,35 @@ the top with its engines gives setup +458.9 ps and hold +0.05 ps (run top-12).
 No test patterns come with the hand-off, and no run has measured fault
 coverage.
 
-Scan ports in shift mode (constraints under revision)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Scan ports in shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The shift constraints are being revised so that every scan port is timed.
-This section gives only what the current engine shift SDC gives, read as
-sign-off reads it on the routed engine (run engine-14), and will be replaced
-once the revised constraints have been measured. The budget is 2,500 ps each
-way, ``scan_en`` is held at 1 by case analysis, and 220 of the engine's 244
-ports have no timed path in this mode, among them every ``scan_in`` and
-three of the four ``scan_out`` ports:
+In shift mode the case value 1 sits on the SE pins of the scan flops, not on
+the ``scan_en`` port. A case value on the port disables the CLK to GCLK arc
+of the kit's clock gate in OpenSTA, which leaves every register behind a gate
+without a clock: read that way with the kit's Liberty, 220 of the engine's
+244 ports had no timed path, every ``scan_in`` among them. Sign-off reads the
+clock gate without that condition, and with the SE pins held it times every
+engine port except ``clk``. ``scan_en`` itself is timed into the clock gates'
+SE pins at the 2,500 ps budget.
 
-==================================  ====================  ====================  ====================
-port                                SS, setup / hold      TT, setup / hold      FF, setup / hold
-==================================  ====================  ====================  ====================
-``scan_out[1]``                     7,301.4 / 139.2 ps    7,356.3 / 93.7 ps     7,387.9 / 67.0 ps
-``scan_out[0]``, ``[2]``, ``[3]``   no timed path         no timed path         no timed path
-``scan_in[0]`` to ``[3]``           no timed path         no timed path         no timed path
-``scan_en``                         held at 1             held at 1             held at 1
-==================================  ====================  ====================  ====================
+Engine-14's routed netlist with its hand-off SPEF, read as sign-off reads
+the revised shift SDC:
 
-Until the revised constraints are in, the untimed scan ports are covered only
-by the scan shift simulation and by the flat shift timing of the top.
+======  ===========================================  =========================================
+corner  setup, worst                                 hold, worst
+======  ===========================================  =========================================
+SS      +6,911.1 ps (``scan_en`` to a clock gate);   +34.9 ps; scan ports +54.7 ps
+        scan ports +7,197.7 ps (``scan_in[0]``)      (``scan_in[1]``)
+FF      +7,094.7 ps                                  +5.9 ps; scan ports +16.0 ps
+                                                     (``scan_in[1]``)
+======  ===========================================  =========================================
+
+At the top, ``scan_en`` reaches both clock domains and has an input delay on
+each. Its path into the fabric clock's gates is bounded with
+``set_max_delay`` of 10,000 ps, because it changes only between shift and
+capture. The top's shift timing on the routed layout has not been measured
+with the revised constraints.
 
 IR drop
 -------

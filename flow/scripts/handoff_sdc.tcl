@@ -52,7 +52,8 @@ if {$step eq "write"} {
 
   # Read the mode as sign-off reads it
   # Sign-off sets these variables in every session. With SIGNOFF_MODE set,
-  # the SDC holds scan_en by case analysis instead of the flow's exceptions.
+  # the func SDC holds scan_en at 0 and the shift SDC holds the scan flops'
+  # SE pins at 1, in place of the flow's exceptions.
   foreach {variable value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $label SIGNOFF_ROLE $corner] {
     set ::$variable $value
     set ::env($variable) $value
