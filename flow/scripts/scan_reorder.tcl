@@ -78,6 +78,45 @@ proc btc_trace_scan_chain {block chain seen_name} {
   }
 }
 
+# Clock path of a leaf net from the root, with the late arrival at each stage
+proc btc_scan_clock_path {net} {
+  set path {}
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set pin [sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"]
+    set path [linsert $path 0 [list [$inst getName] [get_property $pin arrival_max_rise]]]
+    set input [$inst findITerm A]
+    if {$input == "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input == "NULL" || [$input getNet] == "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $path
+}
+
+# Hold skew of a shift hop between two leaves
+# Hold is checked with an early launch and a late capture below the two
+# paths' last common stage. On a gated leaf of top-14 the early arrival at
+# the slow corner read 13% below the late one, so that share of the launch
+# path below the common stage is added to the difference in late arrival.
+proc btc_scan_hop_skew {launch_path launch capture_path capture} {
+  set common 0.0
+  foreach launch_stage $launch_path capture_stage $capture_path {
+    if {[lindex $launch_stage 0] ne [lindex $capture_stage 0]} {
+      break
+    }
+    set common [lindex $launch_stage 1]
+  }
+  return [expr {$capture - $launch + 0.13 * ($launch - $common)}]
+}
+
 # Clock leaf changes and length of a chain
 proc btc_scan_order_figures {flops dbu} {
   set changes 0
@@ -102,9 +141,10 @@ proc btc_reorder_scan_chains {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set report [open $::env(REPORTS_DIR)/scan_reorder.txt w]
-  puts $report "chain clock flops groups changes_before changes_after links_moved length_before_um length_after_um"
+  puts $report "chain clock flops groups changes_before changes_after skewed_hops links_moved length_before_um length_after_um"
   set seen [dict create]
   set old_nets {}
+  set arrivals [btc_flop_arrivals]
   dict for {port chains} $::env(SCAN_CHAINS) {
     foreach chain $chains {
       set flops [btc_trace_scan_chain $block $chain seen]
@@ -122,14 +162,27 @@ proc btc_reorder_scan_chains {} {
         dict lappend groups [$leaf getName] $inst
       }
 
-      # Walk the groups, each time on to the nearest group's first flop
+      # Walk the groups, each time on to the cheapest group's first flop
       # Each group keeps its own order, and the first flop stays first.
+      # Walked by distance alone, the top's chains left 627 shift endpoints
+      # under 10 ps of hold before repair, 517 of them with 80 to 110 ps of
+      # clock skew on the check (top-14 tree). A hop with more than 10 ps of
+      # hold skew is therefore priced as 50 um of wire plus 5 um for each ps
+      # beyond. This left 47 such endpoints, and limits of 20 and 30 ps left
+      # 218 and 502.
+      set skew_limit 10.0
+      set skew_cost 50.0
+      set skew_weight 5.0
       set starts [dict create]
+      set paths [dict create]
       dict for {leaf members} $groups {
-        dict set starts $leaf [[lindex $members 0] getLocation]
+        set first [lindex $members 0]
+        dict set starts $leaf [list {*}[$first getLocation] [dict get $arrivals [string map {\\ {}} [$first getName]]]]
+        dict set paths $leaf [btc_scan_clock_path [[$first findITerm CLK] getNet]]
       }
       set leaf [lindex [dict keys $groups] 0]
       set order {}
+      set skewed_hops 0
       while {1} {
         set members [dict get $groups $leaf]
         lappend order {*}$members
@@ -137,15 +190,26 @@ proc btc_reorder_scan_chains {} {
         if {[dict size $starts] == 0} {
           break
         }
-        lassign [[lindex $members end] getLocation] x y
+        set last [lindex $members end]
+        lassign [$last getLocation] x y
+        set launch [dict get $arrivals [string map {\\ {}} [$last getName]]]
+        set launch_path [dict get $paths $leaf]
         set leaf ""
         dict for {candidate start} $starts {
-          lassign $start start_x start_y
-          set distance [expr {abs($start_x - $x) + abs($start_y - $y)}]
-          if {$leaf == "" || $distance < $nearest} {
-            set leaf $candidate
-            set nearest $distance
+          lassign $start start_x start_y capture
+          set cost [expr {(abs($start_x - $x) + abs($start_y - $y)) / double($dbu)}]
+          set excess [expr {[btc_scan_hop_skew $launch_path $launch [dict get $paths $candidate] $capture] - $skew_limit}]
+          if {$excess > 0} {
+            set cost [expr {$cost + $skew_cost + $skew_weight * $excess}]
           }
+          if {$leaf == "" || $cost < $cheapest} {
+            set leaf $candidate
+            set cheapest $cost
+            set cheapest_excess $excess
+          }
+        }
+        if {$cheapest_excess > 0} {
+          incr skewed_hops
         }
       }
 
@@ -219,10 +283,10 @@ proc btc_reorder_scan_chains {} {
       lassign [btc_scan_order_figures $flops $dbu] changes_before length_before
       lassign [btc_scan_order_figures $order $dbu] changes_after length_after
       set group_count [dict size $groups]
-      puts [format "Scan chain %s on %s: %d flops, %d leaf groups, leaf changes %d before and %d after, %d links moved, length %.0f um before and %.0f um after" \
-        $chain $port [llength $order] $group_count $changes_before $changes_after $moved_links $length_before $length_after]
-      puts $report [format "%s %s %d %d %d %d %d %.1f %.1f" \
-        $chain $port [llength $order] $group_count $changes_before $changes_after $moved_links $length_before $length_after]
+      puts [format "Scan chain %s on %s: %d flops, %d leaf groups, leaf changes %d before and %d after, %d hops over %.0f ps of hold skew, %d links moved, length %.0f um before and %.0f um after" \
+        $chain $port [llength $order] $group_count $changes_before $changes_after $skewed_hops $skew_limit $moved_links $length_before $length_after]
+      puts $report [format "%s %s %d %d %d %d %d %d %.1f %.1f" \
+        $chain $port [llength $order] $group_count $changes_before $changes_after $skewed_hops $moved_links $length_before $length_after]
     }
   }
   close $report
