@@ -427,10 +427,14 @@ midpoint of the two is taken as the latency of its registers. Each engine pin
 is then delayed to the top's register mean less that latency, and the root
 delay is sized so that the latest engine pin can still reach that point.
 
-The frame store is clocked 150 ps ahead of the top's register mean
-(``FRAME_STORE_CLOCK_ADVANCE``). Each memory input needs 50 ps of hold, and
-the write registers sit behind clock gates that run early at the fast
-corner, while the reads had over 200 ps of setup slack to give.
+The frame store is clocked 100 ps ahead of the top's register mean
+(``FRAME_STORE_CLOCK_ADVANCE``), and arrives about 55 to 70 ps further ahead
+at SS because the last delay buffer is upsized after the target is met. Each
+memory input needs 50 ps of hold, and the write registers sit behind clock
+gates that run early at the fast corner, while the reads have over 400 ps of
+setup slack. The advance was 150 ps up to top-14, where the reads then took
+1,368 hold buffers; with 100 ps the writes keep 15 ps of hold at FF on the
+tree estimate, and with 60 ps they no longer do.
 
 Port registers must clock within 45.45 ps of the register mean of their
 domain on the core clock and within 125 ps on the fabric clock. ``hclk``

@@ -11,13 +11,17 @@ export LAYER_PARASITICS_FILE = $(BTC_SCRIPTS)/top_rc.tcl
 # delayed at its root so that its registers clock with the engines'
 # registers, whose latency the views give. The frame store is clocked
 # ahead of the top's registers by the advance (ps).
+# The memory clock lands 55 to 70 ps further ahead than the advance at SS,
+# because its last delay buffer is upsized after the target is met. At 150 ps
+# the reads took 1,368 hold buffers (top-14); at 100 ps the writes still keep
+# 15 ps of hold at FF, and at 60 ps they no longer do.
 export ENGINE_VIEWS
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(BTC_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(BTC_SCRIPTS)/top_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BTC_CTS_SDC = $(SDC_FILE)
-export FRAME_STORE_CLOCK_ADVANCE = 150
+export FRAME_STORE_CLOCK_ADVANCE = 100
 
 # Timing repair
 # The hold margin covers the change from placement to routed parasitics. The
