@@ -29,6 +29,13 @@ LATENCY_TYPES = {"min_clock_tree_path": "latency_min", "max_clock_tree_path": "l
 JUDGED = ["setup", "hold", "recovery", "removal", "clock_to_out_min", "clock_to_out_max",
           "latency_min", "latency_max"]
 
+# Side of the top's timing that a move can hurt, and the sign that hurts it
+# A check that rises and a minimum clock-to-output that falls cost the top
+# hold margin; a check or a maximum clock-to-output that rises costs setup.
+SIDES = {"hold": {"hold": 1.0, "removal": 1.0, "clock_to_out_min": -1.0},
+         "setup": {"setup": 1.0, "recovery": 1.0, "clock_to_out_max": 1.0}}
+RISK_SIGNS = {arc: sign for arcs in SIDES.values() for arc, sign in arcs.items()}
+
 
 class ViewError(Exception):
     pass
@@ -331,17 +338,26 @@ def compare(early, final, problems):
 
 
 def table_rows(name, direction, kind, edge, early_values, final_values):
-    """Clock-to-output and delays by their minimum and maximum, checks by their largest move."""
+    """Clock-to-output and delays by their minimum and maximum, checks by their largest move.
+
+    The last field is the move toward the arc's risk side, for a check the
+    largest over the table, or None for an arc with no side.
+    """
     group = pin_class(name)
     if kind in ("clock_to_out", "delay"):
-        return [(name, group, direction, f"{kind}_min", edge, min(early_values), min(final_values),
-                 min(final_values) - min(early_values), kind == "clock_to_out"),
-                (name, group, direction, f"{kind}_max", edge, max(early_values), max(final_values),
-                 max(final_values) - max(early_values), kind == "clock_to_out")]
+        rows = []
+        for bound, pick in (("min", min), ("max", max)):
+            arc = f"{kind}_{bound}"
+            move = pick(final_values) - pick(early_values)
+            risk = RISK_SIGNS[arc] * move + 0.0 if arc in RISK_SIGNS else None
+            rows.append((name, group, direction, arc, edge, pick(early_values), pick(final_values), move,
+                         kind == "clock_to_out", risk))
+        return rows
     moves = [after - before for before, after in zip(early_values, final_values)]
     index = max(range(len(moves)), key=lambda position: abs(moves[position]))
+    risk = max(RISK_SIGNS[kind] * move for move in moves) + 0.0 if kind in RISK_SIGNS else None
     return [(name, group, direction, kind, edge, early_values[index], final_values[index], moves[index],
-             kind in JUDGED)]
+             kind in JUDGED, risk)]
 
 
 def percentile(values, fraction):
@@ -352,7 +368,8 @@ def percentile(values, fraction):
 def pin_moves(rows):
     """{(pin, arc): signed move of largest size over the edges}."""
     moves = {}
-    for name, _, _, arc, _, _, _, move, _ in rows:
+    for row in rows:
+        name, arc, move = row[0], row[3], row[7]
         if abs(move) >= abs(moves.get((name, arc), 0.0)):
             moves[(name, arc)] = move
     return moves
@@ -411,10 +428,61 @@ def report(rows, allowance, worst_count):
     return len(worst), outside
 
 
+def pin_risks(rows):
+    """{(pin, arc): largest move toward the arc's risk side over the edges}."""
+    risks = {}
+    for row in rows:
+        name, arc, risk = row[0], row[3], row[9]
+        if risk is not None and ((name, arc) not in risks or risk > risks[(name, arc)]):
+            risks[(name, arc)] = risk
+    return risks
+
+
+def report_sides(rows, allowances, worst_count):
+    """Moves by the side of the top's timing they hurt; pins over a side's allowance."""
+    risks = pin_risks(rows)
+    outside = []
+
+    # Distribution of each arc toward its risk side
+    # A positive value costs the top margin; the most negative value is the
+    # largest move to the safe side.
+    progress("move toward the top's risk in ps, per side and arc over the pins (positive costs margin)")
+    print(f"  {'side':6} {'arc':18} {'pins':>5} {'p50':>8} {'p99':>8} {'max':>8} {'safest':>8}")
+    for side, arcs in SIDES.items():
+        for arc in arcs:
+            values = [risk for key, risk in risks.items() if key[1] == arc]
+            if values:
+                print(f"  {side:6} {arc:18} {len(values):5d} {percentile(values, 0.5):+8.2f} "
+                      f"{percentile(values, 0.99):+8.2f} {max(values):+8.2f} {min(values):+8.2f}")
+
+    # Worst pins of each side
+    for side, arcs in SIDES.items():
+        worst = {}
+        for (name, arc), risk in risks.items():
+            if arc in arcs and (name not in worst or risk > worst[name][1]):
+                worst[name] = (arc, risk)
+        if not worst:
+            continue
+        ranked = sorted(worst.items(), key=lambda item: (-item[1][1], item[0]))
+        progress(f"{side} side: worst {min(worst_count, len(ranked))} pins")
+        for name, (arc, risk) in ranked[:worst_count]:
+            print(f"  {name:20} {arc:18} {risk:+8.2f} ps")
+        name, (arc, risk) = ranked[0]
+        progress(f"{side} side: largest move toward risk {risk:+.2f} ps ({name} {arc})")
+        allowance = allowances.get(side)
+        if allowance is None:
+            continue
+        for name, (arc, risk) in ranked:
+            if risk > allowance:
+                print(f"OUTSIDE {side} side: {name} {arc} {risk:+.2f} ps against {allowance:g} ps")
+                outside.append(name)
+    return outside
+
+
 def write_table(path, rows):
     with open(path, "w") as handle:
         handle.write("pin\tclass\tdirection\tarc\tedge\tearly_ps\tfinal_ps\tmove_ps\tjudged\n")
-        for name, group, direction, arc, edge, before, after, move, judged in rows:
+        for name, group, direction, arc, edge, before, after, move, judged, _ in rows:
             handle.write(f"{name}\t{group}\t{direction}\t{arc}\t{edge}\t{before:.5f}\t{after:.5f}\t{move:+.5f}\t"
                          f"{'yes' if judged else 'no'}\n")
 
@@ -426,7 +494,14 @@ def main():
     parser.add_argument("--allowance", type=float, required=True, help="largest move of a pin's arc in ps")
     parser.add_argument("--table", help="write every compared arc to this TSV file")
     parser.add_argument("--worst", type=int, default=10, help="number of worst pins to list")
-    parser.add_argument("--fail-outside", action="store_true", help="exit 1 on a pin outside the allowance")
+    parser.add_argument("--hold-allowance", type=float,
+                        help="largest move toward the top's hold risk in ps (rising hold or removal, "
+                             "falling minimum clock-to-output)")
+    parser.add_argument("--setup-allowance", type=float,
+                        help="largest move toward the top's setup risk in ps (rising setup or recovery, "
+                             "rising maximum clock-to-output)")
+    parser.add_argument("--fail-outside", action="store_true",
+                        help="exit 1 on a pin outside the allowance or a side's allowance")
     args = parser.parse_args()
 
     # Read both views
@@ -457,6 +532,14 @@ def main():
         progress(f"wrote {len(rows)} rows to {args.table}")
     pins, outside = report(rows, args.allowance, args.worst)
     summary = f"{pins} pins compared, {len(outside)} outside the allowance of {args.allowance:g} ps"
+    allowances = {side: value for side, value in (("hold", args.hold_allowance), ("setup", args.setup_allowance))
+                  if value is not None}
+    beyond = report_sides(rows, allowances, args.worst)
+    for side, value in allowances.items():
+        summary += f", {side} side {value:g} ps"
+    if allowances:
+        summary += f" ({len(set(beyond))} pins outside a side's allowance)"
+        outside = sorted(set(outside) | set(beyond))
     if outside and args.fail_outside:
         progress(f"FAIL: {summary}")
         return 1

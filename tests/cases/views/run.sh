@@ -42,6 +42,17 @@ run_case within pass "PASS: 5 pins compared, 0 outside" final_within.lib --fail-
 run_case moved_reported pass "OUTSIDE ld_data\[0\]: hold -25.00 ps against 10 ps" final_moved.lib
 run_case moved_fails fail "FAIL: 5 pins compared, 1 outside the allowance of 10 ps" final_moved.lib --fail-outside
 
+# Moves judged by the side of the top's timing they hurt
+# A falling hold is safe for the top, a rising one and a rising maximum
+# clock-to-output are not.
+run_case sides_safe pass "PASS: .*\(0 pins outside a side's allowance\)" final_moved.lib \
+  --allowance 30 --hold-allowance 10 --setup-allowance 10 --fail-outside
+run_case sides_hold fail "OUTSIDE hold side: ld_data\[0\] hold \+25.00 ps against 10 ps" final_risk.lib \
+  --allowance 30 --hold-allowance 10 --setup-allowance 30 --fail-outside
+run_case sides_setup fail "OUTSIDE setup side: dec_valid clock_to_out_max \+20.00 ps against 10 ps" final_risk.lib \
+  --allowance 30 --hold-allowance 30 --setup-allowance 10 --fail-outside
+run_case sides_reported pass "hold side: largest move toward risk \+25.00 ps \(ld_data\[0\] hold\)" final_risk.lib
+
 # Views that cannot be compared
 run_case truncated fail "final_truncated.lib:82: line not understood" final_truncated.lib
 run_case bad_value fail "final_bad_value.lib:148: '-122.0O000' is not a number" final_bad_value.lib
