@@ -21,8 +21,11 @@ all: lib check-cells-selftest engine-ci top-ci handoff
 # engine's tree. The engine's tree closes its port skew this much inside the
 # 45.45 ps limit, the top's repair before detailed route keeps it as extra
 # hold margin at the engine pins, and the comparison of early and final
-# engine views reports every pin that moved by more.
-ENGINE_PIN_ALLOWANCE_PS ?= 10
+# engine views reports every pin that moved by more. Views written from the
+# engine's global routes moved by up to 14.0 ps toward hold risk at FF and
+# 26.2 ps at SS against the routed engine-14, most of them scan and status
+# outputs.
+ENGINE_PIN_ALLOWANCE_PS ?= 15
 ENGINE_TREE_PORT_SKEW_PS = $(shell awk 'BEGIN { print 45.45 - $(ENGINE_PIN_ALLOWANCE_PS) }')
 
 # Detailed routes

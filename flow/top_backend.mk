@@ -37,6 +37,8 @@ top_backend = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   ENGINE_GDS=$(TOP_ENGINE_GDS) ENGINE_PIN_ALLOWANCE_PS=$(ENGINE_PIN_ALLOWANCE_PS) $(1)
 
 # Early engine views from the engine's clock tree, one corner a session
+# The three sessions run side by side, since each routes the engine
+# globally for its signal-net estimate.
 ENGINE_TREE_DATABASE ?= $(ENGINE_BACKEND_RESULTS)/4_cts.odb
 ENGINE_TREE_VIEWS = $(TOP_BACKEND_BUILD)/btc_engine/tree_views
 
@@ -49,15 +51,19 @@ engine-tree-views: $(ENGINE_TREE_READY)
 	$(call stage,$(TOP_BACKEND_STAMPS)/engine-tree-views,$(ENGINE_TREE_VIEWS)/btc_engine_fast.lib,\
 	  $(ENGINE_TREE_DATABASE) $(ENGINE_BACKEND_CONFIG) flow/scripts/top_engine_views.tcl \
 	  flow/scripts/view_model.tcl flow/scripts/view_margins.py flow/scripts/abstract_pins.py \
-	  scripts/check_abstract.py,\
+	  scripts/check_abstract.py flow/scripts/engine_grt_pre.tcl flow/scripts/engine_rc.tcl,\
+	  pids=""; \
 	  for corner in slow typical fast; do \
 	    echo "engine-tree-views: $$corner corner"; \
 	    $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	      DESIGN_CONFIG=$(CURDIR)/flow/btc_engine/backend.mk WORK_HOME=$(TOP_BACKEND_BUILD)/btc_engine \
 	      BTC_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_engine_views.tcl \
 	      RUN_LOG_NAME_STEM=tree_views_$$corner VIEW_CORNER=$$corner \
-	      VIEW_DATABASE=$(ENGINE_TREE_DATABASE) VIEW_DIR=$(ENGINE_TREE_VIEWS) || exit 1; \
-	  done)
+	      VIEW_DATABASE=$(ENGINE_TREE_DATABASE) VIEW_DIR=$(ENGINE_TREE_VIEWS) > $(TOP_BACKEND_BUILD)/btc_engine/tree_views_$$corner.out 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	  cat $(TOP_BACKEND_BUILD)/btc_engine/tree_views_*.out; exit $$status)
 
 # Clock tree
 # The repairs of the tree and of the global route keep 15 ps plus the
