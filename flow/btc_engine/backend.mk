@@ -16,6 +16,12 @@ export POST_CTS_TCL = $(BTC_SCRIPTS)/engine_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BTC_CTS_SDC = $(SDC_FILE)
 
+# Port registers
+# The tree stage brings them within this much of the mean clock arrival and
+# fails beyond it at the slow corner. It stays under the 45.45 ps limit by
+# the allowance for routing, because the top's views come from the tree.
+export ENGINE_TREE_PORT_SKEW_PS = 35
+
 # Timing repair
 # The hold margin covers the block's views at the top and flat timing there.
 export SETUP_SLACK_MARGIN = 5

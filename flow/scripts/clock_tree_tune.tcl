@@ -170,6 +170,7 @@ proc btc_repair_clock_slew {limit} {
   }
   for {set round 1} {$round <= 6} {incr round} {
     set drivers {}
+    set protected {}
     set worst 0.0
     foreach pin [all_registers -edge_triggered -clock_pins] {
       set slew [get_property $pin slew_max]
@@ -182,11 +183,17 @@ proc btc_repair_clock_slew {limit} {
         continue
       }
       set driver [[$iterm getNet] getFirstOutput]
-      if {$driver != "NULL"} {
-        dict set drivers [[$driver getInst] getName] [$driver getInst]
+      if {$driver == "NULL"} {
+        continue
       }
+      if {[[$driver getInst] isDoNotTouch]} {
+        dict set protected [[$driver getInst] getName] 1
+        continue
+      }
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
     }
-    puts [format "Clock slew round %d: worst %.1f ps, %d drivers over %.1f ps" $round $worst [dict size $drivers] $limit]
+    puts [format "Clock slew round %d: worst %.1f ps, %d drivers over %.1f ps, %d more on port register clock paths left alone" \
+      $round $worst [dict size $drivers] $limit [dict size $protected]]
     if {![dict size $drivers]} {
       return
     }
@@ -205,7 +212,8 @@ proc btc_repair_clock_slew {limit} {
           break
         }
       }
-      if {[[$inst getMaster] getName] == $master && [string match "BUF*" $master]} {
+      if {[[$inst getMaster] getName] == $master && [string match "BUF*" $master] &&
+          ![[[$inst findITerm A] getNet] isDoNotTouch]} {
         btc_split_clock_net $inst
         incr split
       }
@@ -379,11 +387,305 @@ proc btc_balance_port_registers {clock corner limit cell} {
   foreach pin $early {
     set name [get_full_name $pin]
     set iterm [sta::sta_to_db_pin $pin]
+    if {[[$iterm getNet] isDoNotTouch]} {
+      puts "Port register $name left alone: its clock net is protected"
+      continue
+    }
     lassign [lrange [$iterm getAvgXY] 1 2] x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.0}]]
     incr added [btc_delay_pins [list $name] $mean $cell $location port_clock_delay $clock $corner]
   }
   puts "Port register delay buffers: $added"
+}
+
+# Take buffers out of the delay chains above late port registers
+# The tree builder's delay chains clock the free-running port registers 50
+# to 80 ps after the mean of all registers (engine-10 and its tree). Each
+# chain, nearest the root first, loses the buffers that bring the port
+# registers below it to the mean, as long as none of them then comes earlier
+# than the limit. A chain with a protected buffer is left as it is.
+proc btc_trim_port_chains {clock corner limit} {
+  set block [ord::get_db_block]
+  set port_pins {}
+  foreach pin [btc_port_register_clock_pins $clock] {
+    dict set port_pins [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] $pin
+  }
+  set order {}
+  foreach chain [btc_delay_chains $block] {
+    lappend order [list [get_property [get_pins "[[lindex $chain 0] getName]/A"] arrival_max_rise] $chain]
+  }
+  set removed 0
+  set mean [mean_clock_arrival $clock $corner]
+  foreach item [lsort -real -index 0 $order] {
+    set chain [lindex $item 1]
+    set nets [list [[[lindex $chain end] findITerm Y] getNet]]
+    set offsets {}
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match "BUF*" $master] || [string match "ICG*" $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output getIoType] eq "OUTPUT" && [$output getNet] != "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        } elseif {[dict exists $port_pins [string map {\\ {}} [$inst getName]]]} {
+          set pin [dict get $port_pins [string map {\\ {}} [$inst getName]]]
+          lappend offsets [expr {[btc_clock_arrival $pin $clock $corner] - $mean}]
+        }
+      }
+    }
+    if {![llength $offsets]} {
+      continue
+    }
+    set start [get_property [get_pins "[[lindex $chain 0] getName]/A"] arrival_max_rise]
+    set end [get_property [get_pins "[[lindex $chain end] getName]/Y"] arrival_max_rise]
+    set step [expr {($end - $start) / [llength $chain]}]
+    set late [btc_mean $offsets]
+    set earliest [tcl::mathfunc::min {*}$offsets]
+    set count [expr {max(0, min([llength $chain], int(floor($late / $step + 0.5)),
+      int(floor(($earliest + $limit) / $step))))}]
+    set protected 0
+    foreach inst $chain {
+      incr protected [$inst isDoNotTouch]
+    }
+    if {$protected} {
+      set count 0
+    }
+    puts [format "Delay chain %s: %d buffers of %.1f ps, %d port registers %.1f ps after the mean (earliest %.1f), %d protected, %d removed" \
+      [[lindex $chain 0] getName] [llength $chain] $step [llength $offsets] $late $earliest $protected $count]
+    if {!$count} {
+      continue
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      btc_remove_buffer [lindex $chain end-$index]
+      incr removed
+    }
+    btc_estimate
+    set mean [mean_clock_arrival $clock $corner]
+  }
+  puts "Delay buffers removed above port registers: $removed"
+}
+
+# Worst port register from the mean at a corner, as sign-off counts it
+# Returns the offset in ps, the register, the number of port registers and
+# the mean.
+proc btc_port_skew {clock corner} {
+  set mean [mean_clock_arrival $clock $corner]
+  set pins [btc_port_register_clock_pins $clock]
+  if {![llength $pins]} {
+    error "no port register of $clock found"
+  }
+  set worst 0.0
+  set worst_name ""
+  foreach pin $pins {
+    set offset [expr {[btc_clock_arrival $pin $clock $corner] - $mean}]
+    if {$worst_name eq "" || abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_name [get_full_name $pin]
+    }
+  }
+  return [list $worst $worst_name [llength $pins] $mean]
+}
+
+# Report the port register skew at every corner and stop on the one named
+# The corners are those at which sign-off finds the clock's arrivals, so a
+# session without the named corner fails as well.
+proc btc_check_port_skew {clock corner limit} {
+  set checked 0
+  set failed 0
+  lassign [::clock_arrival::measure $clock] clock_name pins means
+  foreach name [dict keys $means] {
+    lassign [btc_port_skew $clock $name] worst register count mean
+    set verdict ""
+    if {$name eq $corner} {
+      set checked 1
+      set verdict [expr {abs($worst) <= $limit ? "within" : "OVER"}]
+      set verdict [format ", %s the %.1f ps target" $verdict $limit]
+      set failed [expr {abs($worst) > $limit}]
+    }
+    puts [format "Port skew %s: %.1f ps at %s, %d port registers, mean %.1f ps%s" \
+      $name $worst $register $count $mean $verdict]
+  }
+  if {!$checked} {
+    error "Port skew: no $corner corner in this session"
+  }
+  if {$failed} {
+    error "Port skew at the $corner corner exceeds $limit ps"
+  }
+}
+
+# Cells and nets that fix the engine's pin timing
+# These are the clock cells and nets from the clock port to each port
+# register, the port registers, and every cell and net between a register
+# and its data port. Returns a list of cells and a list of nets.
+proc btc_port_paths {clock} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach cell [all_registers] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst != "NULL"} {
+      dict set registers [$inst getName] 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match "ICG*" [[$inst getMaster] getName]]} {
+      dict set registers [$inst getName] 1
+    }
+  }
+  set cells {}
+  set nets {}
+
+  # Follow each port register's clock back to the port
+  foreach pin [btc_port_register_clock_pins $clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set cells [[$iterm getInst] getName] [$iterm getInst]
+    set net [$iterm getNet]
+    while {$net != "NULL" && ![dict exists $nets [$net getName]]} {
+      dict set nets [$net getName] $net
+      set driver [$net getFirstOutput]
+      if {$driver == "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      dict set cells [$inst getName] $inst
+      set input [$inst findITerm CLK]
+      if {$input == "NULL"} {
+        set input [$inst findITerm A]
+      }
+      if {$input == "NULL"} {
+        error "clock path of [get_full_name $pin] passes [$inst getName] ([[$inst getMaster] getName]), which has no clock input"
+      }
+      set net [$input getNet]
+    }
+  }
+
+  # Find the data ports as the port registers do
+  set ports {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_full_name $port]
+    set keep 1
+    foreach pattern {scan_* rst_n hresetn} {
+      if {[string match $pattern $name]} {
+        set keep 0
+      }
+    }
+    if {$keep} {
+      dict set ports $name 1
+    }
+  }
+  set inputs {}
+  set outputs {}
+  foreach bterm [$block getBTerms] {
+    if {![dict exists $ports [$bterm getName]] || [$bterm getNet] == "NULL"} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend inputs [$bterm getNet]
+    } else {
+      lappend outputs [$bterm getNet]
+    }
+  }
+
+  # Walk from the data inputs to the first registers
+  set front $inputs
+  while {[llength $front]} {
+    set front [lassign $front net]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      dict set cells [$inst getName] $inst
+      if {[dict exists $registers [$inst getName]] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+          lappend front [$output getNet]
+        }
+      }
+    }
+  }
+
+  # Walk back from the data outputs to the last registers
+  set front $outputs
+  while {[llength $front]} {
+    set front [lassign $front net]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    dict set cells [$inst getName] $inst
+    if {[dict exists $registers [$inst getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] != "NULL"} {
+        lappend front [$input getNet]
+      }
+    }
+  }
+  return [list [dict values $cells] [dict values $nets]]
+}
+
+# Keep repair and placement off the port paths
+# The resizer leaves cells and nets marked do-not-touch alone, and detailed
+# placement moves no locked cell.
+proc btc_protect_port_paths {cells nets} {
+  foreach inst $cells {
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus LOCKED
+  }
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  puts "Port paths protected: [llength $cells] cells, [llength $nets] nets"
+}
+
+# One line for each cell and net of the port paths
+# A cell gives its master, place, orientation and status, a net the pins it
+# connects, and both the do-not-touch mark.
+proc btc_port_path_row {kind object} {
+  if {$kind eq "cell"} {
+    lassign [$object getLocation] x y
+    set fields [list [[$object getMaster] getName] $x $y [$object getOrient] [$object getPlacementStatus] -]
+  } else {
+    set pins [concat \
+      [lmap iterm [$object getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
+      [lmap bterm [$object getBTerms] {string cat PIN/ [$bterm getName]}]]
+    set fields [list - - - - - [join [lsort $pins] " "]]
+  }
+  return [join [list $kind [$object getName] [$object isDoNotTouch] {*}$fields] "\t"]
+}
+
+proc btc_write_port_paths {file cells nets} {
+  set rows {}
+  foreach inst $cells {
+    lappend rows [btc_port_path_row cell $inst]
+  }
+  foreach net $nets {
+    lappend rows [btc_port_path_row net $net]
+  }
+  set out [open $file w]
+  puts $out [join {kind name dont_touch master x y orient status pins} "\t"]
+  puts $out [join [lsort $rows] "\n"]
+  close $out
+  puts "Wrote [llength $rows] port path objects to $file"
 }
 
 # List the register clock pins with the slowest edges and their drivers

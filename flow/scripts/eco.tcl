@@ -46,6 +46,18 @@ foreach net [$block getNets] {
   }
 }
 
+# Count the protected port paths
+# Repair leaves the cells and nets marked do-not-touch alone.
+set protected_cells 0
+foreach inst [$block getInsts] {
+  incr protected_cells [$inst isDoNotTouch]
+}
+set protected_nets 0
+foreach net [$block getNets] {
+  incr protected_nets [$net isDoNotTouch]
+}
+puts "ECO protected port paths: $protected_cells cells, $protected_nets nets"
+
 # Open the routing for changes
 # The global routes of unchanged nets stay, and the nets that the repairs
 # touch are routed again at the end.
@@ -70,63 +82,9 @@ foreach {counter prefix} {::btc_clock_splits clkbuf_split_ ::btc_port_leaves clk
 btc_repair_clock_slew $::env(ECO_CLOCK_SLEW_PS)
 
 # Take buffers out of the delay chains above late port registers
-# The tree builder's delay chains clock the free-running port registers 50
-# to 80 ps after the mean of all registers (engine-10 and its tree). Each
-# chain, nearest the root first, loses the buffers that bring the port
-# registers below it to the mean, as long as none of them then comes earlier
-# than the limit.
-set mean [mean_clock_arrival core_clk slow]
-set port_pins {}
-foreach pin [btc_port_register_clock_pins core_clk] {
-  dict set port_pins [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] $pin
-}
-set removed 0
-set order {}
-foreach chain [btc_delay_chains $block] {
-  lappend order [list [get_property [get_pins "[[lindex $chain 0] getName]/A"] arrival_max_rise] $chain]
-}
-foreach item [lsort -real -index 0 $order] {
-  set chain [lindex $item 1]
-  set nets [list [[[lindex $chain end] findITerm Y] getNet]]
-  set offsets {}
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match "BUF*" $master] || [string match "ICG*" $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output getIoType] eq "OUTPUT" && [$output getNet] != "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      } elseif {[dict exists $port_pins [string map {\\ {}} [$inst getName]]]} {
-        set pin [dict get $port_pins [string map {\\ {}} [$inst getName]]]
-        lappend offsets [expr {[btc_clock_arrival $pin core_clk slow] - $mean}]
-      }
-    }
-  }
-  if {![llength $offsets]} {
-    continue
-  }
-  set start [get_property [get_pins "[[lindex $chain 0] getName]/A"] arrival_max_rise]
-  set end [get_property [get_pins "[[lindex $chain end] getName]/Y"] arrival_max_rise]
-  set step [expr {($end - $start) / [llength $chain]}]
-  set late [btc_mean $offsets]
-  set earliest [tcl::mathfunc::min {*}$offsets]
-  set count [expr {min([llength $chain], int(floor($late / $step + 0.5)),
-    int(floor(($earliest + $::env(ECO_PORT_SKEW_PS)) / $step)))}]
-  puts [format "Delay chain %s: %d buffers of %.1f ps, %d port registers %.1f ps after the mean (earliest %.1f), %d removed" \
-    [[lindex $chain 0] getName] [llength $chain] $step [llength $offsets] $late $earliest [expr {max($count, 0)}]]
-  for {set index 0} {$index < $count} {incr index} {
-    btc_remove_buffer [lindex $chain end-$index]
-    incr removed
-  }
-}
-puts "Delay buffers removed above port registers: $removed"
+# The engine's tree stage closes its port skew and protects the port paths,
+# so both steps leave them alone there.
+btc_trim_port_chains core_clk slow $::env(ECO_PORT_SKEW_PS)
 
 # Delay the port registers clocked early
 # The procedure refuses a tree with over 100 early registers before it
@@ -175,6 +133,15 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO cells new, moved or resized: [llength $changed]; nets with new pins: [dict size $reroute]"
+
+# Stop here for a trial of the repairs
+# The detailed route takes half an hour, so ECO_STOP_BEFORE_ROUTE writes the
+# repaired database unrouted and ends the run.
+if {[env_var_exists_and_non_empty ECO_STOP_BEFORE_ROUTE]} {
+  write_db $::env(RESULTS_DIR)/eco_unrouted.odb
+  puts "ECO stopped before routing: $::env(RESULTS_DIR)/eco_unrouted.odb"
+  exit
+}
 
 # Add the nets of the changed cells
 # Their pins moved or changed shape under wires that are otherwise kept.

@@ -107,6 +107,16 @@ estimate_parasitics -placement
 source $::env(BTC_ROOT)/flow/scripts/clock_tree_tune.tcl
 btc_balance_delay_chains
 btc_repair_clock_slew 40
+
+# Bring the port registers within the target of the mean
+# The top is built against views written from this database, so the port
+# registers' clock arrivals are final here and routing alone may move them.
+# The target leaves room under the 45.45 ps limit for that.
+set port_target $::env(ENGINE_TREE_PORT_SKEW_PS)
+btc_trim_port_chains core_clk slow $port_target
+btc_advance_port_registers core_clk slow $port_target BUFx4_ASAP7_75t_L
+btc_balance_port_registers core_clk slow $port_target BUFx2_ASAP7_75t_L
+btc_repair_clock_slew 40
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
@@ -129,3 +139,37 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Bring the port registers within the target again
+# Hold repair adds about 6,900 buffers and placement then moves cells by up
+# to 22 um, which took the worst port register from 29.5 to 57.5 ps after
+# the mean (first tree trial on the engine-14 placement). This pass works on
+# the legal placement, and the repair after it sees only the few paths that
+# the moved clock edges changed. It aims 10 ps inside the target, because
+# that repair still moved the mean by 8.5 ps and the worst register from
+# 28.2 to 36.7 ps (second trial).
+set port_aim [expr {$port_target - 10.0}]
+btc_trim_port_chains core_clk slow $port_aim
+btc_advance_port_registers core_clk slow $port_aim BUFx4_ASAP7_75t_L
+btc_balance_port_registers core_clk slow $port_aim BUFx2_ASAP7_75t_L
+btc_repair_clock_slew 40
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Check the port skew as sign-off counts it
+btc_check_port_skew core_clk slow $port_target
+
+# Protect the port paths from later repair
+# Every later repair and the ECO leave these cells and nets as they are, and
+# the list written here is what later databases are compared against.
+lassign [btc_port_paths core_clk] port_cells port_nets
+btc_protect_port_paths $port_cells $port_nets
+btc_write_port_paths $::env(RESULTS_DIR)/4_cts_port_paths.tsv $port_cells $port_nets

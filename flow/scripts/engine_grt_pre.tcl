@@ -23,3 +23,18 @@ set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 50 -congestion_report_iter_
 # displaced every cell, and the incremental route after it ran over 50 min
 # (engine-13).
 set ::env(HOLD_SLACK_MARGIN) 15
+
+# Check that the port paths are still protected
+# Repair after global routing must leave them as the tree stage left them.
+set protected_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  incr protected_cells [$inst isDoNotTouch]
+}
+set protected_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  incr protected_nets [$net isDoNotTouch]
+}
+puts "Protected port paths: $protected_cells cells, $protected_nets nets"
+if {!$protected_cells || !$protected_nets} {
+  error "No protected port path in the tree database"
+}
