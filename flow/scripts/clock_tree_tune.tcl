@@ -522,8 +522,9 @@ proc btc_check_port_skew {clock corner limit} {
 
 # Cells and nets that fix the engine's pin timing
 # These are the clock cells and nets from the clock port to each port
-# register, the port registers, and every cell and net between a register
-# and its data port. Returns a list of cells and a list of nets.
+# register, the port registers, every cell and net between a register and
+# its data port, and the other nets of those cells. Returns a list of cells
+# and a list of nets.
 proc btc_port_paths {clock} {
   set block [ord::get_db_block]
   set registers {}
@@ -637,6 +638,19 @@ proc btc_port_paths {clock} {
     foreach input [$inst getITerms] {
       if {[$input isInputSignal] && [$input getNet] != "NULL"} {
         lappend front [$input getNet]
+      }
+    }
+  }
+
+  # Take in every other net of those cells
+  # The database refuses to reconnect a pin of a do-not-touch cell, and
+  # repair then stops on a net that is free but has such a pin as a load
+  # (RSZ-3006 on a port register's scan input in global-route repair).
+  dict for {name inst} $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
       }
     }
   }

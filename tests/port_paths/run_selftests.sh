@@ -64,9 +64,9 @@ run_case port_skew_within pass "Port skew slow: .* within the 100.0 ps target" c
 
 # Port paths of the case and of a copy with one clock buffer resized
 rm -f "$WORK/protected.odb" "$WORK/changed.odb" "$WORK/port_paths.tsv"
-run_case port_paths_protect pass "Port paths protected: 6 cells, 7 nets" case_step protect
-run_case port_paths_change pass "Port paths protected: 6 cells, 7 nets" case_step change
-run_case port_paths_same pass "check_port_paths: PASS: 6 cells and 7 nets unchanged" \
+run_case port_paths_protect pass "Port paths protected: 6 cells, 9 nets" case_step protect
+run_case port_paths_change pass "Port paths protected: 6 cells, 9 nets" case_step change
+run_case port_paths_same pass "check_port_paths: PASS: 6 cells and 9 nets unchanged" \
   check_step protected.odb same.tsv
 run_case port_paths_resized fail "cell u_delay2: master BUFx4_ASAP7_75t_L -> BUFx8_ASAP7_75t_L" \
   check_step changed.odb changed.tsv
