@@ -1,7 +1,8 @@
 # Continuous integration checks
 
 .PHONY: ci ci-tests ci-function ci-flow model-test siso-test ownchecks-selftest rtl-structure \
-        signoff-function-engine signoff-function-top signoff-early-engine signoff-early-top shift-selftest
+        signoff-function-engine signoff-function-top signoff-early-engine signoff-early-top shift-selftest \
+        port-paths-selftest
 
 SIGNOFF_CORES ?= 4
 
@@ -19,11 +20,15 @@ ci:
 	  ci-tests signoff-function-engine signoff-function-top ci-flow
 	@echo "ci: PASS"
 
-ci-tests: model-test siso-test ownchecks-selftest check-cells-selftest rtl-structure schedule-test
+ci-tests: model-test siso-test ownchecks-selftest check-cells-selftest rtl-structure schedule-test port-paths-selftest
 
 ci-function: signoff-function-engine signoff-function-top
 
 ci-flow: engine-ci signoff-early-engine signoff-early-top shift-selftest
+
+# Port skew and port path checks on their bad cases
+port-paths-selftest:
+	PORT_PATHS_WORK=$(BUILD)/port_paths/selftests bash tests/port_paths/run_selftests.sh
 
 # Shift constraints on their bad cases
 shift-selftest: engine-place

@@ -38,12 +38,20 @@ engine-cts: $(ENGINE_PLACED)
 	  $(call backend,ENGINE_TREE_PORT_SKEW_PS=$(ENGINE_TREE_PORT_SKEW_PS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts),\
 	  $(NUM_CORES),ENGINE_TREE_PORT_SKEW_PS=$(ENGINE_TREE_PORT_SKEW_PS))
 
+# Compare the protected port paths of a database with the tree's list
+# The tree stage protects the clock paths to the port registers and the nets
+# between them and the pins, so that only routing moves the engine's pins.
+# $(call port_paths,database,output name)
+port_paths = RESULTS_DIR=$(ENGINE_BACKEND_RESULTS) BTC_ROOT=$(CURDIR) PORT_PATHS_DATABASE=$(1) \
+  PORT_PATHS_REFERENCE=4_cts_port_paths.tsv PORT_PATHS_OUTPUT=$(2) openroad -no_init -exit flow/scripts/check_port_paths.tcl
+
 # Global route with its repair
 # Global routing stops the run on any overflow left.
 engine-grt: engine-cts
 	$(call stage,$(ENGINE_BACKEND_STAMPS)/engine-grt,$(ENGINE_BACKEND_RESULTS)/5_1_grt.odb,\
-	  $(ENGINE_BACKEND_STAMPS)/engine-cts flow/scripts/engine_grt_pre.tcl,\
-	  $(call backend,do-5_1_grt))
+	  $(ENGINE_BACKEND_STAMPS)/engine-cts flow/scripts/engine_grt_pre.tcl flow/scripts/check_port_paths.tcl \
+	  scripts/check_port_paths.py,\
+	  $(call backend,do-5_1_grt) && $(call port_paths,5_1_grt.odb,5_1_grt_port_paths.tsv))
 
 # Detailed route and fill cells
 engine-route: engine-grt
@@ -74,11 +82,13 @@ ENGINE_ECO_SETTINGS = $(ECO_SETTINGS) ECO_HOLD_MARGIN=15 ECO_ROUTE=full
 
 engine-eco: engine-final | $(if $(ROUTE_ORDER),top-route)
 	$(call stage,$(ENGINE_BACKEND_STAMPS)/engine-eco,$(ENGINE_FINAL_RESULTS)/6_final.gds,\
-	  $(ENGINE_BACKEND_STAMPS)/engine-final flow/scripts/eco.tcl flow/scripts/clock_tree_tune.tcl flow/backend.mk,\
+	  $(ENGINE_BACKEND_STAMPS)/engine-final flow/scripts/eco.tcl flow/scripts/clock_tree_tune.tcl flow/backend.mk \
+	  flow/scripts/check_port_paths.tcl scripts/check_port_paths.py,\
 	  $(call route_locked,engine-eco,\
 	    $(call backend,FLOW_VARIANT=eco $(ENGINE_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
 	      RUN_LOG_NAME_STEM=eco,$(ROUTE_CORES))) && \
-	  $(call backend,FLOW_VARIANT=eco do-6_report do-gds),\
+	  $(call backend,FLOW_VARIANT=eco do-6_report do-gds) && \
+	  $(call port_paths,$(ENGINE_FINAL_RESULTS)/6_final.odb,eco_port_paths.tsv),\
 	  $(ROUTE_CORES))
 	$(PYTHON) scripts/check_cells.py $(ENGINE_FINAL_RESULTS)/6_final.v --allow 'fake*' \
 	  --approved $(BUILD)/lib/approved_cells.txt --withdrawn $(BUILD)/lib/withdrawn_cells.txt
