@@ -437,9 +437,10 @@ FF      +7,094.7 ps                                  +5.9 ps; scan ports +16.0 p
 ======  ===========================================  =========================================
 
 At the top, ``scan_en`` reaches both clock domains and has an input delay on
-each. Its path into the fabric clock's gates is bounded with
-``set_max_delay`` of 10,000 ps, because it changes only between shift and
-capture. The top's shift timing on the routed layout has not been measured
+each, and is timed against each clock into that clock's own gates. Its
+launch on the other clock is the same pin change seen against the wrong
+edge, so that setup check is cut (``set_false_path -setup -through
+scan_en``). The top's shift timing on the routed layout has not been measured
 with the revised constraints.
 
 IR drop
