@@ -46,7 +46,10 @@ export SCAN_CHAINS = clk {16 17} hclk {18}
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BTC_SCRIPTS)/scan_stitch.tcl
 
 # Placement
+# The registers of the core-clock ports are fixed beside their pins once the
+# pins are placed, before global placement.
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(BTC_SCRIPTS)/top_port_registers.tcl
 export POST_DETAIL_PLACE_TCL = $(BTC_SCRIPTS)/connect_supplies.tcl
 
 # Synthesis
