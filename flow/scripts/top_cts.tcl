@@ -114,9 +114,14 @@ estimate_parasitics -placement
 
 # Bring the port registers to the mean
 # Port registers must clock within 45.45 ps of the mean, and 5 of 76 on the
-# bit and sample ports were up to 51.6 ps out (top-08).
+# bit and sample ports were up to 51.6 ps out (top-08). Fixed beside their
+# pins at the die edge, they are far from the last level of the builder's
+# tree, and the long leaf wires clock them late. Late clusters get a feed of
+# their own from higher up the tree instead, never from the root delay
+# chain, where the feed's load would delay every register of the top.
+source $::env(BTC_ROOT)/flow/scripts/top_port_clock.tcl
 btc_balance_port_registers core_clk slow 25.0 BUFx2_ASAP7_75t_L
-btc_advance_port_registers core_clk slow 25.0 BUFx4_ASAP7_75t_L
+btc_feed_port_registers core_clk slow 25.0 60 BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_L
 detailed_placement
 estimate_parasitics -placement
 
