@@ -185,7 +185,7 @@ top-floorplan: top-synth
 top-place: top-floorplan engine-tree-views
 	$(call stage,$(BUILD)/stamps/top-place,$(TOP_RESULTS)/3_5_place_dp.odb,\
 	  $(BUILD)/stamps/top-floorplan $(TOP_BACKEND_STAMPS)/engine-tree-views $(TOP_FLOW) \
-	  flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl flow/scripts/connect_supplies.tcl,\
+	  flow/scripts/top_pins.tcl flow/scripts/top_port_registers.tcl flow/scripts/scan_stitch.tcl flow/scripts/connect_supplies.tcl,\
 	  $(call orfs,btc_top,ENGINE_VIEWS=$(ENGINE_TREE_VIEWS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
 	    do-3_5_place_dp))
 

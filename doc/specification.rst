@@ -436,6 +436,11 @@ setup slack. The advance was 150 ps up to top-14, where the reads then took
 1,368 hold buffers; with 100 ps the writes keep 15 ps of hold at FF on the
 tree estimate, and with 60 ps they no longer do.
 
+The top's core-clock port registers are placed beside their pins before
+global placement. A cluster of them that the tree builder clocks late gets
+its own buffered feed from higher up the register tree, never from the root
+delay chain, and is delayed to the mean beside its pins.
+
 Port registers must clock within 45.45 ps of the register mean of their
 domain on the core clock and within 125 ps on the fabric clock. ``hclk``
 has a tree of its own.
