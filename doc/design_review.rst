@@ -279,8 +279,10 @@ flow log and names the run that shows it.
        link needs an RTL change: a skid stage that takes any ready pause
        without a wide enable on ``ld_ready``, and an output register for
        each engine, because each FIFO output drives the pins of two
-       engines and ``ld_addr`` already had -19 ps into the engine.
-     - top-11 ECO sign-off; top-12.
+       engines and ``ld_addr`` already had -19 ps into the engine. top-14
+       misses it by 26.2 ps and by 16.2 ps flat, so the change is required
+       (V4); it has not landed.
+     - top-11 ECO sign-off; top-12; top-14.
    * - C3
      - The scan chains were stitched at placement, so neighbours on a chain
        hung from different clock leaves. 5,394 of the top's 6,220
@@ -328,8 +330,10 @@ flow log and names the run that shows it.
        engine's part of a clean build now takes 1 h 48 min to its views
        and 2 h 9 min to its own checks (engine-14). Open: the ECO still
        routes every wire again (38 min at the engine), and the top's route
-       and ECO follow the engine's views in series.
-     - top-12; engine-14; the whole build's time by top-14.
+       and ECO follow the engine's views in series. The build of engine-14
+       and top-14 took about 7 hours of stage time in all (the top's route
+       1 h 30 min and ECO 1 h 25 min on 11 threads); the new schedule is W1.
+     - top-12; engine-14; top-14; schedule-01.
 
 Findings of the clean runs
 --------------------------
@@ -361,8 +365,8 @@ after it, gave the findings below.
        in hold buffers. At the top, 1,393 hold buffers then left overflow
        in the incremental route (GRT-0116), which now goes to detailed
        routing as the first route's does.
-     - engine-13, engine-14; the top's hold at FF and in flat timing by
-       top-14 (not yet routed).
+     - engine-13, engine-14; top-14: hold +8.8 ps at FF at sign-off and
+       +5.85 ps flat.
    * - V2
      - The top's tree left one leaf's clock slew to the ECO (62.8 ps
        against 60 ps at TT on ``u_packer.write_data[108]/CLK``, top-12).
@@ -370,29 +374,142 @@ after it, gave the findings below.
      - The top's tree sizes its clock drivers to 40 ps at the slow corner,
        as the engine's does (50.2 to 40.0 ps in four rounds, top-13). The
        engine's routed clock slew is 44.7 ps at TT (engine-14).
-     - engine-14; top-14 (not yet routed).
+     - engine-14; top-14: 45.2 ps at TT.
    * - V3
      - Slew over 320 ps on 136 pins of the routed top-12, worst 405 ps on a
        load-link beat net, which the global-route estimate did not show.
      - serious
-     - Open. The repair after global route keeps a 30 ps slew margin at the
-       top. Whether it clears the load-link beats and the scan enable, or
-       whether those nets need planned buffering, is read on the routed
-       top-14.
-     - top-14 (not yet routed).
+     - The repair after global route keeps a 30 ps slew margin at the
+       top. On the routed top-14 the load-link beats and the scan enable
+       are within the limit, and only nets into ``u_engine0``'s pins were
+       over it (five on the base, one after the ECO: ``dec_rd_addr[2]`` at
+       362.6 ps). Open on that pin, whose link register stands far from the
+       engine.
+     - top-14.
    * - V4
      - The load link's change (C2) is undecided: top-12 met the ``ld_ready``
        paths by +14.2 ps only against the old views, and flat timing failed
        by 75.8 ps on load-link paths into the engines.
      - serious
-     - Open until top-14 gives setup on the ``ld_ready`` paths at sign-off
-       and in flat timing. The RTL change stays unmade until then.
-     - top-14 (not yet routed).
+     - top-14 misses the ``ld_ready`` paths by 26.2 ps (ECO extraction) and
+       16.2 ps flat, so the RTL change is required. It has not landed.
+     - top-14; open.
    * - V5
      - The global-route estimate was about 45 ps pessimistic on setup
        against the routed top, with 49 ps of capture-clock latency as the
        largest part (top-12).
      - moderate
-     - Not found. The trace needs the estimate and the routed top of one
-       build side by side, which top-14 will give.
-     - top-14 (not yet routed).
+     - Found: the global-route estimate gives the clock nets 35 to 65% more
+       wire capacitance than extraction, which makes the capture clock 47.3
+       ps (top-14, median of 3,542 endpoints) and 52.3 ps (engine-14) later.
+       The early engine views now take the clock nets from the placement
+       estimate (views-01). The repair after global route still reads the
+       pessimistic clock, on the safe side.
+     - top-14, engine-14, views-01.
+
+Findings of the clean builds and the build schedule
+---------------------------------------------------
+
+The two clean builds engine-13 and engine-14 with top-13 and top-14, and a
+review of the plan's section "Build schedule" as first written, gave the
+findings below. The schedule section was rewritten with the fixes of X1 to
+X5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A clean ``make signoff`` took about 7 hours in series: the engine
+       reached its routed views in 1 h 48 min before the top's tree began,
+       and the top's detailed route and its ECO's full reroute took 1 h 30
+       min and 1 h 25 min (top-14, 11 threads).
+     - serious
+     - The top is built against early views from the engine's tree, with a
+       15 ps allowance at the engine pins and a per-pin comparison with the
+       final views (``make engine-view-compare``). Every detailed route runs
+       alone under a lock on 12 threads, in the order engine route, top
+       route, engine ECO. Each stage records its times, threads and peak
+       memory (``make stage-table``). The incremental ECO route gave no gain
+       and stopped on DRT-1231 (eco-inc-01), so both ECOs still route every
+       wire, and the expected time is about 6 h 25 min (schedule-01).
+     - Open: no clean build of the new schedule has run yet (views-01,
+       eco-inc-01).
+   * - W2
+     - top-14 put in 4,645 hold buffers at its tree and after global route,
+       against 1,961 in top-12.
+     - serious
+     - By class (hold-01), scan hops took 1,491 and frame-store reads 1,368,
+       with no buffer on an engine input and no overflow after the repair.
+       The frame store's clock advance is 100 ps instead of 150, and the
+       scan reorder prices hops between leaves by their skew: 2,319 buffers
+       at the same stages from the same placement.
+     - hold-01; routed only in the next clean build.
+   * - W3
+     - Read with the kit's Liberty, 220 of the engine's 244 ports had no
+       timed path in shift mode, ``scan_in`` among them.
+     - serious
+     - The case value on the ``scan_en`` port disabled the kit clock gate's
+       CLK to GCLK arc, which left every gated register unclocked. The
+       shift SDC of both levels now holds the scan flops' SE pins, every
+       engine port except ``clk`` is timed, and the flow's CI checks fail on
+       an untimed port in shift (three bad cases).
+     - The engine's shift timing on engine-14 (hold +5.9 ps at FF, scan
+       ports +16.0 ps); the top's in the next clean build.
+   * - W4
+     - The hand-off SDC held at SS only.
+     - moderate
+     - One SDC per mode and corner for both levels, each compared port by
+       port with the sign-off reading at its corner; ``make handoff`` fails
+       on a difference over 0.001 ps (``make handoff-selftest``).
+     - engine-14 at SS, TT and FF; the top only on its tree database.
+   * - W5
+     - No check measured the distance from a top port to its register; on
+       top-14 all 71 core-clock port bits were 255.6 to 435.7 um away.
+     - moderate
+     - ``own-pinreg-top`` measures it on the routed top and fails over 20
+       um (eight cases). The top's port registers and the registers that
+       feed them are now fixed beside their pins before global placement,
+       and late clusters get their own clock feed (5.63 um at most, tree
+       stage within 17.8 ps of the mean on the pinned placement).
+     - top-14 fails the check; the next clean build.
+   * - X1
+     - The engine's ECO closed the port-register skew by taking buffers out
+       of delay chains, which a band on the early views could not allow.
+     - serious
+     - The engine's tree closes the skew to 45.45 ps less the allowance
+       (30.6 ps at SS on engine-14's placement against 56.8 ps before), and
+       the port paths are protected from every later repair and the ECO,
+       with a check after global route and after the ECO.
+     - The engine's clock checks in the next clean build.
+   * - X2
+     - The margin at the engine pins left out the top's own estimate error.
+     - serious
+     - The top's repairs before detailed route keep 15 ps plus the
+       allowance at every engine pin and at every top register that
+       captures an engine output.
+     - The top's hold at FF in the next clean build.
+   * - X3
+     - Latency alone does not cover the pin arcs that the top times.
+     - serious
+     - Every pin's setup and hold checks and minimum and maximum
+       clock-to-output are compared at SS and FF (views-01: 26.2 ps and
+       14.0 ps toward hold risk with the new early views from the
+       global-route database).
+     - The per-pin comparison of the next clean build.
+   * - X4
+     - A band miss stopped the build before the final views.
+     - serious
+     - A pin outside the allowance is listed and does not stop the build.
+     - The record of the next clean build.
+   * - X5
+     - Five hours rested on steps never measured.
+     - moderate
+     - The expected schedule is written before the run; the lock is flock
+       on an open file (its test kills a holder with ``kill -9``).
+     - Open: the stage table of the next clean build.

@@ -110,3 +110,10 @@ top-13,2026-12-23,btc_top,global route repair at a 15 ps hold margin (stopped on
 engine-14,2026-12-23,btc_engine,detailed route (second clean make signoff),,,,,0,,,,1096391
 engine-14,2026-12-23,btc_engine,ECO repair at the base's parasitics,11.2,0,15.0,,,,,,1096391
 engine-14,2026-12-23,btc_engine,sign-off in make signoff (SIGNOFF FAIL: record only),8.1,0,5.9,,0,,28157,68699,1096391
+top-14,2026-12-23,btc_top,global route repair at a 15 ps hold margin (clean build),,,15.0,0,,,,,f440e73
+top-14,2026-12-23,btc_top,detailed route (resumed clean build),,,,,0,,,,f440e73
+top-14,2026-12-23,btc_top,ECO repair at the base's parasitics,-29.6,,10.2,,,,,,f440e73
+top-14,2026-12-23,btc_top,sign-off in make signoff (SIGNOFF FAIL: slack and levels; clocks electrical record open),-49.6,-438.5,8.8,,0,,173558,44416,f440e73
+top-14,2026-12-23,btc_top,flat timing with engine-14 (func fails on the load link),-16.2,-189.0,5.85,,,,,,f440e73
+eco-inc-01,2026-12-23,btc_engine,incremental ECO route on engine-14's base (stopped on DRT-1231 in pass 2),11.2,,15.0,,521,,,,3e0db67
+hold-01,2026-12-23,btc_top,tree and global route with a 100 ps frame-store advance and skew-priced scan hops (dev),-138.0,-857.4,,0,,,,,31a739a

@@ -14,17 +14,17 @@ framer. Tables and code selection are programmed over AHB-Lite.
 
 The design is **not signed off**. The RTL is frozen at commit 4d87f8b
 (engine RTL from 59eabc1): later RTL changes need a reason from a report, a
-review or a failing test. The engine gives **SIGNOFF PASS** with every own
-check passing in a clean-checkout `make signoff` of commit 1096391
-(runs/engine-14.rst), its first routed build with the scan chains ordered by
-clock leaf and the port registers measured by their midpoint. That build's
-top was stopped in its global route, where a dev build of the same stage had
-stopped on GRT-0116 after the hold repair (runs/top-13.rst), and restarted
-from there with the fix of commit f440e73; it had not finished routing when this README was written, so the top
-has no sign-off run against the current engine views. The last routed top
-(runs/top-12.rst, older views) met setup and hold at sign-off but had 136
-pins over the slew limit, one clock pin at 62.8 ps, and failed flat timing.
-Open items stand in `signoff/pending`.
+review or a failing test. The last clean-checkout `make signoff` (commit
+1096391, its top's global route from f440e73, resumed once with no input
+changed) gives **SIGNOFF PASS** at the engine with every own check
+(runs/engine-14.rst) and **SIGNOFF FAIL** at the top (runs/top-14.rst):
+setup misses by 49.6 ps on the configuration link into engine 0, one pin is
+over the slew limit, one port register is 61.6 ps from the mean, and flat
+timing misses by 16.2 ps on the load link, whose RTL change is now required.
+Hold, clock slew, DRC, LVS and IR drop pass. The build schedule of the plan
+(the top built against early engine views, one detailed route at a time) is
+in the make files but has not yet run as a whole. Open items stand in
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -46,14 +46,14 @@ Open items stand in `signoff/pending`.
 | hold buffers | under 10% of cell area | 5.80% in the engine after the ECO (7,123 buffers) | engine-14 | 1096391 |
 | SLVT share | under 25% per level | 1.4% in the engine after the ECO | engine-14 | 1096391 |
 | withdrawn cells | none in any netlist | none in the synthesized, tree, routed and ECO engine netlists | engine-14 | 1096391 |
-| top setup after the tree | | -28.2 ps, hold +9.8 ps (placement parasitics, engine-11 views), 1,961 hold buffers with the scan chains ordered by clock leaf (8,293 without) | top-12 | 9ac43ba |
-| top global route | no overflow | no overflow, 707,574 um of wire; the estimate after repair gives setup -14.4 ps (about 45 ps pessimistic) and hold +10.0 ps | top-12 | 9ac43ba |
-| top detailed route | no DRC marker | 0 markers after 8 passes (1 h 47 min on 8 threads, 26.9 GB peak); signoff lvs passes | top-12 | 9ac43ba |
-| top timing after routing | no violation at sign-off | setup +14.2 ps, hold 0.0 ps at the fast corner, port registers within the limit, 136 slew violations, one clock pin at 62.8 ps at TT, without an ECO | top-12 | 9ac43ba |
-| top IR drop | at most 2.1% | 1.74% at sign-off (293.1 mW) | top-12 | 9ac43ba |
-| top hold buffers | under 10% of cell area | 2.86% in the routed top (11.19% in top-11's ECO result, before the scan reorder) | top-12 | 9ac43ba |
-| flat timing of the top with four engines | no violation | func: setup -75.8 ps into the engines' inputs, hold +0.05 ps; shift passes; every driver with a load annotated | top-12 with engine-11 | 9ac43ba |
-| sign-off | SIGNOFF PASS at every level | engine SIGNOFF PASS (28 checks) with its own checks passing, in the second clean `make signoff` and a repeat with `--record`; top: last sign-off SIGNOFF FAIL (top-12: 25 pass, setup and hold met, clocks (one pin), electrical (136 slews) and record open); the clean build's top (top-14) had not finished routing | engine-14, top-12 | 1096391, 9ac43ba |
+| top global route | no overflow | no overflow after the repair; 1,254 + 1,144 hold endpoints and 4,645 hold buffers at the tree and after global route (2,319 in a dev build with the fixes of runs/hold-01.rst) | top-14 | f440e73 |
+| top detailed route | no DRC marker | 0 markers after 7 passes (1 h 29 min on 11 threads, 28.7 GB peak); signoff drc and lvs pass after the ECO | top-14 | f440e73 |
+| top timing after routing | no violation at sign-off | setup -49.6 ps at SS (22 endpoints, configuration link into engine 0), hold +8.8 ps at FF, clock slew 45.2 ps at TT, one port register at 61.6 ps, one slew of 362.6 ps, after the ECO | top-14 | f440e73 |
+| top IR drop | at most 2.1% | 1.73% at sign-off (292.2 mW, top bench `test=workload` activity, engines at their own 61.5 mW) | top-14 | f440e73 |
+| top hold buffers | under 10% of cell area | 5.01% in the routed top after the ECO (4,669 buffers) | top-14 | f440e73 |
+| flat timing of the top with four engines | no violation | func: setup -16.2 ps on the load link (`u_engine3/ld_ready`), hold +5.85 ps; shift passes | top-14 with engine-14 | f440e73 |
+| top ports registered within 20 um of their pins | every core-clock port | 255.6 to 435.7 um on all 71 bits of top-14 (own-pinreg-top); 5.63 um at most in a dev placement with the port registers fixed at their pins | top-14 | f440e73 |
+| sign-off | SIGNOFF PASS at every level | engine SIGNOFF PASS (28 checks) with its own checks; top SIGNOFF FAIL (24 pass; slack and levels fail, clocks, electrical and record open), own checks 12 of 13 (flat func fails) | engine-14, top-14 | 1096391, f440e73 |
 
 The commit column gives the RTL and constraints that each run used. Slack
 before extraction rests on estimated parasitics and on the typical-only
@@ -70,7 +70,7 @@ fakeram views with a 10% derate, so it is an estimate.
 | signoff `mutants` | passes: 29 of 30, control 15 of 20 (75%), each of the 6 survivors argued equivalent in `tb/btc_engine_tb.rst` | passes: 30 of 30, control 19 of 20, the survivor argued equivalent in `tests/top/notes.rst` |
 | idle gate enable from flops only (`scripts/check_gate_enable.py`) | pass | |
 | top ports before their first flop (`scripts/port_depth.py`): core-clock and AHB-Lite control inputs at most 2 gates, address-phase inputs at most 10 (deepest 8) | | pass |
-| own checks on their bad cases | 42 pass (`make ci` on commit 11244dd) | |
+| own checks on their bad cases | 64 pass, with the view comparison (16), schedule, port path (12), shift (4) and hand-off cases (`make ci` on commit ea4397d) | |
 
 The function figures come from `make ci` on a clean checkout of commit 11244dd (`signoff run --only lock,design,bench,coverage,mutants`).
 Engine bench runs are named `+test=a,b`: a run may hold
@@ -79,24 +79,27 @@ The top bench's runs and checks are listed in `tests/top/notes.rst`.
 
 ## Known weaknesses
 
-- The top has not been routed against the current engine views, so its hold
-  margin, clock slew, slew by net class, load-link paths and flat timing with
-  the engines are unjudged (design review V1 to V5).
-- The global-route estimate's setup pessimism (about 45 ps on top-12) is not
-  explained.
-- The incremental ECO route and its fallback have not run to the end on a
-  routed block, and the cause of the earlier DRT-1231 stops is open
-  (runs/engine-14.rst). Both levels route every wire again after an ECO.
-- The hand-off SDC files give port delays for the slow corner only; the
-  integration notes give the offset at the fast corner (engine-14). The
-  top's hand-off files have been built only from its clock-tree database.
-- Read as sign-off reads them, the engine's shift constraints leave 220 of
-  its 244 ports with no timed path, `scan_in` included. This was seen while
-  the hand-off SDC was checked and has not been looked into.
-- No check enforces the rule that every top port on the core clock is
-  registered within 20 um of its pin.
-- `scripts/unit_sizes.py` reports sizes and has not been seen to fail on a
-  bad input.
+- No clean build of the new build schedule has run: the top's back end
+  against early engine views with the 15 ps pin allowance, the engine's tree
+  closing the port-register skew, the protected port paths, the route lock
+  and the stage table are tested only in parts (runs/views-01.rst,
+  runs/hold-01.rst) and by their own cases. The expected time is about
+  6 h 25 min against the plan's 5 hours (runs/schedule-01.rst).
+- The incremental ECO route stopped on DRT-1231 and was no faster than a
+  full route (runs/eco-inc-01.rst), so both levels route every wire again
+  after an ECO. The full-route fallback has not run to its end, and the
+  cause of DRT-1231 is open.
+- The load link's RTL change is required by top-14 and has not landed.
+- The configuration link's engine-side registers and the nets into
+  `u_engine0`'s pins are long on top-14; the fix is not yet in.
+- The top's port registers are now fixed at their pins and fed by their own
+  clock branches; this has been run only through the tree stage of a dev
+  build, where setup after repair read -114.6 ps against -83.1 ps.
+- The global-route estimate overstates the clock nets' capacitance, so setup
+  repair after global route stays about 47 ps pessimistic at the top.
+- The hand-off files of the top have been built only from its clock-tree
+  database; the per-corner hand-off SDC has been compared on engine-14 and
+  on the top's tree database only.
 
 ## Using the repository
 
@@ -110,16 +113,18 @@ with NumPy.
 | `make ci` | the test command that CI runs: model tests, SISO unit bench, own-check and cell-check self-tests, the idle-gate and port-depth checks, signoff `lock,design,bench,coverage,mutants` at both levels, the engine flow through global placement with its checks, and signoff `--early` at both levels |
 | `make` | the approved library, both levels through placement with the CI checks of the flow, and every hand-off view (`make handoff`), for which both levels are built through routing and the ECO |
 | `make engine-place`, `make top-place` | one level through placement |
-| `make engine-cts engine-route engine-final engine-handoff` | the engine's clock tree, route, GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make engine-cts engine-grt engine-route engine-final engine-handoff` | the engine's clock tree (which closes the port-register skew and protects the port paths), global route, detailed route, GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make engine-tree-views`, `make engine-view-compare` | the early engine views from its tree that the top is built against, and the pin-by-pin comparison of the early and final views at SS and FF against `ENGINE_PIN_ALLOWANCE_PS` (15 ps) |
+| `make stage-table` | the start, end, threads and peak memory of every stage of the build (`build/stage_times.tsv`) |
 | `make top-cts top-grt top-route top-final` | the top's clock tree, route and GDS against the engine's views |
 | `make engine-eco`, `make top-eco` | the routed level's ECO (`flow/scripts/eco.tcl`): clock cells upsized for clock slew, buffers taken out of the delay chains above late port registers, slew, setup and hold repaired, every signal net routed again from its guides, and the result finished to GDS as the flow variant `eco` beside `base`; the hand-off views, sign-off and own checks read `eco` |
 | `make engine-signoff`, `make top-signoff` | the whole `signoff run` of one level |
 | `make own-checks` | the project's own checks on the routed levels (`doc/own_checks.rst`) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels and the own checks |
-| `make handoff` | the views that chip integration receives, copied into `build/handoff` with a `manifest.txt` of each file's size and SHA-256: `engine/` (GDS, LEF, Liberty and SPEF per corner, netlist, and SDC per mode), `top/` (GDS, netlist, SPEF per corner extracted from the routed top, and SDC per mode) and `lib/` (the approved and withdrawn cells and the filtered Liberty views). The SDC files (`btc_engine_func.sdc`, `btc_engine_shift.sdc`, `btc_top_func.sdc` and `btc_top_shift.sdc`) are written by OpenSTA from the constraints as sign-off reads them, on the routed layout with the hand-off SPEF and the tree propagated (`flow/scripts/handoff_sdc.tcl`). They source nothing, and every port delay is a number. These numbers hold at the slow corner only, because the port budgets count from the registers' clock arrival, which is about 170 ps earlier in the engine at the fast corner. Both levels are built first through their stage targets. With `HANDOFF_PREREQUISITES=` the results already in `build/` are taken as they are. The target fails on a file that is missing, empty, unlike the manifest or no longer a view, and `make handoff-check` checks a folder on its own |
+| `make handoff` | the views that chip integration receives, copied into `build/handoff` with a `manifest.txt` of each file's size and SHA-256: `engine/` (GDS, LEF, Liberty and SPEF per corner, netlist, and SDC per mode and corner), `top/` (GDS, netlist, SPEF per corner extracted from the routed top, and SDC per mode and corner) and `lib/` (the approved and withdrawn cells and the filtered Liberty views). The SDC files (for example `btc_engine_func_slow.sdc`, one for each level, mode and corner SS, TT and FF) are written by OpenSTA from the constraints as sign-off reads them at that corner, on the routed layout with the hand-off SPEF and the tree propagated (`flow/scripts/handoff_sdc.tcl`), and each is read back alone and compared port by port with the sign-off reading at its corner: a slack more than 0.001 ps off fails the target (`make handoff-selftest` shows it failing on a 1 ps change). They source nothing, and every port delay is a number counted from the clock edge at the clock port. Both levels are built first through their stage targets. With `HANDOFF_PREREQUISITES=` the results already in `build/` are taken as they are. The target fails on a file that is missing, empty, unlike the manifest or no longer a view, and `make handoff-check` checks a folder on its own |
 | `python3 -m model.btc.vectors` | writes the vectors in `tests/cases` from the reference model |
 
-`make ci` took 11 min 48 s on a clean checkout of commit 11244dd on this 15-core machine. Its quick tests, the function checks of both levels and the flow run side by side in one `make -j8`, the flow at 4 threads and each sign-off run at 4. A clean `make signoff` ran beside it on 11 threads at nice 19, so the machine was not idle, but that build took only the cycles that CI left. The top's mutation checks (8 min 22 s) set the time. On commit 4443461 it took 16 min 41 s beside the top's detailed route on 11 threads at nice 19, which held 24 GB of memory.
+`make ci` took 11 min 48 s on a clean checkout of commit 11244dd on this 15-core machine. Its quick tests, the function checks of both levels and the flow run side by side in one `make -j8`, the flow at 4 threads and each sign-off run at 4. A clean `make signoff` ran beside it on 11 threads at nice 19, so the machine was not idle, but that build took only the cycles that CI left. The top's mutation checks (8 min 22 s) set the time. On commit 4443461 it took 16 min 41 s beside the top's detailed route on 11 threads at nice 19, which held 24 GB of memory. On commit ea4397d, with the new schedule, shift and port path cases, it took 21 min 36 s beside the top's sign-off run on 11 threads.
 
 `build/` holds every result and is rebuilt by content: a stage runs again
 when the hash of its inputs changes.
