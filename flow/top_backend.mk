@@ -71,7 +71,7 @@ engine-tree-views: $(ENGINE_TREE_READY)
 top-cts: $(TOP_PLACED) $(TOP_EARLY_READY)
 	$(call stage,$(TOP_BACKEND_STAMPS)/top-cts,$(TOP_BACKEND_RESULTS)/4_cts.odb,\
 	  $(TOP_BACKEND_RESULTS)/3_5_place_dp.odb $(TOP_BACKEND_CONFIG) $(call view_files,$(TOP_EARLY_VIEWS)) \
-	  flow/scripts/top_rc.tcl flow/scripts/top_cts_pre.tcl flow/scripts/top_cts.tcl \
+	  flow/scripts/top_rc.tcl flow/scripts/top_cts_pre.tcl flow/scripts/engine_pin_margin.tcl flow/scripts/top_cts.tcl \
 	  flow/scripts/clock_tree_tune.tcl flow/scripts/top_port_clock.tcl flow/scripts/scan_reorder.tcl,\
 	  $(call top_backend,do-3_place do-3_place.sdc do-4_1_cts do-4_cts,$(TOP_EARLY_VIEWS)),\
 	  $(NUM_CORES),ENGINE_PIN_ALLOWANCE_PS=$(ENGINE_PIN_ALLOWANCE_PS))
@@ -80,7 +80,7 @@ top-cts: $(TOP_PLACED) $(TOP_EARLY_READY)
 # Global routing stops the run on any overflow left.
 top-grt: top-cts
 	$(call stage,$(TOP_BACKEND_STAMPS)/top-grt,$(TOP_BACKEND_RESULTS)/5_1_grt.odb,\
-	  $(TOP_BACKEND_STAMPS)/top-cts flow/scripts/top_grt_pre.tcl,\
+	  $(TOP_BACKEND_STAMPS)/top-cts flow/scripts/top_grt_pre.tcl flow/scripts/engine_pin_margin.tcl,\
 	  $(call top_backend,do-5_1_grt,$(TOP_EARLY_VIEWS)),\
 	  $(NUM_CORES),ENGINE_PIN_ALLOWANCE_PS=$(ENGINE_PIN_ALLOWANCE_PS))
 
