@@ -141,3 +141,15 @@ Not checked
 The top was built against the hand-off views, not against early views, so
 this build does not measure the new schedule. The top's hand-off files were
 not rebuilt from this result.
+
+Engine ports, flat against the views
+------------------------------------
+
+``scripts/port_slack_table.py`` timed the 944 engine ports of top-14 with
+engine-14's hand-off views and flat, on the sign-off netlists and SPEF
+(excerpt in ``runs/top-14-ports.txt``). At SS, 16 ports have less setup
+slack flat than with the views, all ``scan_out`` outputs, by up to 26.7 ps
+with over 290 ps left. At FF, 280 ports have less hold slack flat, by up to
+39.3 ps (``u_engine2/dec_valid``, 108.3 ps flat against 147.6 ps), so the
+views are optimistic on the outputs' hold by that much; every port keeps
+over 78 ps of hold flat.
