@@ -151,5 +151,7 @@ engine-14's hand-off views and flat, on the sign-off netlists and SPEF
 slack flat than with the views, all ``scan_out`` outputs, by up to 26.7 ps
 with over 290 ps left. At FF, 280 ports have less hold slack flat, by up to
 39.3 ps (``u_engine2/dec_valid``, 108.3 ps flat against 147.6 ps), so the
-views are optimistic on the outputs' hold by that much; every port keeps
-over 78 ps of hold flat.
+views are optimistic on the outputs' hold by that much. The least hold flat
+at an engine port is 18.9 ps (``u_engine2/dec_rd_data[30]``, 34.0 ps with the
+view), and the least setup is ``u_engine3/ld_ready`` at -16.2 ps flat
+(-26.2 ps with the view).
