@@ -95,6 +95,64 @@ foreach name [dict keys $targets] {
   }
 }
 
+# Collect the link registers at the engine pins
+# The configuration broadcast and the decision reads are registered again at
+# each engine (Block turbo decoder specification, section Floorplan). Left
+# to global placement, the engine-side registers of top-14 stayed near the
+# other end of their link, up to 569 um from the engine pin, and the wire
+# after them missed the engine's setup. The register that drives a cfg_ or dec_ input of an engine,
+# or that takes a dec_ output, is fixed beside that pin. The load link's
+# output register is left alone, because it feeds both engines of a side.
+# Synthesis merges the four engine copies of the configuration registers,
+# which share their inputs, into one set. A register that feeds several
+# engines is placed at the mean of their pins.
+
+# Find a tie cell on a net
+proc tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set link_targets [dict create]
+set link_engines [dict create]
+set link_pins 0
+set tied_pins 0
+foreach engine $::env(ENGINES) {
+  set engine_inst [$block findInst $engine]
+  if {$engine_inst == "NULL"} {
+    utl::error FLW 923 "engine $engine not found"
+  }
+  foreach iterm [$engine_inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^(cfg|dec)_} $pin] || [$iterm getNet] == "NULL"} {
+      continue
+    }
+    set registers [port_registers [$iterm getNet] [$iterm isOutputSignal]]
+    if {[llength $registers] == 0} {
+      if {[tied [$iterm getNet]]} {
+        incr tied_pins
+        continue
+      }
+      utl::error FLW 924 "engine pin $engine/$pin reaches no register"
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+      utl::error FLW 925 "engine pin $engine/$pin has no shape"
+    }
+    foreach inst $registers {
+      if {![dict exists $targets [$inst getName]]} {
+        dict lappend link_targets [$inst getName] [list $pin_x $pin_y]
+        dict lappend link_engines [$inst getName] $engine
+      }
+    }
+    incr link_pins
+  }
+}
+
 # Mark the sites taken by fixed cells, row by row
 set rows {}
 foreach row [$block getRows] {
@@ -139,6 +197,13 @@ dict for {name pins} $feeders {
   dict set targets $name [lsort -unique $pins]
 }
 lappend order {*}[lsort -dictionary [dict keys $feeders]]
+dict for {name pins} $link_targets {
+  dict set targets $name $pins
+}
+set links [lsort -dictionary [dict keys $link_targets]]
+lappend order {*}$links
+set link_farthest 0
+set shared_farthest 0
 foreach name $order {
   set inst [$block findInst $name]
   set pins [dict get $targets $name]
@@ -193,12 +258,28 @@ foreach name $order {
   lappend placed $inst
 
   # Measure from the farthest of its pins
+  set kind port
+  if {[dict exists $link_engines $name]} {
+    set kind [expr {[llength [lsort -unique [dict get $link_engines $name]]] > 1 ? "shared" : "link"}]
+  }
   foreach pin $pins {
     set reached [expr {abs($x + $width / 2.0 - [lindex $pin 0]) + abs($y + $height / 2.0 - [lindex $pin 1])}]
-    if {$reached > $farthest} {
+    if {$kind == "port" && $reached > $farthest} {
       set farthest $reached
+    } elseif {$kind == "link" && $reached > $link_farthest} {
+      set link_farthest $reached
+    } elseif {$kind == "shared" && $reached > $shared_farthest} {
+      set shared_farthest $reached
     }
   }
 }
 puts [format "Port registers: %d registers of %d core-clock ports and %d registers feeding them fixed beside their pins, farthest %.2f um" \
-  [expr {[llength $placed] - [dict size $feeders]}] $ports [dict size $feeders] [expr {$farthest / $dbu}]]
+  [expr {[llength $placed] - [dict size $feeders] - [llength $links]}] $ports [dict size $feeders] [expr {$farthest / $dbu}]]
+set shared 0
+dict for {name engines} $link_engines {
+  if {[llength [lsort -unique $engines]] > 1} {
+    incr shared
+  }
+}
+puts [format "Link registers: %d registers of %d engine pins fixed beside their pins, farthest %.2f um, and %d registers shared by engines fixed at the mean of their pins, farthest %.2f um (%d engine pins tied off)" \
+  [expr {[llength $links] - $shared}] $link_pins [expr {$link_farthest / $dbu}] $shared [expr {$shared_farthest / $dbu}] $tied_pins]
