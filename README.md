@@ -90,8 +90,12 @@ The top bench's runs and checks are listed in `tests/top/notes.rst`.
   after an ECO. The full-route fallback has not run to its end, and the
   cause of DRT-1231 is open.
 - The load link's RTL change is required by top-14 and has not landed.
-- The configuration link's engine-side registers and the nets into
-  `u_engine0`'s pins are long on top-14; the fix is not yet in.
+- The configuration link's engine-side registers are merged by synthesis
+  into one set that drives all four engines, so the placement can put them
+  only at the mean of the engines' pins (325.7 um from engine 0's). The
+  decision links' registers now stand within 9.3 um of their engine pins.
+  Keeping the four copies needs a synthesis attribute in the RTL, not yet
+  made; the routed effect is unmeasured.
 - The top's port registers are now fixed at their pins and fed by their own
   clock branches; this has been run only through the tree stage of a dev
   build, where setup after repair read -114.6 ps against -83.1 ps.
