@@ -89,7 +89,10 @@ The top bench's runs and checks are listed in `tests/top/notes.rst`.
   full route (runs/eco-inc-01.rst), so both levels route every wire again
   after an ECO. The full-route fallback has not run to its end, and the
   cause of DRT-1231 is open.
-- The load link's RTL change is required by top-14 and has not landed.
+- The load link's RTL change is required by top-14 and is not in the design.
+  A trial with four far-end beat registers passed the bench bit-exact, also
+  with engine stalls at every beat position, but no sign-off bench run stalls
+  a load, so one sign-off mutant of the link survives (29 of 30).
 - The configuration link's engine-side registers are merged by synthesis
   into one set that drives all four engines, so the placement can put them
   only at the mean of the engines' pins (325.7 um from engine 0's). The
