@@ -47,7 +47,11 @@ The build is expected to end after about 6 h 25 min, over the plan's 5
 hours. The top's route and the top's ECO (90 min each, measured 89.5 and
 about 85 min on top-14) are the largest steps. The engine's tree is longer
 than in engine-14 because it now closes the port-register skew itself (23
-min at 2 threads in a dev build against 6.5 min); the engine's route, final
+min at 2 threads in a dev build against 6.5 min). In the first clean build
+of the new schedule (commit 1de38f6, nice 19 beside CI) the tree took 43 min
+and stopped the build at 37.2 ps against its 30.45 ps target; with the third
+balancing pass of commit 7cf74b5 the same placement reached 26.1 ps in 1 h
+7 min on 8 threads beside CI, so the tree stage may set the critical path; the engine's route, final
 layout and global route run beside the top's chain. At most one detailed
 route runs at a time, so peak memory stays under about 33 GB.
 
