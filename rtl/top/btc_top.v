@@ -121,12 +121,9 @@ module btc_top (
     // Engine ports
     wire [3:0]   ld_valid;
     wire [3:0]   ld_ready;
-    wire [6:0]   west_addr;
-    wire [127:0] west_data;
-    wire         west_bank;
-    wire [6:0]   east_addr;
-    wire [127:0] east_data;
-    wire         east_bank;
+    wire [27:0]  ld_addr;
+    wire [511:0] ld_data;
+    wire [3:0]   ld_bank;
     wire [3:0]   dec_rd_en;
     wire [23:0]  dec_rd_addr;
     wire [255:0] dec_rd_data;
@@ -329,9 +326,9 @@ module btc_top (
         .engine_free(engine_free[1:0]),
         .ld_valid(ld_valid[1:0]),
         .ld_ready(ld_ready[1:0]),
-        .ld_addr(west_addr),
-        .ld_data(west_data),
-        .ld_bank(west_bank)
+        .ld_addr(ld_addr[13:0]),
+        .ld_data(ld_data[255:0]),
+        .ld_bank(ld_bank[1:0])
     );
 
     btc_load_link #(
@@ -349,9 +346,9 @@ module btc_top (
         .engine_free(engine_free[3:2]),
         .ld_valid(ld_valid[3:2]),
         .ld_ready(ld_ready[3:2]),
-        .ld_addr(east_addr),
-        .ld_data(east_data),
-        .ld_bank(east_bank)
+        .ld_addr(ld_addr[27:14]),
+        .ld_data(ld_data[511:256]),
+        .ld_bank(ld_bank[3:2])
     );
 
     // Decision links
@@ -441,10 +438,10 @@ module btc_top (
         .rst_n(core_rst_n),
         .ld_valid(ld_valid[0]),
         .ld_ready(ld_ready[0]),
-        .ld_addr(west_addr),
-        .ld_data(west_data),
+        .ld_addr(ld_addr[6:0]),
+        .ld_data(ld_data[127:0]),
         .ld_level(1'b0),
-        .ld_bank(west_bank),
+        .ld_bank(ld_bank[0]),
         .dec_rd_en(dec_rd_en[0]),
         .dec_rd_addr(dec_rd_addr[5:0]),
         .dec_rd_data(dec_rd_data[63:0]),
@@ -466,10 +463,10 @@ module btc_top (
         .rst_n(core_rst_n),
         .ld_valid(ld_valid[1]),
         .ld_ready(ld_ready[1]),
-        .ld_addr(west_addr),
-        .ld_data(west_data),
+        .ld_addr(ld_addr[13:7]),
+        .ld_data(ld_data[255:128]),
         .ld_level(1'b1),
-        .ld_bank(west_bank),
+        .ld_bank(ld_bank[1]),
         .dec_rd_en(dec_rd_en[1]),
         .dec_rd_addr(dec_rd_addr[11:6]),
         .dec_rd_data(dec_rd_data[127:64]),
@@ -491,10 +488,10 @@ module btc_top (
         .rst_n(core_rst_n),
         .ld_valid(ld_valid[2]),
         .ld_ready(ld_ready[2]),
-        .ld_addr(east_addr),
-        .ld_data(east_data),
+        .ld_addr(ld_addr[20:14]),
+        .ld_data(ld_data[383:256]),
         .ld_level(1'b0),
-        .ld_bank(east_bank),
+        .ld_bank(ld_bank[2]),
         .dec_rd_en(dec_rd_en[2]),
         .dec_rd_addr(dec_rd_addr[17:12]),
         .dec_rd_data(dec_rd_data[191:128]),
@@ -516,10 +513,10 @@ module btc_top (
         .rst_n(core_rst_n),
         .ld_valid(ld_valid[3]),
         .ld_ready(ld_ready[3]),
-        .ld_addr(east_addr),
-        .ld_data(east_data),
+        .ld_addr(ld_addr[27:21]),
+        .ld_data(ld_data[511:384]),
         .ld_level(1'b1),
-        .ld_bank(east_bank),
+        .ld_bank(ld_bank[3]),
         .dec_rd_en(dec_rd_en[3]),
         .dec_rd_addr(dec_rd_addr[23:18]),
         .dec_rd_data(dec_rd_data[255:192]),
