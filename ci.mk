@@ -2,7 +2,7 @@
 
 .PHONY: ci ci-tests ci-function ci-flow model-test siso-test ownchecks-selftest rtl-structure \
         signoff-function-engine signoff-function-top signoff-early-engine signoff-early-top shift-selftest \
-        port-paths-selftest link-proof
+        port-paths-selftest link-checks
 
 SIGNOFF_CORES ?= 4
 
@@ -21,7 +21,7 @@ ci:
 	@echo "ci: PASS"
 
 ci-tests: model-test siso-test ownchecks-selftest check-cells-selftest rtl-structure schedule-test port-paths-selftest \
-          link-proof
+          link-checks
 
 ci-function: signoff-function-engine signoff-function-top
 
@@ -35,9 +35,10 @@ port-paths-selftest:
 shift-selftest: engine-place
 	WORK_HOME=$(BUILD)/btc_engine BTC_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) bash tests/cases/shift/run_selftests.sh
 
-# Load link proof and its planted faults
-link-proof:
+# Load link proof and ready fan-out, with their planted faults
+link-checks:
 	LINK_PROOF_WORK=$(BUILD)/link_proof bash tests/link/run_proof.sh
+	LINK_CONE_WORK=$(BUILD)/link_cone bash tests/link/run_ready_cone.sh
 
 # Model and vectors
 model-test:

@@ -233,6 +233,98 @@ be loaded and decoded meanwhile, but its half-iteration 7 starts only after
 the release. Backpressure on the bit port therefore stalls the level-2
 engine, then the frame store (no free slot), then ``smp_ready``.
 
+Load links
+~~~~~~~~~~
+
+The demapper loads the two engines of a side over that side's load link,
+``u_load_west`` for ``u_engine0`` and ``u_engine1`` and ``u_load_east`` for
+``u_engine2`` and ``u_engine3``. A beat is 136 bits wide and carries
+``ld_bank``, ``ld_addr`` and ``ld_data``. The link picks the engine by the
+beat's level at the centre, before the long wire, so each engine's registers
+get a send strobe of their own and ``ld_level`` is tied at each engine.
+
+Every engine has its own register set, meant to stand beside its ``ld_``
+pins. Four beat
+registers are written in turn from the demapper's send registers, and the
+beat on offer leaves through an AND-OR mux whose one-hot read select is a
+flop. ``ld_ready`` moves only the read select, the count, ``ld_valid`` and the
+credit register. A pause therefore leaves the beats where they are, and no
+wide load enable depends on ``ld_ready``. In a Yosys synthesis of one link
+alone, ``ld_ready`` reaches the inputs of 20 flops, and none of them is in a
+register wider than 4 bits (``tests/link/run_ready_cone.sh``).
+
+=====================  =========  ==============================================
+register               bits       function
+=====================  =========  ==============================================
+``g_entry[0:3].beat``  4 x 136    beats, written in turn
+``write_select``       4          one-hot, steps with each beat received
+``read_select``        4          one-hot, steps with each beat taken
+``count``              3          beats held
+``valid``              1          drives ``ld_valid``
+``credit_far``         1          returns a credit for a beat taken
+``ready_seen``         1          ``ld_ready`` on its way to the centre
+=====================  =========  ==============================================
+
+The registers of each set are named after the set, so that the placement can
+find each set and put it beside the pins of its own engine. The placement
+does not fix them there yet.
+
+===========================  =============
+register set                 engine
+===========================  =============
+``u_load_west.g_engine[0]``  ``u_engine0``
+``u_load_west.g_engine[1]``  ``u_engine1``
+``u_load_east.g_engine[0]``  ``u_engine2``
+``u_load_east.g_engine[1]``  ``u_engine3``
+===========================  =============
+
+The centre holds one credit count for each side, four at reset. The demapper
+takes a credit in the cycle it picks a beat and picks one only while
+``can_send`` is high. A set returns the credit when its engine takes the beat,
+through its own credit register and a second register at the centre, and a
+returned credit can be spent in the cycle it arrives. The two sets of a side
+share the count, because the credit is taken before the demapper's level
+register shows the level of a new pass. The count takes back a credit from
+each set in the same cycle.
+
+=====  =============================================================
+cycle  step of one beat
+=====  =============================================================
+t      the demapper picks the beat and takes a credit
+t + 1  the beat is in the send registers and is written into its set
+t + 2  ``ld_valid`` is high, and the engine takes the beat on ``ld_ready``
+t + 3  the set's credit register is high
+t + 4  the centre's credit register is high, and the credit can be spent
+=====  =============================================================
+
+A credit comes back four cycles after it was taken, so four credits carry a
+beat every cycle while the engine takes each beat at once. A level-1 load
+takes 144 cycles from its first credit to beat 127 taken. A level-2 load
+takes 250 to 286 cycles, paced by the decision reads and the write-back (top
+bench ``workload`` run with ``tests/link/load_time_probe.sv``). Both figures
+are the same as with the shared link buffer that the register sets replaced.
+
+While ``ld_ready`` is low, up to four beats wait in the set, and the demapper
+stops when the credits run out. The engine lowers ``ld_ready`` only after
+beat 127 and during a reset, so a pause inside a block does not occur in
+normal operation, but the link takes a pause before any beat. After a pause
+the set offers one beat a cycle, and ``can_send`` is high again once every
+beat on offer has been taken at once for two cycles.
+
+A pass starts only on ``engine_free``. The link raises it for an engine once
+every credit of the side is back and seven cycles have passed without a
+credit taken or a beat sent, and it then shows the engine's ``ld_ready`` two
+cycles late. A pass therefore never starts while the link holds a beat for
+either engine of the side.
+
+``tests/link/run_proof.sh`` proves the link by k-induction against a
+reference queue, with ``ld_ready`` and the level of each beat free in every
+cycle. Every beat reaches its own engine once, in order and bit-exact,
+``ld_valid`` is high exactly while a beat is owed, and ``engine_free`` is low
+while a beat is owed or in flight. After 11 idle cycles ``engine_free``
+follows ``ld_ready``, so no credit is lost. The proof is seen to fail on five
+faults planted in copies of the link.
+
 Tables and banks
 ~~~~~~~~~~~~~~~~
 
@@ -687,6 +779,12 @@ bit port and credits    u_bit_port, u_bit_credits         768     221
 glue                    ``btc_top``                        17       7
 total                                                  38,498   9,433
 ======================  ============================  =======  ======
+
+The load links were given a register set for each engine after run top-13
+(see Load links), and the table does not show that change. The same unit
+synthesis of the changed RTL gives the two load links 5,530 cells and 2,252
+flops, and the top's own logic 40,409 cells and 5,720.7 um2. No flow netlist
+of the changed top has been counted yet.
 
 Outline
 ~~~~~~~

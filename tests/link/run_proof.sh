@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=${LINK_PROOF_WORK:-/tmp/link_proof}
+work=${LINK_PROOF_WORK:-$root/build/link_proof}
 timeout=${LINK_PROOF_TIMEOUT:-300}
 rm -rf "$work"
 mkdir -p "$work"
