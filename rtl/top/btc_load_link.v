@@ -52,7 +52,6 @@ module btc_load_link #(
 
             wire write = engine_send[e];
             wire pop = valid && ld_ready[e];
-            wire [2:0] count_next = count + {2'b00, write} - {2'b00, pop};
 
             // Write the beats in turn
             for (i = 0; i < DEPTH; i = i + 1) begin : g_entry
@@ -90,8 +89,16 @@ module btc_load_link #(
                     if (pop) begin
                         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
                     end
-                    count <= count_next;
-                    valid <= count_next != 3'd0;
+                    if (write && !pop) begin
+                        count <= count + 3'd1;
+                    end else if (pop && !write) begin
+                        count <= count - 3'd1;
+                    end
+
+                    // Form the next ld_valid from the old count
+                    // This keeps ld_ready two gates from the flop, against
+                    // eight through the count's adder.
+                    valid <= write || count[2] || count[1] || (count[0] && !pop);
                 end
             end
 
