@@ -782,8 +782,8 @@ total                                                  38,498   9,433
 
 The load links were given a register set for each engine after run top-13
 (see Load links), and the table does not show that change. The same unit
-synthesis of the changed RTL gives the two load links 5,530 cells and 2,252
-flops, and the top's own logic 40,409 cells and 5,720.7 um2. No flow netlist
+synthesis of the changed RTL gives the two load links 5,534 cells and 2,252
+flops, and the top's own logic 40,446 cells and 5,720.2 um2. No flow netlist
 of the changed top has been counted yet.
 
 Outline
