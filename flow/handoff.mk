@@ -94,8 +94,14 @@ handoff_copy = mkdir -p $(HANDOFF_DIR)/engine $(HANDOFF_DIR)/top $(HANDOFF_DIR)/
     $$(sed -n '/^\#/!s|^|$(BUILD)/lib/|p' $(BUILD)/lib/files.txt) $(HANDOFF_DIR)/lib
 
 # List every file with its size and sha256
+# The header names the build folder and the commit of its stage inputs, so
+# that a hand-off can be traced to the run that made it.
+HANDOFF_BUILD_NAME ?= $(notdir $(realpath $(BUILD)))
+HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(shell git diff --quiet HEAD -- || echo ' with uncommitted changes')
+
 handoff_manifest = ( cd $(HANDOFF_DIR) && \
-  echo "\# file, size in bytes, sha256" > manifest.txt && \
+  echo "\# build $(HANDOFF_BUILD_NAME), commit $(HANDOFF_COMMIT)" > manifest.txt && \
+  echo "\# file, size in bytes, sha256" >> manifest.txt && \
   find engine top lib -type f | LC_ALL=C sort | while read -r file; do \
     echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1)"; \
   done >> manifest.txt )
