@@ -19,6 +19,14 @@ if [ -f "$design" ]; then
   mapfile -t includes < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1])).get("inc") or []))' "$design")
   mapfile -t runs < <(python3 -c 'import json; print("\n".join((json.load(open("design.json")).get("bench") or {}).get("plusargs") or []))')
 fi
+
+# Take the bench top, its added sources and its runs from the caller when given
+# BENCH_RUNS holds one plusargs entry a line.
+top=${BENCH_TOP:-btc_top_tb}
+sources=(tb/btc_top_tb.sv ${BENCH_SOURCES:-})
+if [ -n "${BENCH_RUNS:-}" ]; then
+  mapfile -t runs <<< "$BENCH_RUNS"
+fi
 if [ ${#files[@]} -eq 0 ]; then
   mapfile -t files < <(find rtl -name '*.v' -o -name '*.sv' | sort)
 fi
@@ -109,11 +117,11 @@ EOF
 fi
 
 # Build the bench with the design
-echo "building btc_top_tb from ${#files[@]} design files in $build"
+echo "building $top from ${#files[@]} design files in $build"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
-    --top-module btc_top_tb -Itb "${include_flags[@]}" --Mdir "$build/obj" -o bench \
-    --build-jobs "$jobs" -CFLAGS -O1 "${files[@]}" tb/btc_top_tb.sv > "$build/build.log" 2>&1; then
+    --top-module "$top" -Itb "${include_flags[@]}" --Mdir "$build/obj" -o bench \
+    --build-jobs "$jobs" -CFLAGS -O1 "${files[@]}" "${sources[@]}" > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "build failed, see $build/build.log"
   echo "0 passed, ${#runs[@]} failed"
@@ -145,9 +153,17 @@ for run in "${runs[@]}"; do
     fi
     log="$build/run.$name.log"
     echo "run $name"
+    # Stop a run after BENCH_TIMEOUT seconds of wall time when it is set
+    limit=()
+    if [ -n "${BENCH_TIMEOUT:-}" ]; then
+      limit=(timeout "$BENCH_TIMEOUT")
+    fi
     # shellcheck disable=SC2086
-    "$build/obj/bench" "${start_args[@]}" $run "+period_ns=$period" > "$log" 2>&1
+    "${limit[@]}" "$build/obj/bench" "${start_args[@]}" $run "+period_ns=$period" > "$log" 2>&1
     code=$?
+    if [ $code -eq 124 ] && [ -n "${BENCH_TIMEOUT:-}" ]; then
+      echo "BENCH FAIL time-out after $BENCH_TIMEOUT s of wall time" >> "$log"
+    fi
     last=$(grep -v '^- \|^FIGURE \|^[[:space:]]*$' "$log" | tail -1)
     seconds=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log")
     grep '^FIGURE ' "$log" | sed 's/^/  /'
