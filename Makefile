@@ -165,6 +165,9 @@ TOP_RTL = $(sort $(wildcard rtl/top/*.v rtl/common/*.v))
 TOP_RESULTS = $(call results,btc_top)
 TOP_FLOW = flow/common.mk flow/btc_top/config.mk
 
+# Each engine must keep its own copy of the configuration link's registers.
+# The table controller never sets the top address bit, so synthesis ties
+# cfg_addr[6] at every engine.
 top-synth: engine-views
 	@test -n "$(wildcard rtl/top/btc_top.v)" || { echo "FAIL: no top RTL in rtl/top"; exit 1; }
 	$(call stage,$(BUILD)/stamps/top-synth,$(TOP_RESULTS)/1_synth.odb,\
@@ -172,6 +175,7 @@ top-synth: engine-views
 	  $(call orfs,btc_top,do-yosys-canonicalize do-yosys do-1_synth))
 	$(PYTHON) scripts/check_cells.py $(TOP_RESULTS)/1_2_yosys.v --allow 'fake*' --allow btc_engine \
 	  --approved $(BUILD)/lib/approved_cells.txt --withdrawn $(BUILD)/lib/withdrawn_cells.txt
+	$(PYTHON) scripts/check_link_copies.py $(TOP_RESULTS)/1_2_yosys.v --tied 'cfg_addr[6]'
 
 top-floorplan: top-synth
 	$(call stage,$(BUILD)/stamps/top-floorplan,$(TOP_RESULTS)/2_floorplan.odb,\

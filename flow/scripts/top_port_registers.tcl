@@ -103,9 +103,9 @@ foreach name [dict keys $targets] {
 # after them missed the engine's setup. The register that drives a cfg_ or dec_ input of an engine,
 # or that takes a dec_ output, is fixed beside that pin. The load link's
 # output register is left alone, because it feeds both engines of a side.
-# Synthesis merges the four engine copies of the configuration registers,
-# which share their inputs, into one set. A register that feeds several
-# engines is placed at the mean of their pins.
+# The configuration link keeps one copy of its registers per engine through
+# synthesis, so each copy is found from its own engine's pins. A register
+# that feeds several engines is placed at the mean of their pins.
 
 # Find a tie cell on a net
 proc tied {net} {

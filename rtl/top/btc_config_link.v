@@ -42,6 +42,11 @@ module btc_config_link (
             reg [6:0] addr;
             reg [7:0] data;
 
+            // Keep one copy per engine
+            // The copies are marked keep because they hold equal data, and
+            // synthesis would merge them into one set that can only be
+            // placed between the engines.
+            (* keep *)
             always @(posedge clk) begin
                 if (!rst_n) begin
                     valid <= 1'b0;

@@ -225,6 +225,27 @@ run_case unit_sizes_stat_short_sum fail "the cell lines of block btc_engine add 
 run_case unit_sizes_netlist_truncated fail "unit_sizes_netlist_truncated.v ends inside module btc_engine" \
   unit_case $CASES/unit_sizes_netlist_truncated.v
 
+# Configuration link copies
+LINK_CASES=tests/cases/link_copies
+link_case() {
+  $PYTHON scripts/check_link_copies.py "$@" --tied 'cfg_addr[6]'
+}
+run_case link_copies_kept pass "check_link_copies: PASS: 4 engines, each with its own 16 flops" \
+  link_case $LINK_CASES/kept.v
+run_case link_copies_merged fail "u_engine1/cfg_data\[4\] is driven by u_config_link.g_engine\[0\].data\[4\]" \
+  link_case $LINK_CASES/merged.v
+run_case link_copies_missing_engine fail "u_config_link.g_engine\[3\] has 0 flops, expected 16" \
+  link_case $LINK_CASES/missing_engine.v
+run_case link_copies_gate fail "u_engine1/cfg_data\[3\] is driven through engine1_data_3_and" \
+  link_case $LINK_CASES/gate.v
+run_case link_copies_unparsable fail "line 446: cannot parse the statement" \
+  link_case $LINK_CASES/unparsable.v
+run_case link_copies_truncated fail "truncated.v ends inside a module or a statement" \
+  link_case $LINK_CASES/truncated.v
+run_case link_copies_missing_netlist fail "netlist .*no_such_netlist.v not found" \
+  link_case $LINK_CASES/no_such_netlist.v
+run_case link_copies_untied fail "u_engine0/cfg_addr\[6\] is tied \(tie\) but not listed as tied" \
+  $PYTHON scripts/check_link_copies.py $LINK_CASES/kept.v
 
 # Port register distance of a small placed design
 PINREG_CASES=tests/cases/pinreg
