@@ -3,8 +3,9 @@ Own sign-off checks
 
 The ``signoff`` tool does not trace scan chains, time the top flat with its
 engines, simulate the reset in four states, measure the hold buffers, add up
-the shared IR budget or hold the cells to the approved library and the
-layout to the floorplan. The scripts below cover these points. Each takes
+the shared IR budget, hold the cells to the approved library and the
+layout to the floorplan, or find the configuration link's engine copies in
+the top's netlist. The scripts below cover these points. Each takes
 its inputs as paths on the command line, prints its progress, ends with a
 verdict line and exits non-zero on failure. A missing input, a missing tool,
 a crash, a time-out or an output that cannot be read is a failure.
@@ -13,6 +14,7 @@ a crash, a time-out or an output that cannot be read is a failure.
 script                      what it checks
 ==========================  =================================================
 ``check_cells.py``          no withdrawn cell, SLVT under 25% of the cells
+``check_link_copies.py``    each engine has its own configuration registers
 ``reset_xsim.py``           control outputs are known after the reset
 ``scan_shift_sim.py``       every scan chain is whole and shifts as traced
 ``check_hold_area.py``      hold buffers stay under 10% of the cell area
@@ -110,6 +112,38 @@ the flow writes a database and no netlist, so ``4_cts.odb`` is read with
 
    python3 scripts/check_cells.py 6_final.v --top btc_engine --allow 'fake*'
    python3 scripts/check_cells.py --odb 4_cts.odb --top btc_top --allow 'fake*' --allow btc_engine
+
+Configuration link copies
+-------------------------
+
+The configuration broadcast is registered once at its source and again
+beside each engine. The four engine copies in ``btc_config_link`` hold equal
+data, and synthesis merges equal registers, so the RTL marks the copies
+``keep``. Without them the top's placement can only put one shared set
+between the engines, which missed setup into ``u_engine0`` in run top-14.
+
+``check_link_copies.py`` reads the top's synthesized netlist and traces
+every ``cfg_`` pin bit of each engine back through buffers and inverters to
+its flop. The check passes when:
+
+* every pin bit of ``u_engineN`` is driven by a flop of
+  ``u_config_link.g_engine[N]`` named after that bit;
+* each of these flops reaches no other pin, port or cell except buffers and
+  inverters on the way;
+* each copy holds exactly the flops its engine needs.
+
+The table controller never sets the top address bit, so synthesis ties
+``cfg_addr[6]`` at every engine and each copy holds 16 flops. A tied pin bit
+must be listed with ``--tied``, and an unlisted tied bit fails. Pin
+directions of kit cells are taken from the kit's output pin names (``Y``,
+``Q``, ``QN`` and the tie outputs). Any other pin counts as a load, so a
+misread pin can only make the check fail. ``make top-synth`` runs the check
+right after the top's synthesis, also in ``make ci``.
+
+.. code-block:: text
+
+   python3 scripts/check_link_copies.py build/btc_top/results/asap7/btc_top/base/1_2_yosys.v \
+       --tied 'cfg_addr[6]'
 
 Reset simulation
 ----------------
@@ -319,7 +353,8 @@ Self-tests
 and print the expected reason, so that a crash does not count as a detected
 fault. The script ends with ``N passed, M failed`` and exits non-zero if any
 case went wrong. ``tests/cases/ownchecks/make_cases.py`` writes the generated
-cases. The reset cases and the floorplan case are written by hand. The cell
+cases, and ``tests/cases/link_copies/make_cases.py`` the configuration link
+netlists. The reset cases and the floorplan case are written by hand. The cell
 check on netlists has its own cases in ``tests/cases/cells``, run by ``make
 check-cells-selftest``.
 
@@ -335,6 +370,12 @@ scan, broken engine at top    fail: the engine's chain 2 is cut
 hold area 18%                 fail, from the netlist and from a database
 hold, no buffer found         fail with ``--require-buffers``
 cells, database               fail on a withdrawn cell, pass on approved cells
+link copies, one per engine   pass
+link copies, merged           fail: engines 1 to 3 are fed by engine 0's copy
+link copies, copy 3 missing   fail: engine 3 is fed by engine 2's copy
+link copies, gate on a pin    fail: a pin bit is driven through an AND gate
+link copies, tie not listed   fail: ``cfg_addr[6]`` tied but not listed
+link copies, bad netlist      fail: a bad connection, cut short, or missing
 floorplan, small engine       pass; fail with ``ld_valid`` on the south edge
 flat timing, long path        fail: negative setup slack
 flat timing, without SPEF     fail

@@ -742,6 +742,12 @@ south channel the decision reads, the configuration broadcast and the bit
 path (east half). Every long link is registered at both ends, and every top
 port on the core clock is registered within 20 um of its pin.
 
+The configuration broadcast has one register copy at each engine. The copies
+hold equal data, so synthesis would merge them into one set, which can only
+be placed between the engines. They are therefore marked ``keep`` in
+``btc_config_link``, and ``scripts/check_link_copies.py`` fails a top netlist
+in which an engine's ``cfg_`` pins are driven by anything but its own copy.
+
 Port registers
 ~~~~~~~~~~~~~~
 

@@ -13,8 +13,10 @@ framer. Tables and code selection are programmed over AHB-Lite.
 ![Routed btc_engine](runs/engine-routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit 4d87f8b
-(engine RTL from 59eabc1): later RTL changes need a reason from a report, a
-review or a failing test. The last clean-checkout `make signoff` (commit
+(engine RTL from 59eabc1), apart from a synthesis attribute that keeps the
+configuration link's engine copies (commit ea78702, for top-14's setup
+miss): later RTL changes need a reason from a report, a review or a failing
+test. The last clean-checkout `make signoff` (commit
 1096391, its top's global route from f440e73, resumed once with no input
 changed) gives **SIGNOFF PASS** at the engine with every own check
 (runs/engine-14.rst) and **SIGNOFF FAIL** at the top (runs/top-14.rst):
@@ -70,6 +72,7 @@ fakeram views with a 10% derate, so it is an estimate.
 | signoff `mutants` | passes: 29 of 30, control 15 of 20 (75%), each of the 6 survivors argued equivalent in `tb/btc_engine_tb.rst` | passes: 30 of 30, control 19 of 20, the survivor argued equivalent in `tests/top/notes.rst` |
 | idle gate enable from flops only (`scripts/check_gate_enable.py`) | pass | |
 | top ports before their first flop (`scripts/port_depth.py`): core-clock and AHB-Lite control inputs at most 2 gates, address-phase inputs at most 10 (deepest 8) | | pass |
+| one configuration link copy per engine after the top's synthesis (`scripts/check_link_copies.py`) | | pass, 4 copies of 16 flops (run cfglink-01) |
 | own checks on their bad cases | 64 pass, with the view comparison (16), schedule, port path (12), shift (4) and hand-off cases (`make ci` on commit ea4397d) | |
 
 The function figures come from `make ci` on a clean checkout of commit 11244dd (`signoff run --only lock,design,bench,coverage,mutants`).
@@ -93,12 +96,14 @@ The top bench's runs and checks are listed in `tests/top/notes.rst`.
   A trial with four far-end beat registers passed the bench bit-exact, also
   with engine stalls at every beat position, but no sign-off bench run stalls
   a load, so one sign-off mutant of the link survives (29 of 30).
-- The configuration link's engine-side registers are merged by synthesis
-  into one set that drives all four engines, so the placement can put them
-  only at the mean of the engines' pins (325.7 um from engine 0's). The
-  decision links' registers now stand within 9.3 um of their engine pins.
-  Keeping the four copies needs a synthesis attribute in the RTL, not yet
-  made; the routed effect is unmeasured.
+- In top-14 synthesis merged the configuration link's engine-side
+  registers into one set that drives all four engines, so the placement
+  could put them only at the mean of the engines' pins (325.7 um from engine
+  0's). The RTL now marks the four copies `keep`, and the top's synthesis
+  keeps them, 16 flops each (run cfglink-01, against an engine view with
+  pins only). They have not yet been placed or routed, so their effect on
+  the setup miss is unmeasured. The decision links' registers stand within
+  9.3 um of their engine pins.
 - The top's port registers are now fixed at their pins and fed by their own
   clock branches; this has been run only through the tree stage of a dev
   build, where setup after repair read -114.6 ps against -83.1 ps.
