@@ -17,16 +17,19 @@ own copy. ``make top-synth`` runs it after the top's synthesis.
 How it was run
 --------------
 
-Both syntheses ran the ORFS steps of ``make top-synth``
-(``do-yosys-canonicalize`` and ``do-yosys``, with
-``flow/scripts/synth.tcl`` and the top's flow configuration) in a dev build
-on one thread each. The engine views did not exist yet, so the engine was
-read from a Liberty file that holds its pins and nothing else. That file
-was written for the run and is not kept. Its placeholder area enters the
-synthesis report, so no area is given below. The step that writes
-``1_synth.odb`` needs the engine's LEF and was not run. The run before the
-change used the RTL of commit d83156f, the run after it that of commit
-ea78702.
+The top ran the ORFS steps of ``make top-synth`` and then floorplan, global
+placement without pins and pin placement, as ``make top-place`` starts, on
+2 threads in a dev build. The engine views were written with
+``flow/scripts/write_views.tcl`` from a placed engine of the current flow.
+``flow/scripts/top_port_registers.tcl`` was then run alone in OpenROAD on
+``3_2_place_iop.odb``, as global placement sources it, and the distance of
+each copy's flops to the engine pins they drive was measured in the same
+session. The run before the change used the RTL and scripts of commit
+d83156f, the run after it those of commit ea78702.
+
+The synthesis was also run once against a Liberty view of the engine that
+holds its pins only. Its netlist was the same as the one made with the
+engine's views, apart from source attributes.
 
 Lines from the check on the netlist before the change::
 
@@ -43,15 +46,27 @@ and after it::
    u_engine3: 16 pin bits from 16 flops, 1 tied (cfg_addr[6]), 16 flops named u_config_link.g_engine[3]
    check_link_copies: PASS: 4 engines, each with its own 16 flops and 1 tied pin bit
 
+The placement script before the change::
+
+   Link registers: 292 registers of 356 engine pins fixed beside their pins, farthest 9.28 um,
+   and 16 registers shared by engines fixed at the mean of their pins, farthest 325.70 um (4 engine pins tied off)
+
+and after it::
+
+   Link registers: 356 registers of 356 engine pins fixed beside their pins, farthest 9.28 um,
+   and 0 registers shared by engines fixed at the mean of their pins, farthest 0.00 um (4 engine pins tied off)
+
 ==================================  ==================  ==================
-top synthesis                       before (d83156f)    after (ea78702)
+top                                 before (d83156f)    after (ea78702)
 ==================================  ==================  ==================
 engine-side copies                  1                   4
 flops of each copy                  16                  16
 flops in the top                    9,433               9,481
 cells, with the kept gates          35,496              35,440
-``check_link_copies.py``            FAIL, 67 problems   PASS
 ``check_cells.py``                  PASS                PASS
+``check_link_copies.py``            FAIL, 67 problems   PASS
+copy farthest from its engine pin   325.70 um           5.32 um
+registers shared by engines         16                  0
 ==================================  ==================  ==================
 
 Each copy holds 16 flops, not 17. The table controller writes
@@ -61,7 +76,9 @@ one tie cell drives that pin of all four engines. The check is told so with
 copies keep their synchronous reset as a NOR2 in front of each flop's D,
 where the merged set took it as a ``$_SDFF_PN0_`` cell first. Both end as
 ``DFFHQNx1`` with a gate in front, since the approved library has no flop
-with a synchronous reset.
+with a synchronous reset. The placement script needed no change, because it
+finds the link registers by tracing back from each engine's pins, not by
+name.
 
 The own checks' self-tests (``tests/ownchecks/run_selftests.sh``) ran on
 commit ea78702 with eight new cases of the check, and ended with
@@ -73,14 +90,11 @@ fail too.
 What was not checked
 --------------------
 
-* The kept copies have not been placed or routed, so whether the setup miss
-  and the slews at ``u_engine0`` clear is unknown.
-* ``flow/scripts/top_port_registers.tcl`` was read, not run. It finds the
-  link registers by tracing back from each engine's ``cfg_`` pins, not by
-  name, so each copy should now be fixed beside its own engine as a link
-  register, and none as a shared one.
-* The engine was a pin-only Liberty view, not the views of the placed
-  engine. Synthesis uses the engine only as a black box, so the netlist
-  should not depend on the view, but this was not compared.
+* Global placement, the clock tree and routing have not run with the kept
+  copies, so whether the setup miss and the slews at ``u_engine0`` clear is
+  unknown.
+* The engine views came from the placed engine, not from its clock tree, as
+  ``make top-place`` would use. Only the floorplan and pin placement read
+  them here.
 * No bench or sign-off function check was run on the changed RTL. The
   attribute changes no logic.

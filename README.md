@@ -99,11 +99,12 @@ The top bench's runs and checks are listed in `tests/top/notes.rst`.
 - In top-14 synthesis merged the configuration link's engine-side
   registers into one set that drives all four engines, so the placement
   could put them only at the mean of the engines' pins (325.7 um from engine
-  0's). The RTL now marks the four copies `keep`, and the top's synthesis
-  keeps them, 16 flops each (run cfglink-01, against an engine view with
-  pins only). They have not yet been placed or routed, so their effect on
-  the setup miss is unmeasured. The decision links' registers stand within
-  9.3 um of their engine pins.
+  0's). The RTL now marks the four copies `keep`, the top's synthesis keeps
+  them, 16 flops each, and the placement fixes each copy within 5.3 um of
+  its own engine's pins (run cfglink-01, through pin placement only). The
+  kept copies have not been through global placement or routing, so their
+  effect on the setup miss is unmeasured. The decision links' registers
+  stand within 9.3 um of their engine pins.
 - The top's port registers are now fixed at their pins and fed by their own
   clock branches; this has been run only through the tree stage of a dev
   build, where setup after repair read -114.6 ps against -83.1 ps.
