@@ -2,7 +2,7 @@
 
 .PHONY: ci ci-tests ci-function ci-flow model-test siso-test ownchecks-selftest rtl-structure \
         signoff-function-engine signoff-function-top signoff-early-engine signoff-early-top shift-selftest \
-        port-paths-selftest
+        port-paths-selftest load-pause-test
 
 SIGNOFF_CORES ?= 4
 
@@ -20,7 +20,8 @@ ci:
 	  ci-tests signoff-function-engine signoff-function-top ci-flow
 	@echo "ci: PASS"
 
-ci-tests: model-test siso-test ownchecks-selftest check-cells-selftest rtl-structure schedule-test port-paths-selftest
+ci-tests: model-test siso-test ownchecks-selftest check-cells-selftest rtl-structure schedule-test port-paths-selftest \
+  load-pause-test
 
 ci-function: signoff-function-engine signoff-function-top
 
@@ -33,6 +34,12 @@ port-paths-selftest:
 # Shift constraints on their bad cases
 shift-selftest: engine-place
 	WORK_HOME=$(BUILD)/btc_engine BTC_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) bash tests/cases/shift/run_selftests.sh
+
+# Engine load pauses at every beat position
+# The sign-off bench cannot pause a load from the pins, so this bench forces
+# the pauses at the engine ports.
+load-pause-test:
+	BENCH_BUILD=$(BUILD)/load_pause BENCH_THREADS=2 bash tests/top/run_load_pause.sh
 
 # Model and vectors
 model-test:
