@@ -2,7 +2,7 @@
 
 .PHONY: ci ci-tests ci-function ci-flow model-test siso-test ownchecks-selftest rtl-structure \
         signoff-function-engine signoff-function-top signoff-early-engine signoff-early-top shift-selftest \
-        port-paths-selftest link-checks
+        port-paths-selftest load-pause-test link-checks
 
 SIGNOFF_CORES ?= 4
 
@@ -21,7 +21,7 @@ ci:
 	@echo "ci: PASS"
 
 ci-tests: model-test siso-test ownchecks-selftest check-cells-selftest rtl-structure schedule-test port-paths-selftest \
-          link-checks
+  load-pause-test link-checks
 
 ci-function: signoff-function-engine signoff-function-top
 
@@ -34,6 +34,12 @@ port-paths-selftest:
 # Shift constraints on their bad cases
 shift-selftest: engine-place
 	WORK_HOME=$(BUILD)/btc_engine BTC_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) bash tests/cases/shift/run_selftests.sh
+
+# Engine load pauses at every beat position
+# The sign-off bench cannot pause a load from the pins, so this bench forces
+# the pauses at the engine ports.
+load-pause-test:
+	BENCH_BUILD=$(BUILD)/load_pause BENCH_THREADS=2 bash tests/top/run_load_pause.sh
 
 # Load link proof and ready fan-out, with their planted faults
 link-checks:
