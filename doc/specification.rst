@@ -265,9 +265,15 @@ register               bits       function
 ``ready_seen``         1          ``ld_ready`` on its way to the centre
 =====================  =========  ==============================================
 
-The registers of each set are named after the set, so that the placement can
-find each set and put it beside the pins of its own engine. The placement
-does not fix them there yet.
+Each set is fixed beside the ``ld_`` pins of its own engine before global
+placement. The beats and the read select are found by tracing back from the
+engine's ``ld_`` inputs through the mux, and the read select, count,
+``valid``, ``credit_far`` and ``ready_seen`` by tracing forward from
+``ld_ready`` through gates. Each of them takes the nearest free site to its
+pins, with a gap as wide as the register on either side. The write select
+and the beats' clock gates reach no engine pin and are placed by global
+placement. The registers of each set are named after the set, so that the
+reports can tell the sets apart.
 
 ===========================  =============
 register set                 engine
