@@ -118,3 +118,4 @@ top-14,2026-12-23,btc_top,flat timing with engine-14 (func fails on the load lin
 eco-inc-01,2026-12-23,btc_engine,incremental ECO route on engine-14's base (stopped on DRT-1231 in pass 2),11.2,,15.0,,521,,,,3e0db67
 hold-01,2026-12-23,btc_top,tree and global route with a 100 ps frame-store advance and skew-priced scan hops (dev),-138.0,-857.4,,0,,,,,31a739a
 cfglink-01,2026-12-24,btc_top,synthesis and pin placement with kept configuration copies (dev),,,,,,,,35440,ea78702
+loadplace-01,2026-12-24,btc_top,detailed placement with the load-link sets fixed at their engines (dev; placed-engine views),-11.48,-12.36,,,,,,,d217ab4
