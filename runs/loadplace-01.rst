@@ -102,8 +102,11 @@ What was not checked
   the engine's clock latency is missing, as stated above.
 * The ``ld_ready`` paths could not be judged. With these views OpenSTA puts
   the arrival at ``u_engineN/ld_ready`` near -8.7 ns, although the view's
-  clock-to-output arc is about 200 ps at these loads. The top of commit d83156f shows the
-  same, so the figure is left out of the table.
+  clock-to-output arc is about 200 ps at these loads. The views give the
+  engine's ``clk`` pin a clock-tree path of 8,926 ps, because the placed
+  engine has no tree, and the offset is probably that path left out under
+  the top's ideal clocks. The top of commit d83156f shows the same, so the
+  figure is left out of the table.
 * The worst paths of the whole top were not traced. They are not among the
   paths into the ``ld_`` inputs or into the beat registers and their clock
   gates.
@@ -111,5 +114,7 @@ What was not checked
   commit d83156f. The cause was not looked into.
 * No clock tree, global route or detailed route has run with the fixed sets,
   and the 80 um spread of each clock gate's beats is left to the tree.
-* No self-test exercises the new error FLW-926 (an engine without a
-  load-link set of its own).
+* The new error FLW-926 (an engine without a load-link set of its own) was
+  seen to stop the script once, on the same pin placement with the 139
+  ``ld_`` pins of ``u_engine0`` cut off. No committed self-test exercises
+  it.
