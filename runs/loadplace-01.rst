@@ -90,6 +90,9 @@ read-select flop, and the four buffers of its fanout to the mux take
 sets keep the gap rule, because the dense placement halved the beats'
 distance but lost 52.5 ps into ``ld_data``.
 
+Two endpoints of the top fail at placement, ``u_engine0/rst_n`` by 11.48 ps
+and ``u_bit_port.u_fifo.count[1]`` by 0.89 ps. Neither is on the load link.
+
 The pin span is the 51 um of the engine's ``ld_`` pins from the engine's top
 edge to the core's, and the set's box is the box around its fixed registers.
 Each set's clock gates were placed at the east end of its box, towards the
@@ -107,9 +110,6 @@ What was not checked
   engine has no tree, and the offset is probably that path left out under
   the top's ideal clocks. The top of commit d83156f shows the same, so the
   figure is left out of the table.
-* The worst paths of the whole top were not traced. They are not among the
-  paths into the ``ld_`` inputs or into the beat registers and their clock
-  gates.
 * Global placement took 18 routability iterations against 7 on the top of
   commit d83156f. The cause was not looked into.
 * No clock tree, global route or detailed route has run with the fixed sets,
