@@ -55,8 +55,8 @@ Lines from the placement log::
 No FLW-922 was raised. The four tied pins of the load link are ``ld_level``.
 The 44 um are those of registers with many pins, measured to the farthest
 of them. Each read-select flop reaches all 137 ``ld_`` pins of its engine,
-which spread over 51 um, and is placed at their mean. Every set's fixed registers lie in a
-box of about 80 x 9.7 um in the north channel.
+which spread over 51 um, and is placed at their mean. Every set's fixed
+registers lie in a box of about 80 x 9.7 um in the north channel.
 
 Results
 -------
@@ -95,8 +95,8 @@ and ``u_bit_port.u_fifo.count[1]`` by 0.89 ps. Neither is on the load link.
 
 The pin span is the 51 um of the engine's ``ld_`` pins from the engine's top
 edge to the core's, and the set's box is the box around its fixed registers.
-Each set's clock gates were placed at the east end of its box, towards the
-centre, up to 83.4 um from the farthest of their 136 beat registers.
+Global placement put each set's four clock gates together near one end of
+its box, up to 83.4 um from the farthest of their 136 beat registers.
 
 What was not checked
 --------------------
