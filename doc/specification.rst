@@ -247,8 +247,8 @@ Every engine has its own register set, meant to stand beside its ``ld_``
 pins. Four beat
 registers are written in turn from the demapper's send registers, and the
 beat on offer leaves through an AND-OR mux whose one-hot read select is a
-flop. ``ld_ready`` moves only the read select, the count, ``ld_valid`` and the
-credit register. A pause therefore leaves the beats where they are, and no
+flop. ``ld_ready`` moves only the read select, the count, ``ld_valid``, the
+credit register and ``ready_seen``. A pause therefore leaves the beats where they are, and no
 wide load enable depends on ``ld_ready``. In a Yosys synthesis of one link
 alone, ``ld_ready`` reaches the inputs of 20 flops, and none of them is in a
 register wider than 4 bits (``tests/link/run_ready_cone.sh``).
@@ -285,8 +285,10 @@ register set                 engine
 ===========================  =============
 
 The centre holds one credit count for each side, four at reset. The demapper
-takes a credit in the cycle it picks a beat and picks one only while
-``can_send`` is high. A set returns the credit when its engine takes the beat,
+takes a credit in the cycle it picks a beat, picks one only while
+``can_send`` is high, and sends the beat in the next cycle. Both are reset
+with the link, so no beat is taken or sent during a reset even though
+``can_send`` is high there. A set returns the credit when its engine takes the beat,
 through its own credit register and a second register at the centre, and a
 returned credit can be spent in the cycle it arrives. The two sets of a side
 share the count, because the credit is taken before the demapper's level
@@ -305,7 +307,8 @@ t + 4  the centre's credit register is high, and the credit can be spent
 
 A credit comes back four cycles after it was taken, so four credits carry a
 beat every cycle while the engine takes each beat at once. A level-1 load
-takes 144 cycles from its first credit to beat 127 taken. A level-2 load
+takes 144 cycles from its first credit to beat 127 taken, of which the link
+alone at full pace would need 129 and the demapper's reads the rest. A level-2 load
 takes 250 to 286 cycles, paced by the decision reads and the write-back (top
 bench ``workload`` run with ``tests/link/load_time_probe.sv``). Both figures
 are the same as with the shared link buffer that the register sets replaced.
@@ -314,14 +317,33 @@ While ``ld_ready`` is low, up to four beats wait in the set, and the demapper
 stops when the credits run out. The engine lowers ``ld_ready`` only after
 beat 127 and during a reset, so a pause inside a block does not occur in
 normal operation, but the link takes a pause before any beat. After a pause
-the set offers one beat a cycle, and ``can_send`` is high again once every
-beat on offer has been taken at once for two cycles.
+the set offers one beat a cycle, and ``can_send`` is high again two cycles
+after the engine takes the first of them. ``ld_data``, ``ld_addr`` and
+``ld_bank`` are undefined while ``ld_valid`` is low, and from reset until the
+first beat to that engine, because the beat registers have no reset.
 
 A pass starts only on ``engine_free``. The link raises it for an engine once
 every credit of the side is back and seven cycles have passed without a
 credit taken or a beat sent, and it then shows the engine's ``ld_ready`` two
 cycles late. A pass therefore never starts while the link holds a beat for
 either engine of the side.
+
+======================  ====  ==================================================
+centre register         bits  function
+======================  ====  ==================================================
+``returned``            2     a credit from each set, one cycle after it left
+``credits``             3     credits held, 4 at reset
+``ready_near``          2     ``ld_ready`` of each engine, two cycles late
+``quiet``               3     idle cycles with every credit back, up to 7
+======================  ====  ==================================================
+
+The depth is 4 and must stay so. The counts are 3 bits wide, and the credit
+loop is exactly four cycles long, so one more register anywhere in the loop
+would slow the link to four beats in five cycles and a level-1 load to about
+160 cycles. The seven quiet cycles are more than the engine needs, because a
+pass can start at the earliest three cycles after the last beat is taken and
+``ready_near`` lags by two. They cost seven cycles a pass, which the frame
+period absorbs.
 
 ``tests/link/run_proof.sh`` proves the link by k-induction against a
 reference queue, with ``ld_ready`` and the level of each beat free in every
