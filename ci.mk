@@ -2,7 +2,7 @@
 
 .PHONY: ci ci-tests ci-function ci-flow model-test siso-test ownchecks-selftest rtl-structure \
         signoff-function-engine signoff-function-top signoff-early-engine signoff-early-top shift-selftest \
-        port-paths-selftest load-pause-test
+        port-paths-selftest load-pause-test link-checks
 
 SIGNOFF_CORES ?= 4
 
@@ -21,7 +21,7 @@ ci:
 	@echo "ci: PASS"
 
 ci-tests: model-test siso-test ownchecks-selftest check-cells-selftest rtl-structure schedule-test port-paths-selftest \
-  load-pause-test
+  load-pause-test link-checks
 
 ci-function: signoff-function-engine signoff-function-top
 
@@ -40,6 +40,11 @@ shift-selftest: engine-place
 # the pauses at the engine ports.
 load-pause-test:
 	BENCH_BUILD=$(BUILD)/load_pause BENCH_THREADS=2 bash tests/top/run_load_pause.sh
+
+# Load link proof and ready fan-out, with their planted faults
+link-checks:
+	LINK_PROOF_WORK=$(BUILD)/link_proof bash tests/link/run_proof.sh
+	LINK_CONE_WORK=$(BUILD)/link_cone bash tests/link/run_ready_cone.sh
 
 # Model and vectors
 model-test:
