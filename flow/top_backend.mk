@@ -136,3 +136,29 @@ top-signoff: top-eco
 	@mkdir -p $(dir $(STAGE_TIMES))
 	$(call timed,top-signoff,$(TOP_SIGNOFF_JOBS),\
 	  signoff run signoff/btc_top.toml -j $(TOP_SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) $(TOP_SIGNOFF_VARS))
+
+# Clock estimate against extraction
+# Times a routed base with the global-route estimate before and after the
+# top's clock estimate, and extracted, endpoint by endpoint. The engine's
+# base serves until a routed top exists. With CLOCK_RC_FIT set, the clock
+# values are fitted to this base first and written to that file.
+CLOCK_RC_LEVEL ?= btc_top
+CLOCK_RC_BUILD ?= $(BUILD)
+CLOCK_RC_RESULTS = $(CLOCK_RC_BUILD)/$(CLOCK_RC_LEVEL)/results/asap7/$(CLOCK_RC_LEVEL)/base
+CLOCK_RC_VIEWS ?= $(TOP_EARLY_VIEWS)
+CLOCK_RC_PATHS ?= 60
+CLOCK_RC_OUT ?= $(BUILD)/clock_rc/$(CLOCK_RC_LEVEL)
+CLOCK_RC_FIT ?=
+
+.PHONY: clock-rc-table
+
+clock-rc-table:
+	@test -f $(CLOCK_RC_RESULTS)/6_final.spef || { echo "FAIL: no routed base in $(CLOCK_RC_RESULTS)"; exit 1; }
+	$(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(CLOCK_RC_LEVEL)/backend.mk WORK_HOME=$(CLOCK_RC_BUILD)/$(CLOCK_RC_LEVEL) \
+	  BTC_BUILD=$(CLOCK_RC_BUILD) NUM_CORES=$(NUM_CORES) ENGINE_VIEWS=$(CLOCK_RC_VIEWS) \
+	  run RUN_SCRIPT=$(CURDIR)/scripts/clock_rc_table.tcl RUN_LOG_NAME_STEM=clock_rc_table \
+	  CLOCK_RC_DATABASE=6_final.odb CLOCK_RC_SPEF=$(CLOCK_RC_RESULTS)/6_final.spef \
+	  CLOCK_RC_OUT=$(CLOCK_RC_OUT) CLOCK_RC_PATHS=$(CLOCK_RC_PATHS) CLOCK_RC_MIN_NETS=20 \
+	  CLOCK_RC_SETTINGS=$(CURDIR)/flow/scripts/top_clock_rc.tcl \
+	  CLOCK_RC_FIT=$(CLOCK_RC_FIT) CLOCK_RC_SOURCE="$(CLOCK_RC_LEVEL) base/6_final.odb" PYTHON=$(PYTHON)

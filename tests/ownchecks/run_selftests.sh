@@ -211,6 +211,25 @@ run_case net_rc_good pass "set_layer_rc -layer M2 -resistance 1.9999" \
 run_case net_rc_nan fail "net_rc_nan.csv:63: -nan is not a length, resistance or capacitance" \
   $PYTHON scripts/fit_layer_rc.py $CASES/net_rc_nan.csv
 
+# Clock estimate fit and tables
+CLOCK_CASES=tests/cases/clock_rc
+run_case clock_rc_fit_good pass "leaf: capacitance 0.1500 / 0.1200 fF/um .* resistance 45.00 / 35.00 ohm/um over M2 M3" \
+  $PYTHON scripts/clock_rc_table.py fit $CLOCK_CASES/nets_good.csv --out "$WORK/clock_rc_good.tcl" --source case
+run_case clock_rc_fit_nan fail "nets_nan.csv:43: extracted is nan" \
+  $PYTHON scripts/clock_rc_table.py fit $CLOCK_CASES/nets_nan.csv --out "$WORK/clock_rc_nan.tcl" --source case
+run_case clock_rc_fit_no_resistance fail "nets_no_resistance.csv has no column extracted_res" \
+  $PYTHON scripts/clock_rc_table.py fit $CLOCK_CASES/nets_no_resistance.csv --out "$WORK/clock_rc_res.tcl" --source case
+run_case clock_rc_fit_few_nonleaf fail "only 5 nonleaf clock nets, at least 20 needed" \
+  $PYTHON scripts/clock_rc_table.py fit $CLOCK_CASES/nets_few_nonleaf.csv --out "$WORK/clock_rc_few.tcl" --source case
+run_case clock_rc_fit_unextracted fail "no clock net has extracted capacitance" \
+  $PYTHON scripts/clock_rc_table.py fit $CLOCK_CASES/nets_unextracted.csv --out "$WORK/clock_rc_none.tcl" --source case
+run_case clock_rc_table_good pass "110 clock nets, 12 setup endpoints: PASS" \
+  $PYTHON scripts/clock_rc_table.py table $CLOCK_CASES/nets_good.csv $CLOCK_CASES/paths_good.csv --paths 12
+run_case clock_rc_table_short fail "20 setup paths asked for, 12 in" \
+  $PYTHON scripts/clock_rc_table.py table $CLOCK_CASES/nets_good.csv $CLOCK_CASES/paths_good.csv --paths 20
+run_case clock_rc_table_duplicate fail "paths_duplicate.csv:14: u_core.state_reg\[0\]/D appears twice" \
+  $PYTHON scripts/clock_rc_table.py table $CLOCK_CASES/nets_good.csv $CLOCK_CASES/paths_duplicate.csv --paths 12
+
 # Unit sizes, on reports that are cut short or do not parse
 # Each input is read before the synthesis, so these cases take no Yosys run.
 unit_case() {
