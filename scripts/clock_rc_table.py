@@ -176,7 +176,7 @@ def fit(args):
              f"# capacitance of {values['leaf'][0]} leaf and {values['nonleaf'][0]} non-leaf clock nets fitted "
              "to their placement trees,",
              "# resistance of each routed layer weighted by the clock wires on it",
-             "set btc_clock_wire_rc {"]
+             "set ::btc_clock_wire_rc {"]
     for name in CLASSES:
         _, res_h, cap_h, res_v, cap_v = values[name]
         lines.append(f"  {name} {{h_res {res_h:.5e} h_cap {cap_h:.5e} v_res {res_v:.5e} v_cap {cap_v:.5e}}}")
@@ -199,8 +199,28 @@ def rst_table(header, rows):
     return [rule, line(header), rule] + [line(row) for row in rows] + [rule]
 
 
+def fit_layer_capacitance(nets, layers):
+    """Extracted capacitance per routed um of the layers that carry most of the wire, or None."""
+    totals = {layer: sum(net[f"routed_{layer}"] for net in nets) for layer in wires(layers)}
+    length = sum(totals.values())
+    used = [layer for layer, total in totals.items() if length > 0 and total >= 0.02 * length]
+    if not used:
+        return None, None
+    matrix = numpy.array([[net[f"routed_{layer}"] for layer in used] for net in nets])
+    vector = numpy.array([net["extracted"] for net in nets])
+    values, _, rank, _ = numpy.linalg.lstsq(matrix, vector, rcond=None)
+    if rank < len(used) or min(values) <= 0:
+        return None, None
+    residual = matrix @ values - vector
+    return dict(zip(used, values)), numpy.sqrt(numpy.mean(residual ** 2)) / numpy.mean(vector)
+
+
 def table(args):
     layers, nets = read_nets(args.nets)
+    _, platform = read_table(args.layers, ["layer", "resistance", "capacitance"], "layer")
+    missing = [layer for layer in wires(layers) if layer not in platform]
+    if missing:
+        fail(f"{args.layers} has no value for {' '.join(missing)}")
     _, nets_after = read_table(args.nets, NET_COLUMNS + ["grt_after"], "net")
     _, paths = read_table(args.paths_file, [f"{kind}_{state}" for kind in ("slack", "clock", "data")
                                        for state in PATH_STATES], "endpoint")
@@ -230,20 +250,50 @@ def table(args):
                         "global route, after", "extracted"], rows)
     lines.append("")
 
-    # Layer lengths by class
+    # The global-route estimate split into its routes and its pin wires
+    rows = []
+    for name in CLASSES:
+        taken = [net for net in nets.values() if net["class"] == name]
+        estimate = sum(net["grt_before"] for net in taken)
+        routes = sum(platform[layer]["capacitance"] * net[f"global_{layer}"] for net in taken
+                     for layer in wires(layers))
+        rows.append([{"leaf": "leaf", "nonleaf": "non-leaf"}[name], f"{estimate:.1f}", f"{routes:.1f}",
+                     f"{estimate - routes:.1f}", f"{sum(net['extracted'] for net in taken):.1f}"])
+    lines.append("Global-route estimate before the change in fF: wire along the routes at the layer values, "
+                 "and the rest (pin to gcell centre)")
+    lines.append("")
+    lines += rst_table(["nets", "estimate", "along the routes", "rest", "extracted"], rows)
+    lines.append("")
+
+    # Layer lengths and capacitance by class
+    per_class = {}
+    for name in CLASSES:
+        taken = [net for net in nets.values() if net["class"] == name]
+        per_class[name] = (taken, *fit_layer_capacitance(taken, layers))
     rows = []
     for layer in wires(layers):
-        cells = [layer.partition(":")[0]]
+        cells = [layer.partition(":")[0], f"{platform[layer]['capacitance']:.3f}"]
+        used = False
         for name in CLASSES:
-            taken = [net for net in nets.values() if net["class"] == name]
+            taken, values, _ = per_class[name]
             global_length = sum(net[f"global_{layer}"] for net in taken)
             routed_length = sum(net[f"routed_{layer}"] for net in taken)
-            cells += [f"{global_length:.0f}", f"{routed_length:.0f}"]
-        if any(float(cell) > 0 for cell in cells[1:]):
+            used = used or global_length > 0 or routed_length > 0
+            fitted = f"{values[layer]:.3f}" if values and layer in values else "-"
+            cells += [f"{global_length:.0f}", f"{routed_length:.0f}", fitted]
+        if used:
             rows.append(cells)
-    lines.append("Clock wire length by layer in um, global route against detailed route")
+    lines.append("Clock wire by layer: length in um along the global and the detailed routes, and extracted "
+                 "capacitance per routed um in fF, fitted over the nets of each kind")
     lines.append("")
-    lines += rst_table(["layer", "leaf, global", "leaf, routed", "non-leaf, global", "non-leaf, routed"], rows)
+    lines += rst_table(["layer", "layer value", "leaf, global", "leaf, routed", "leaf, extracted",
+                        "non-leaf, global", "non-leaf, routed", "non-leaf, extracted"], rows)
+    for name in CLASSES:
+        _, values, spread = per_class[name]
+        if values is None:
+            lines.append(f"The {name} nets' capacitance per layer could not be fitted.")
+        else:
+            lines.append(f"The {name} nets' fit leaves an rms residual of {100 * spread:.1f}% of the mean net.")
     lines.append("")
 
     # Setup paths
@@ -288,6 +338,7 @@ def main():
     tables.add_argument("nets", help="clock net table with the estimate after the change")
     tables.add_argument("paths_file", metavar="paths", help="setup endpoint table")
     tables.add_argument("--paths", type=int, required=True, help="number of endpoints asked for")
+    tables.add_argument("--layers", required=True, help="layer values of the estimate before the change")
     tables.add_argument("--out", help="file for the tables")
     args = parser.parse_args()
     if args.command == "fit":

@@ -34,6 +34,19 @@ foreach layer [$tech getLayers] {
   }
 }
 
+# Write the layer values of the estimate before the change
+set stream [open $out/layers.csv w]
+puts $stream "layer,resistance,capacitance"
+foreach {number name} $layers {
+  if {![string match *:cut $name]} {
+    set layer [$tech findLayer [lindex [split $name :] 0]]
+    set scene [sta::cmd_scene]
+    puts $stream [format "%s,%.5g,%.5g" $name [expr {[est::layer_resistance $layer $scene] * 1e-6}] \
+      [expr {[est::layer_capacitance $layer $scene] * 1e9}]]
+  }
+}
+close $stream
+
 # Note the clock nets and their routed layer lengths
 set clock_nets [btc_clock_nets]
 set net_rows [dict create]
@@ -208,5 +221,6 @@ foreach endpoint $endpoints {
   puts $stream [join [list $endpoint {*}$values] ,]
 }
 close $stream
-exec $python $table table $out/nets.csv $out/paths.csv --paths $wanted --out $out/table.rst >@ stdout 2>@ stderr
+exec $python $table table $out/nets.csv $out/paths.csv --paths $wanted --layers $out/layers.csv \
+  --out $out/table.rst >@ stdout 2>@ stderr
 puts "clock_rc_table: wrote $out/table.rst"

@@ -224,11 +224,17 @@ run_case clock_rc_fit_few_nonleaf fail "only 5 nonleaf clock nets, at least 20 n
 run_case clock_rc_fit_unextracted fail "no clock net has extracted capacitance" \
   $PYTHON scripts/clock_rc_table.py fit $CLOCK_CASES/nets_unextracted.csv --out "$WORK/clock_rc_none.tcl" --source case
 run_case clock_rc_table_good pass "110 clock nets, 12 setup endpoints: PASS" \
-  $PYTHON scripts/clock_rc_table.py table $CLOCK_CASES/nets_good.csv $CLOCK_CASES/paths_good.csv --paths 12
+  $PYTHON scripts/clock_rc_table.py table $CLOCK_CASES/nets_good.csv $CLOCK_CASES/paths_good.csv --paths 12 \
+  --layers $CLOCK_CASES/layers_good.csv
 run_case clock_rc_table_short fail "20 setup paths asked for, 12 in" \
-  $PYTHON scripts/clock_rc_table.py table $CLOCK_CASES/nets_good.csv $CLOCK_CASES/paths_good.csv --paths 20
+  $PYTHON scripts/clock_rc_table.py table $CLOCK_CASES/nets_good.csv $CLOCK_CASES/paths_good.csv --paths 20 \
+  --layers $CLOCK_CASES/layers_good.csv
 run_case clock_rc_table_duplicate fail "paths_duplicate.csv:14: u_core.state_reg\[0\]/D appears twice" \
-  $PYTHON scripts/clock_rc_table.py table $CLOCK_CASES/nets_good.csv $CLOCK_CASES/paths_duplicate.csv --paths 12
+  $PYTHON scripts/clock_rc_table.py table $CLOCK_CASES/nets_good.csv $CLOCK_CASES/paths_duplicate.csv --paths 12 \
+  --layers $CLOCK_CASES/layers_good.csv
+run_case clock_rc_table_no_layer fail "layers_no_m4.csv has no value for M4:H" \
+  $PYTHON scripts/clock_rc_table.py table $CLOCK_CASES/nets_good.csv $CLOCK_CASES/paths_good.csv --paths 12 \
+  --layers $CLOCK_CASES/layers_no_m4.csv
 
 # Unit sizes, on reports that are cut short or do not parse
 # Each input is read before the synthesis, so these cases take no Yosys run.
