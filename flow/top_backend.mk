@@ -80,7 +80,8 @@ top-cts: $(TOP_PLACED) $(TOP_EARLY_READY)
 # Global routing stops the run on any overflow left.
 top-grt: top-cts
 	$(call stage,$(TOP_BACKEND_STAMPS)/top-grt,$(TOP_BACKEND_RESULTS)/5_1_grt.odb,\
-	  $(TOP_BACKEND_STAMPS)/top-cts flow/scripts/top_grt_pre.tcl flow/scripts/engine_pin_margin.tcl,\
+	  $(TOP_BACKEND_STAMPS)/top-cts flow/scripts/top_grt_pre.tcl flow/scripts/engine_pin_margin.tcl \
+	  flow/scripts/top_clock_rc.tcl flow/scripts/clock_estimate.tcl,\
 	  $(call top_backend,do-5_1_grt,$(TOP_EARLY_VIEWS)),\
 	  $(NUM_CORES),ENGINE_PIN_ALLOWANCE_PS=$(ENGINE_PIN_ALLOWANCE_PS))
 
@@ -161,4 +162,4 @@ clock-rc-table:
 	  CLOCK_RC_DATABASE=6_final.odb CLOCK_RC_SPEF=$(CLOCK_RC_RESULTS)/6_final.spef \
 	  CLOCK_RC_OUT=$(CLOCK_RC_OUT) CLOCK_RC_PATHS=$(CLOCK_RC_PATHS) CLOCK_RC_MIN_NETS=20 \
 	  CLOCK_RC_SETTINGS=$(CURDIR)/flow/scripts/top_clock_rc.tcl \
-	  CLOCK_RC_FIT=$(CLOCK_RC_FIT) CLOCK_RC_SOURCE="$(CLOCK_RC_LEVEL) base/6_final.odb" PYTHON=$(PYTHON)
+	  CLOCK_RC_FIT=$(if $(CLOCK_RC_FIT),$(abspath $(CLOCK_RC_FIT))) CLOCK_RC_SOURCE="$(CLOCK_RC_LEVEL) base/6_final.odb" PYTHON=$(PYTHON)

@@ -32,6 +32,17 @@ if {[info commands btc_global_route] eq ""} {
   }
 }
 
+# Estimate the clock nets from placement
+# The global-route estimate gives a clock net the signal layer values along
+# its routes and pin wires and ignores the tree's double spacing, so the
+# capture clock came about 47 ps late (top-14). Every whole global-route
+# estimate of this stage is therefore followed by a placement estimate of
+# the clock nets with the values of flow/scripts/top_clock_rc.tcl. The tree
+# was balanced against the engine views with the placement estimate, and
+# the early engine views take their clock nets from it too.
+source $::env(BTC_ROOT)/flow/scripts/top_clock_rc.tcl
+source $::env(BTC_ROOT)/flow/scripts/clock_estimate.tcl
+
 # Hold margin at the engine pins
 # The engine's pin timing may still move by the allowance between its tree
 # views and its final views, so the repair keeps 15 ps plus the allowance at
