@@ -116,9 +116,11 @@ if {$routed_nets > 0} {
 # nets by 26% against extraction (4,281 against 3,390 fF) and puts the
 # view's clock latency 25 ps late at SS. The placement estimate of
 # set_wire_rc -clock is 6% over and within 14 ps.
+# A clock buffer whose loads the tree's port-register balancing moved away
+# keeps a net with its output alone, which no estimate holds.
 set clocks {}
 foreach net [$block getNets] {
-  if {[$net getSigType] == "CLOCK"} {
+  if {[$net getSigType] == "CLOCK" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend clocks [$net getName]
   }
 }
