@@ -2,6 +2,47 @@
 
 set ::btc_port_feeds 0
 
+# Count the flops at the top's scan ports as port registers
+# Sign-off times scan_in and scan_out of the top's chains against their
+# clocks in the functional mode, so the first and last flop of each chain
+# must clock within the port band too. The shared list leaves every scan
+# port out and is kept for the engine, whose tree it also serves. The ends
+# count once btc_scan_ends is set, after the scan reorder has chosen them.
+set ::btc_scan_ends 0
+if {[info commands btc_functional_port_register_clock_pins] eq ""} {
+  rename btc_port_register_clock_pins btc_functional_port_register_clock_pins
+}
+
+proc btc_port_register_clock_pins {clock} {
+  set pins {}
+  foreach pin [btc_functional_port_register_clock_pins $clock] {
+    dict set pins [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  if {!$::btc_scan_ends} {
+    return [dict values $pins]
+  }
+  set registers {}
+  foreach cell [all_registers -edge_triggered -clock $clock] {
+    dict set registers [get_full_name $cell] 1
+  }
+  set ends [concat \
+    [get_fanout -from [get_ports scan_in*] -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports scan_out*] -startpoints_only -only_cells]]
+  foreach cell $ends {
+    set name [get_full_name $cell]
+    set inst [sta::sta_to_db_inst $cell]
+    if {![dict exists $registers $name] || [dict exists $pins $name] || $inst == "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_clock]} {
+        dict set pins $name $pin
+      }
+    }
+  }
+  return [dict values $pins]
+}
+
 proc btc_inst_point {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -213,5 +254,116 @@ proc btc_feed_port_registers {clock corner limit reach cell delay_cell} {
       [join [lmap leaf $cluster {$leaf getName}] ", "] [llength $pins] \
       [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] [$chosen getName] $count \
       [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+  }
+}
+
+# Remove the scan buffers left without loads, from a net back to its flop
+proc btc_remove_unloaded_scan_buffers {net} {
+  while {$net != "NULL" && ![llength [$net getBTerms]]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL" || ![btc_scan_buffer [$driver getInst]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# End each top chain on a flop clocked near the mean
+# The reorder ends a chain with the last leaf group that its walk reaches,
+# often a stray flop alone on a leaf. A last flop further than the limit
+# (ps) from the mean is followed by a flop moved from inside a leaf group,
+# within a tenth of the limit, so that the walk gains one leaf change only.
+proc btc_end_scan_chains {clock corner limit} {
+  set block [ord::get_db_block]
+  set mean [mean_clock_arrival $clock $corner]
+  set source [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+  set seen [dict create]
+  foreach chain [dict get $::env(SCAN_CHAINS) $source] {
+    set flops [btc_trace_scan_chain $block $chain seen]
+    set last [lindex $flops end]
+    set offset [expr {[btc_clock_arrival [get_pins "[$last getName]/CLK"] $clock $corner] - $mean}]
+    if {abs($offset) <= $limit} {
+      puts [format "Scan chain %s ends on %s, %.1f ps from the mean" $chain [$last getName] $offset]
+      continue
+    }
+
+    # Pick the nearest flop inside a group within a tenth of the limit
+    lassign [btc_inst_point $last] last_x last_y
+    set candidates {}
+    for {set index 1} {$index < [llength $flops] - 2} {incr index} {
+      set inst [lindex $flops $index]
+      set leaf [[$inst findITerm CLK] getNet]
+      if {[[[lindex $flops [expr {$index - 1}]] findITerm CLK] getNet] != $leaf ||
+          [[[lindex $flops [expr {$index + 1}]] findITerm CLK] getNet] != $leaf ||
+          [string match $::env(SCAN_SYNC_FIRST_STAGE) [$inst getName]]} {
+        continue
+      }
+      lappend candidates [list [btc_distance [btc_inst_point $inst] [list $last_x $last_y]] $index]
+    }
+    set chosen ""
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      set index [lindex $candidate 1]
+      set inst [lindex $flops $index]
+      set chosen_offset [expr {[btc_clock_arrival [get_pins "[$inst getName]/CLK"] $clock $corner] - $mean}]
+      if {abs($chosen_offset) <= 0.1 * $limit} {
+        set chosen $index
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      puts [format "Scan chain %s ends on %s, %.1f ps from the mean, and no flop near the mean can follow it" \
+        $chain [$last getName] $offset]
+      continue
+    }
+
+    # Close the gap and move the flop to the end
+    set moved [lindex $flops $chosen]
+    set before [[[lindex $flops [expr {$chosen - 1}]] findITerm QN] getNet]
+    set after [[lindex $flops [expr {$chosen + 1}]] findITerm SI]
+    set old_nets [list [$after getNet] [[$moved findITerm SI] getNet]]
+    $after disconnect
+    $after connect $before
+    [$moved findITerm SI] disconnect
+
+    # Hand the scan output and its own buffers over
+    # The buffers next to the old last flop may drive its functional loads
+    # too, so only the part that serves the scan output alone moves.
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set exit $scan_out
+    set net [$scan_out getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      set loads [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$driver == "NULL" || $loads != 1 || ![btc_scan_buffer [$driver getInst]]} {
+        break
+      }
+      set exit [[$driver getInst] findITerm A]
+      set net [$exit getNet]
+    }
+    $exit disconnect
+    $exit connect [[$moved findITerm QN] getNet]
+    [$moved findITerm SI] connect [[$last findITerm QN] getNet]
+    foreach name [lmap net $old_nets {$net getName}] {
+      btc_remove_unloaded_scan_buffers [$block findNet $name]
+    }
+    btc_estimate
+    set distance [expr {[lindex $candidate 0] / double([$block getDbUnitsPerMicron])}]
+    puts [format "Scan chain %s ended on %s, %.1f ps from the mean, after %s at %.1f ps, %.1f um apart" \
+      $chain [$moved getName] [expr {[btc_clock_arrival [get_pins "[$moved getName]/CLK"] $clock $corner] - $mean}] \
+      [$last getName] $offset $distance]
   }
 }
