@@ -70,24 +70,42 @@ engine-final: engine-route
 	  --approved $(BUILD)/lib/approved_cells.txt --withdrawn $(BUILD)/lib/withdrawn_cells.txt
 
 # Timing ECO on the routed database, as the flow variant eco
-# Clock cells are upsized where a register's clock edge at the slow corner is
+# The ECO first measures the routed base against sign-off's figures, and a
+# base that meets them all is the result as it stands (flow/scripts/eco.tcl
+# copies its files, and its final report and GDS stand). Otherwise clock
+# cells are upsized where a register's clock edge at the slow corner is
 # slower than the typical corner's limit, which then holds with margin, and
 # port registers are brought within 35 ps of the mean against the 45.45 ps
 # limit. The hold margin of the engine is its flow's, for its views at the
 # top. The engine takes up every signal wire, as in engine-11, whose
 # incremental route stopped on two pins without access points.
+# ECO_TEST_TIGHTEN_PS is emptied, so that only a test outside make can
+# tighten the ECO's setup and hold limits.
 ECO_SETTINGS = ECO_CLOCK_SLEW_PS=55 ECO_PORT_SKEW_PS=35 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
-  ECO_SETUP_MARGIN=10
+  ECO_SETUP_MARGIN=10 ECO_TEST_TIGHTEN_PS=
 ENGINE_ECO_SETTINGS = $(ECO_SETTINGS) ECO_HOLD_MARGIN=15 ECO_ROUTE=full
+ENGINE_ECO_REPORT = $(ENGINE_BACKEND_WORK)/reports/asap7/btc_engine/eco/eco.rpt
+ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_figures.tcl flow/scripts/eco_check.tcl \
+  flow/scripts/clock_tree_tune.tcl
+
+# Final report, GDS and figures of a repaired ECO
+# $(call eco_finish,ORFS call macro,report[,settings])
+eco_finish = if grep -q '^result   routed base' $(2); then \
+    echo "ECO: the routed base is the result, with its final report and GDS"; \
+  else \
+    $(call $(1),FLOW_VARIANT=eco do-6_report do-gds) && \
+    $(call $(1),FLOW_VARIANT=eco ECO_TEST_TIGHTEN_PS= $(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_check.tcl \
+      RUN_LOG_NAME_STEM=eco_check); \
+  fi
 
 engine-eco: engine-final | $(if $(ROUTE_ORDER),top-route)
 	$(call stage,$(ENGINE_BACKEND_STAMPS)/engine-eco,$(ENGINE_FINAL_RESULTS)/6_final.gds,\
-	  $(ENGINE_BACKEND_STAMPS)/engine-final flow/scripts/eco.tcl flow/scripts/clock_tree_tune.tcl flow/backend.mk \
+	  $(ENGINE_BACKEND_STAMPS)/engine-final $(ECO_SCRIPTS) flow/backend.mk \
 	  flow/scripts/check_port_paths.tcl scripts/check_port_paths.py,\
 	  $(call route_locked,engine-eco,\
 	    $(call backend,FLOW_VARIANT=eco $(ENGINE_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
 	      RUN_LOG_NAME_STEM=eco,$(ROUTE_CORES))) && \
-	  $(call backend,FLOW_VARIANT=eco do-6_report do-gds) && \
+	  $(call eco_finish,backend,$(ENGINE_ECO_REPORT)) && \
 	  $(call port_paths,$(ENGINE_FINAL_RESULTS)/6_final.odb,eco_port_paths.tsv),\
 	  $(ROUTE_CORES))
 	$(PYTHON) scripts/check_cells.py $(ENGINE_FINAL_RESULTS)/6_final.v --allow 'fake*' \

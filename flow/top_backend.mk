@@ -106,19 +106,25 @@ top-final: top-route $(TOP_ENGINE_READY)
 # The top takes up every signal wire too. Its incremental route took up 39%
 # of the nets, needed as long for its first pass as the full route and
 # stopped in its third on a pin without access points (top-11).
-TOP_ECO_SETTINGS = $(ECO_SETTINGS) ECO_HOLD_MARGIN=10 ECO_ROUTE=full
+# The typical views serve the clock slew, which sign-off judges at the
+# typical corner. The memory has one view for every corner.
+TOP_TYPICAL_LIBS = $(sort $(wildcard $(BUILD)/lib/*_TT_nldm_*.lib.gz)) $(KIT)/lib/NLDM/fakeram7_256x256.lib \
+  $(TOP_ENGINE_VIEWS)/btc_engine_typical.lib
+TOP_TYPICAL = "TYPICAL_LIB_FILES=$(TOP_TYPICAL_LIBS)"
+TOP_ECO_SETTINGS = $(ECO_SETTINGS) ECO_HOLD_MARGIN=10 ECO_ROUTE=full $(TOP_TYPICAL)
+TOP_ECO_REPORT = $(TOP_BACKEND_WORK)/reports/asap7/btc_top/eco/eco.rpt
 
 # The ECO closes the pins that the comparison of the views lists.
 TOP_ENGINE_COMPARED ?= $(if $(filter $(ENGINE_HANDOFF),$(TOP_ENGINE_VIEWS)),engine-view-compare)
 
 top-eco: top-final $(TOP_ENGINE_READY) $(TOP_ENGINE_COMPARED)
 	$(call stage,$(TOP_BACKEND_STAMPS)/top-eco,$(TOP_FINAL_RESULTS)/6_final.gds,\
-	  $(TOP_BACKEND_STAMPS)/top-final $(call view_files,$(TOP_ENGINE_VIEWS)) flow/scripts/eco.tcl \
-	  flow/scripts/clock_tree_tune.tcl flow/top_backend.mk,\
+	  $(TOP_BACKEND_STAMPS)/top-final $(call view_files,$(TOP_ENGINE_VIEWS)) $(TOP_ENGINE_VIEWS)/btc_engine_typical.lib \
+	  $(ECO_SCRIPTS) flow/top_backend.mk,\
 	  $(call route_locked,top-eco,\
 	    $(call top_backend,FLOW_VARIANT=eco $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
 	      RUN_LOG_NAME_STEM=eco,,$(ROUTE_CORES))) && \
-	  $(call top_backend,FLOW_VARIANT=eco do-6_report do-gds),\
+	  $(call eco_finish,top_backend,$(TOP_ECO_REPORT),$(TOP_TYPICAL)),\
 	  $(ROUTE_CORES))
 	$(PYTHON) scripts/check_cells.py $(TOP_FINAL_RESULTS)/6_final.v --allow 'fake*' --allow btc_engine \
 	  --approved $(BUILD)/lib/approved_cells.txt --withdrawn $(BUILD)/lib/withdrawn_cells.txt

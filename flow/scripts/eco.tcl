@@ -2,34 +2,59 @@
 
 # Load the routed base
 # The ECO runs as its own flow variant and reads the base variant's final
-# database, so the base stays as it was routed.
+# database, so the base stays as it was routed. Extraction in this session
+# would drop the router's patches from the wires that are kept, so the final
+# report's parasitics are read.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../base/6_final.odb ../base/6_final.sdc
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
+source $::env(BTC_ROOT)/flow/scripts/eco_figures.tcl
+set base_dir $::env(RESULTS_DIR)/../base
+set report $::env(REPORTS_DIR)/eco.rpt
+set started [clock seconds]
+set step_start $started
+eco_load ../base/6_final.odb $base_dir/6_final.spef ../base/6_final.sdc
 set block [ord::get_db_block]
 
-# Read the base's extracted wires at each corner
-# Extraction in this session would drop the router's patches from the
-# wires that are kept, so the final report's parasitics are read.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/../base/6_final.spef
+# Start the report
+set out [open $report w]
+puts $out "ECO of $::env(DESIGN_NAME)"
+close $out
+proc eco_step {name} {
+  set now [clock seconds]
+  eco_write_line $::report [format "step     %-17s %6d s" $name [expr {$now - $::step_start}]]
+  set ::step_start $now
+}
+eco_step load
+
+# Tighten setup and hold for a test of the repair path
+# ECO_TEST_TIGHTEN_PS is for tests on a base that meets every figure. No make
+# target sets it, and the report names it.
+set tightening 0.0
+if {[env_var_exists_and_non_empty ECO_TEST_TIGHTEN_PS]} {
+  set tightening $::env(ECO_TEST_TIGHTEN_PS)
+  eco_write_line $report "test     setup and hold limits raised by $tightening ps (ECO_TEST_TIGHTEN_PS), not a sign-off run"
 }
 
-# Read the constraints again on the routed tree
-# The port delays then count from the routed mean clock arrival.
-set ::clock_tree_built 1
-read_sdc $::env(BTC_CTS_SDC)
-set_propagated_clock [all_clocks]
+# Measure the routed base
+set base_figures [eco_measure $tightening]
+eco_write_rows $report base $base_figures
+report_check_types -max_slew -max_capacitance -violators
+eco_step measure
 
-proc eco_report {stage} {
-  puts "ECO $stage"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-  report_check_types -max_slew -max_capacitance -violators
+# Keep the routed base when it meets every figure
+# The variant's results are then the base's own files, and the final report
+# and GDS of the base stand for it.
+if {[eco_all_met $base_figures]} {
+  foreach name {6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_final.gds} {
+    if {![file exists $base_dir/$name]} {
+      error "ECO: the routed base has no $name"
+    }
+    file copy -force $base_dir/$name $::env(RESULTS_DIR)/$name
+  }
+  eco_step copy
+  eco_write_line $report "result   routed base"
+  puts "ECO: routed base meets every figure, result is the routed base"
+  exit
 }
-eco_report "before repair"
 
 # Note each cell's master and place, and each net's pins
 set cells {}
@@ -59,19 +84,13 @@ foreach net [$block getNets] {
 puts "ECO protected port paths: $protected_cells cells, $protected_nets nets"
 
 # Open the routing for changes
-# The global routes of unchanged nets stay, and the nets that the repairs
-# touch are routed again at the end.
 remove_fillers
 source_step_tcl PRE GLOBAL_ROUTE
 log_cmd global_route -start_incremental
 
-# Upsize clock cells with slow edges
-# The clock tree's own cells are left alone by repair_design, and the
-# typical-corner clock slew limit binds after routing (engine-10).
+# Tune the clock tree on the base's wires
 source $::env(BTC_ROOT)/flow/scripts/clock_tree_tune.tcl
 proc btc_estimate {} {}
-
-# Number new clock cells after those of the tree stage
 foreach {counter prefix} {::btc_clock_splits clkbuf_split_ ::btc_port_leaves clkbuf_port_} {
   foreach inst [$block getInsts] {
     if {[regexp "^${prefix}(\\d+)\$" [$inst getName] -> number]} {
@@ -79,6 +98,12 @@ foreach {counter prefix} {::btc_clock_splits clkbuf_split_ ::btc_port_leaves clk
     }
   }
 }
+set setup_margin [expr {$::env(ECO_SETUP_MARGIN) + $tightening}]
+set hold_margin [expr {$::env(ECO_HOLD_MARGIN) + $tightening}]
+
+# Upsize clock cells with slow edges
+# The clock tree's own cells are left alone by repair_design, and the
+# typical-corner clock slew limit binds after routing (engine-10).
 btc_repair_clock_slew $::env(ECO_CLOCK_SLEW_PS)
 
 # Take buffers out of the delay chains above late port registers
@@ -95,9 +120,11 @@ if {[catch {btc_balance_port_registers core_clk slow $::env(ECO_PORT_SKEW_PS) BU
 
 # Repair slew, capacitance, setup and hold
 log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-eco_report "after repair"
+log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+eco_step repair
+set repaired_figures [eco_measure $tightening]
+eco_write_rows $report repair $repaired_figures
 
 # Legalize the new and resized cells only
 set unchanged {}
@@ -115,16 +142,73 @@ foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+eco_step placement
 
-# Find the changed cells and the nets with new pins
+# Same outline and pins, so a threshold swap needs no new wire
+proc eco_same_pins {from to} {
+  set from_master [[ord::get_db] findMaster $from]
+  set to_master [[ord::get_db] findMaster $to]
+  if {[$from_master getWidth] != [$to_master getWidth] || [$from_master getHeight] != [$to_master getHeight]} {
+    return 0
+  }
+  foreach mterm [$from_master getMTerms] {
+    set other [$to_master findMTerm [$mterm getName]]
+    if {$other == "NULL"} {
+      return 0
+    }
+    set shapes [lmap mpin [$mterm getMPins] {lmap box [$mpin getGeometry] {
+      list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}}]
+    set other_shapes [lmap mpin [$other getMPins] {lmap box [$mpin getGeometry] {
+      list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}}]
+    if {$shapes ne $other_shapes} {
+      return 0
+    }
+  }
+  return [expr {[llength [$from_master getMTerms]] == [llength [$to_master getMTerms]]}]
+}
+
+# Sort the changed cells
+# A cell whose pins moved or changed shape has its nets routed again.
 set changed {}
+set counts [dict create added 0 removed 0 sized 0 swapped 0 moved 0]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells $name] ||
-      [dict get $cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $cells $name]} {
+    dict incr counts added
+    lappend changed $inst
+    continue
+  }
+  set before [dict get $cells $name]
+  if {$before eq $now} {
+    continue
+  }
+  if {[lrange $before 1 2] ne [lrange $now 1 2]} {
+    dict incr counts moved
     lappend changed $inst
   }
+  if {[lindex $before 0] ne [lindex $now 0]} {
+    if {[eco_same_pins [lindex $before 0] [lindex $now 0]]} {
+      dict incr counts swapped
+    } else {
+      dict incr counts sized
+      lappend changed $inst
+    }
+  }
 }
+set present {}
+foreach inst [$block getInsts] {
+  dict set present [$inst getName] 1
+}
+dict for {name fields} $cells {
+  if {![dict exists $present $name]} {
+    dict incr counts removed
+  }
+}
+eco_write_line $report [format "cells    added %d, removed %d, resized %d, threshold swapped %d, moved %d" \
+  {*}[dict values $counts]]
+
+# Find the nets with new pins and the nets of the changed cells
 set reroute {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && (![dict exists $connections [$net getName]] ||
@@ -132,20 +216,7 @@ foreach net [$block getNets] {
     dict set reroute $net 1
   }
 }
-puts "ECO cells new, moved or resized: [llength $changed]; nets with new pins: [dict size $reroute]"
-
-# Stop here for a trial of the repairs
-# The detailed route takes half an hour, so ECO_STOP_BEFORE_ROUTE writes the
-# repaired database unrouted and ends the run.
-if {[env_var_exists_and_non_empty ECO_STOP_BEFORE_ROUTE]} {
-  write_db $::env(RESULTS_DIR)/eco_unrouted.odb
-  puts "ECO stopped before routing: $::env(RESULTS_DIR)/eco_unrouted.odb"
-  exit
-}
-
-# Add the nets of the changed cells
-# Their pins moved or changed shape under wires that are otherwise kept.
-foreach inst $changed {
+foreach inst [lsort -unique $changed] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net != "NULL" && ![$net isSpecial]} {
@@ -153,6 +224,16 @@ foreach inst $changed {
     }
   }
 }
+
+# Stop here for a trial of the repairs
+# ECO_STOP_BEFORE_ROUTE writes the repaired database unrouted and ends the run.
+if {[env_var_exists_and_non_empty ECO_STOP_BEFORE_ROUTE]} {
+  write_db $::env(RESULTS_DIR)/eco_unrouted.odb
+  eco_write_line $report "result   stopped before the route, [dict size $reroute] nets to route"
+  puts "ECO stopped before routing: $::env(RESULTS_DIR)/eco_unrouted.odb"
+  exit
+}
+
 proc eco_take_up {nets} {
   set count 0
   foreach net $nets {
@@ -168,43 +249,132 @@ append_env_var access_args dbProcessNode -db_process_node 1
 append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$access_args]
+set route_log $::env(LOG_DIR)/eco_route.log
+set signal_nets [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
 
-# Take up the wires and route them again from their guides
-# In full mode every signal wire is taken up, in incremental mode only the
-# nets found above. Extraction in the same session dropped the router's
-# patches, so the base's parasitics are the ones read above (engine-11).
-# A repair that changed nothing keeps the routed wires as they are.
-if {[llength $changed] == 0 && [dict size $reroute] == 0} {
-  puts "ECO route: no cell or net changed, the routed wires are kept"
-  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-} else {
-  if {$::env(ECO_ROUTE) eq "full"} {
-    set reroute [$block getNets]
-  } else {
-    set reroute [dict keys $reroute]
+# Route once, and return the router's error or an empty string
+# The message code alone comes back to the script, so the router's log is
+# kept to name the pin.
+proc eco_route {attempt} {
+  set log $::route_log.$attempt
+  if {![catch {tee -file $log [list log_cmd detailed_route {*}$::route_args]} message]} {
+    eco_step "route $attempt"
+    return ""
   }
-  puts "ECO route $::env(ECO_ROUTE): [eco_take_up $reroute] of [llength [$block getNets]] nets taken up"
-  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  eco_step "route $attempt"
+  set in [open $log]
+  set text [read $in]
+  close $in
+  set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $text]]
+  set pins [lmap match $pins {lindex $match 1}]
+  if {[llength $pins]} {
+    return [list DRT-1231 $pins]
+  }
+  return [list other $message]
+}
 
-  # Route, and route every signal wire again if a kept pin still has no
-  # access point in its window
-  # The message code alone comes back to the script, so the router's log
-  # is kept to name the pin.
-  set route_log $::env(LOG_DIR)/eco_route.log
-  if {[catch {tee -file $route_log [list log_cmd detailed_route {*}$route_args]} message]} {
-    set log [open $route_log]
-    set text [read $log]
-    close $log
-    if {$::env(ECO_ROUTE) eq "full" || ![regexp {DRT-1231\] Pin (\S+) does not} $text -> pin]} {
-      error $message
+# Cells near a pin's cell, within a micron of its outline
+proc eco_neighbours {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $dbu}]
+  set y0 [expr {[$box yMin] - $dbu}]
+  set x1 [expr {[$box xMax] + $dbu}]
+  set y1 [expr {[$box yMax] + $dbu}]
+  set found {}
+  foreach other [[ord::get_db_block] getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 &&
+        [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
+      lappend found $other
     }
-    puts "ECO route incremental: pin $pin has no access point in its window (DRT-1231), every signal wire is routed again"
-    puts "ECO route full: [eco_take_up [$block getNets]] of [llength [$block getNets]] nets taken up"
+  }
+  return $found
+}
+
+# Describe a pin without access and what lies next to it
+proc eco_trace_pin {pin} {
+  set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [$::block findInst $name]
+  if {$inst == "NULL"} {
+    set inst [$::block findInst [string map {\\ {}} $name]]
+  }
+  if {$inst == "NULL"} {
+    error "ECO: DRT-1231 names $pin, whose cell is not in the database"
+  }
+  set neighbours [eco_neighbours $inst]
+  foreach other $neighbours {
+    set other_name [$other getName]
+    set state [expr {[dict exists $::cells $other_name] ?
+      ([dict get $::cells $other_name] eq [list [[$other getMaster] getName] {*}[$other getLocation]] ? "unchanged" : "changed") : "added"}]
+    set nets [lsort -unique [lmap iterm [$other getITerms] {
+      expr {[$iterm getNet] == "NULL" || [[$iterm getNet] isSpecial] ? [continue] : [[$iterm getNet] getName]}}]]
+    set kept [llength [lmap net_name $nets {
+      expr {[[$::block findNet $net_name] getWire] == "NULL" ? [continue] : 1}}]]
+    puts [format "ECO pin %s: neighbour %s (%s) %s, %d nets, %d with kept wires" $pin $other_name \
+      [[$other getMaster] getName] $state [llength $nets] $kept]
+  }
+  return $neighbours
+}
+
+# Take up the changed nets and route them from their guides
+if {$::env(ECO_ROUTE) eq "full"} {
+  set reroute $signal_nets
+} else {
+  set reroute [dict keys $reroute]
+}
+if {![llength $reroute]} {
+  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  eco_write_line $report "route    no cell or net changed, every wire kept"
+  set outcome "repaired, every wire kept"
+} else {
+  set taken [eco_take_up $reroute]
+  eco_write_line $report "route    $taken of [llength $signal_nets] nets taken up ($::env(ECO_ROUTE))"
+  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  eco_step "global route"
+  set failure [eco_route 1]
+  set outcome "repaired, [expr {$::env(ECO_ROUTE) eq "full" ? "every wire" : "changed nets"}] routed again"
+
+  # Free the pins without access and route once more
+  # The pins' own nets and every net of the cells around them are taken up,
+  # since a kept wire or a new neighbour can cover the pin's access points.
+  if {[lindex $failure 0] eq "DRT-1231" && $::env(ECO_ROUTE) ne "full"} {
+    set pins [lindex $failure 1]
+    eco_write_line $report "route    DRT-1231 on [join $pins {, }]"
+    set nets {}
+    foreach pin $pins {
+      foreach inst [eco_trace_pin $pin] {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial]} {
+            dict set nets [$iterm getNet] 1
+          }
+        }
+      }
+    }
+    set taken [eco_take_up [dict keys $nets]]
+    eco_write_line $report "route    $taken more nets taken up around the pins"
     log_cmd pin_access {*}$access_args
-    log_cmd detailed_route {*}$route_args
+    set failure [eco_route 2]
+    set outcome "repaired, changed nets and nets around [join $pins {, }] routed again"
+  }
+
+  # Route every signal wire again as the last resort
+  if {[llength $failure] && $::env(ECO_ROUTE) ne "full"} {
+    eco_write_line $report "route    failed: [lindex $failure 0] [lindex $failure 1]"
+    puts "ECO route incremental failed ([lindex $failure 0] [lindex $failure 1]), every signal wire is routed again"
+    set outcome "repaired, every wire routed again after [lindex $failure 0]"
+    set taken [eco_take_up $signal_nets]
+    eco_write_line $report "route    $taken of [llength $signal_nets] nets taken up (full)"
+    log_cmd pin_access {*}$access_args
+    set failure [eco_route 3]
+  }
+  if {[llength $failure]} {
+    eco_write_line $report "result   route failed: [lindex $failure 0] [lindex $failure 1]"
+    error "ECO route failed: [lindex $failure 1]"
   }
 }
 if {![design_is_routed]} {
+  eco_write_line $report "result   unrouted nets left"
   error "ECO left unrouted nets"
 }
 
@@ -214,8 +384,11 @@ global_connect
 
 # Hand over as the fill stage of the variant
 # The constraints are the base's, unchanged. The final report extracts the
-# new wires and reports the timing.
+# new wires, and eco_check.tcl measures them.
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 foreach stage {6_1_fill 6_final} {
-  file copy -force $::env(RESULTS_DIR)/../base/6_final.sdc $::env(RESULTS_DIR)/$stage.sdc
+  file copy -force $base_dir/6_final.sdc $::env(RESULTS_DIR)/$stage.sdc
 }
+eco_step write
+eco_write_line $report "result   $outcome"
+eco_write_line $report [format "step     %-17s %6d s" total [expr {[clock seconds] - $started}]]
