@@ -77,13 +77,15 @@ engine-final: engine-route
 # slower than the typical corner's limit, which then holds with margin, and
 # port registers are brought within 35 ps of the mean against the 45.45 ps
 # limit. The hold margin of the engine is its flow's, for its views at the
-# top. The engine takes up every signal wire, as in engine-11, whose
-# incremental route stopped on two pins without access points.
+# top. Only the nets that the ECO changed are routed again. A pin that the
+# router then finds without access points (DRT-1231, as in eco-inc-01) gets
+# its cell's neighbours' nets taken up for one more try, and every signal
+# wire is routed again only when that fails too.
 # ECO_TEST_TIGHTEN_PS is emptied, so that only a test outside make can
 # tighten the ECO's setup and hold limits.
 ECO_SETTINGS = ECO_CLOCK_SLEW_PS=55 ECO_PORT_SKEW_PS=35 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
   ECO_SETUP_MARGIN=10 ECO_TEST_TIGHTEN_PS=
-ENGINE_ECO_SETTINGS = $(ECO_SETTINGS) ECO_HOLD_MARGIN=15 ECO_ROUTE=full
+ENGINE_ECO_SETTINGS = $(ECO_SETTINGS) ECO_HOLD_MARGIN=15 ECO_ROUTE=incremental
 ENGINE_ECO_REPORT = $(ENGINE_BACKEND_WORK)/reports/asap7/btc_engine/eco/eco.rpt
 ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_figures.tcl flow/scripts/eco_check.tcl \
   flow/scripts/clock_tree_tune.tcl

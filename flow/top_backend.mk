@@ -103,15 +103,15 @@ top-final: top-route $(TOP_ENGINE_READY)
 	  --approved $(BUILD)/lib/approved_cells.txt --withdrawn $(BUILD)/lib/withdrawn_cells.txt
 
 # Timing ECO on the routed database, as the flow variant eco
-# The top takes up every signal wire too. Its incremental route took up 39%
-# of the nets, needed as long for its first pass as the full route and
-# stopped in its third on a pin without access points (top-11).
+# The top routes only the changed nets again too, with the same retry and
+# last resort as the engine. top-11's incremental route took up 39% of the
+# nets and stopped in its third pass on a pin without access points.
 # The typical views serve the clock slew, which sign-off judges at the
 # typical corner. The memory has one view for every corner.
 TOP_TYPICAL_LIBS = $(sort $(wildcard $(BUILD)/lib/*_TT_nldm_*.lib.gz)) $(KIT)/lib/NLDM/fakeram7_256x256.lib \
   $(TOP_ENGINE_VIEWS)/btc_engine_typical.lib
 TOP_TYPICAL = "TYPICAL_LIB_FILES=$(TOP_TYPICAL_LIBS)"
-TOP_ECO_SETTINGS = $(ECO_SETTINGS) ECO_HOLD_MARGIN=10 ECO_ROUTE=full $(TOP_TYPICAL)
+TOP_ECO_SETTINGS = $(ECO_SETTINGS) ECO_HOLD_MARGIN=10 ECO_ROUTE=incremental $(TOP_TYPICAL)
 TOP_ECO_REPORT = $(TOP_BACKEND_WORK)/reports/asap7/btc_top/eco/eco.rpt
 
 # The ECO closes the pins that the comparison of the views lists.

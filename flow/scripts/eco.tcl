@@ -56,7 +56,10 @@ if {[eco_all_met $base_figures]} {
   exit
 }
 
-# Note each cell's master and place, and each net's pins
+# Take out the fill cells
+remove_fillers
+
+# Note each cell's master and place, each net's pins and each wire
 set cells {}
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -68,6 +71,23 @@ set connections {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set connections [$net getName] [eco_pins $net]
+  }
+}
+proc eco_wire_print {net} {
+  set wire [$net getWire]
+  if {$wire == "NULL"} {
+    return ""
+  }
+  set print {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend print [$wire getOpcode $index] [$wire getData $index]
+  }
+  return [join $print ,]
+}
+set wire_prints {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set wire_prints [$net getName] [eco_wire_print $net]
   }
 }
 
@@ -84,7 +104,6 @@ foreach net [$block getNets] {
 puts "ECO protected port paths: $protected_cells cells, $protected_nets nets"
 
 # Open the routing for changes
-remove_fillers
 source_step_tcl PRE GLOBAL_ROUTE
 log_cmd global_route -start_incremental
 
@@ -101,28 +120,46 @@ foreach {counter prefix} {::btc_clock_splits clkbuf_split_ ::btc_port_leaves clk
 set setup_margin [expr {$::env(ECO_SETUP_MARGIN) + $tightening}]
 set hold_margin [expr {$::env(ECO_HOLD_MARGIN) + $tightening}]
 
-# Upsize clock cells with slow edges
-# The clock tree's own cells are left alone by repair_design, and the
-# typical-corner clock slew limit binds after routing (engine-10).
-btc_repair_clock_slew $::env(ECO_CLOCK_SLEW_PS)
+# Size and swap in place
+# Clock cells are upsized where a register's clock edge at the slow corner is
+# slower than ECO_CLOCK_SLEW_PS, which keeps the typical corner's limit with
+# margin, and a clock net is split only where the largest size is not enough.
+# Setup repair may only resize cells and swap their threshold here. Each
+# repair runs only for a figure that the base misses.
+if {![eco_met $base_figures clock_slew_ps]} {
+  btc_repair_clock_slew $::env(ECO_CLOCK_SLEW_PS)
+}
+if {![eco_met $base_figures port_skew_ps]} {
+  btc_trim_port_chains core_clk slow $::env(ECO_PORT_SKEW_PS)
+}
+if {![eco_met $base_figures setup_ps]} {
+  log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering \
+    -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+}
+eco_step sizing
+set sized_figures [eco_measure $tightening]
+eco_write_rows $report sizing $sized_figures
 
-# Take buffers out of the delay chains above late port registers
-# The engine's tree stage closes its port skew and protects the port paths,
-# so both steps leave them alone there.
-btc_trim_port_chains core_clk slow $::env(ECO_PORT_SKEW_PS)
-
-# Delay the port registers clocked early
-# The procedure refuses a tree with over 100 early registers before it
-# changes anything, and the ECO then goes on without it.
-if {[catch {btc_balance_port_registers core_clk slow $::env(ECO_PORT_SKEW_PS) BUFx2_ASAP7_75t_L} message]} {
-  puts "ECO port registers left as they are: $message"
+# Add cells where sizing fell short
+# The port registers' delay buffers, slew buffers, setup buffers and hold
+# buffers are placed in free sites below.
+if {![eco_met $sized_figures port_skew_ps]} {
+  if {[catch {btc_balance_port_registers core_clk slow $::env(ECO_PORT_SKEW_PS) BUFx2_ASAP7_75t_L} message]} {
+    puts "ECO port registers left as they are: $message"
+  }
+}
+if {![eco_met $sized_figures slew_pins] || ![eco_met $sized_figures capacitance_pins]} {
+  log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+}
+if {![eco_met $sized_figures setup_ps]} {
+  log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
 
-# Repair slew, capacitance, setup and hold
-log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
-eco_step repair
+# Repair hold after the setup buffers, which can take hold margin
+if {[worst_slack -min] < $tightening} {
+  log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+}
+eco_step buffering
 set repaired_figures [eco_measure $tightening]
 eco_write_rows $report repair $repaired_figures
 
@@ -137,9 +174,16 @@ foreach inst [$block getInsts] {
     lappend unchanged $inst
   }
 }
-log_cmd detailed_placement
+set placed [expr {![catch {log_cmd detailed_placement} message]}]
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
+}
+
+# Legalize with the neighbours free if the free sites ran out
+# Cells that then move have their nets routed again below.
+if {!$placed} {
+  eco_write_line $report "place    legalization of the changed cells alone failed ($message), neighbours free"
+  log_cmd detailed_placement
 }
 check_placement -verbose
 eco_step placement
@@ -234,9 +278,11 @@ if {[env_var_exists_and_non_empty ECO_STOP_BEFORE_ROUTE]} {
   exit
 }
 
+set taken_nets {}
 proc eco_take_up {nets} {
   set count 0
   foreach net $nets {
+    dict set ::taken_nets [$net getName] 1
     if {![$net isSpecial] && [$net getWire] != "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr count
@@ -257,16 +303,21 @@ set signal_nets [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] 
 # kept to name the pin.
 proc eco_route {attempt} {
   set log $::route_log.$attempt
-  if {![catch {tee -file $log [list log_cmd detailed_route {*}$::route_args]} message]} {
-    eco_step "route $attempt"
-    return ""
-  }
+  set failed [catch {tee -file $log [list log_cmd detailed_route {*}$::route_args]} message]
   eco_step "route $attempt"
   set in [open $log]
   set text [read $in]
   close $in
-  set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $text]]
-  set pins [lmap match $pins {lindex $match 1}]
+  set passes [regexp -all {Start \d+\S* optimization iteration} $text]
+  eco_write_line $::report "route    attempt $attempt: $passes passes[expr {$failed ? ", stopped: $message" : ""}]"
+  if {!$failed} {
+    return ""
+  }
+  set pins {}
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  set pins [lsort -unique $pins]
   if {[llength $pins]} {
     return [list DRT-1231 $pins]
   }
@@ -329,7 +380,8 @@ if {![llength $reroute]} {
   set outcome "repaired, every wire kept"
 } else {
   set taken [eco_take_up $reroute]
-  eco_write_line $report "route    $taken of [llength $signal_nets] nets taken up ($::env(ECO_ROUTE))"
+  eco_write_line $report "route    [llength $reroute] of [llength $signal_nets] nets to route ($::env(ECO_ROUTE)),\
+ $taken wires taken up here and the rest lost in the repair or new"
   log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
   eco_step "global route"
   set failure [eco_route 1]
@@ -360,8 +412,8 @@ if {![llength $reroute]} {
 
   # Route every signal wire again as the last resort
   if {[llength $failure] && $::env(ECO_ROUTE) ne "full"} {
-    eco_write_line $report "route    failed: [lindex $failure 0] [lindex $failure 1]"
-    puts "ECO route incremental failed ([lindex $failure 0] [lindex $failure 1]), every signal wire is routed again"
+    eco_write_line $report "route    failed on [lindex $failure 0]: [join [lindex $failure 1] {, }]"
+    puts "ECO route incremental failed, every signal wire is routed again"
     set outcome "repaired, every wire routed again after [lindex $failure 0]"
     set taken [eco_take_up $signal_nets]
     eco_write_line $report "route    $taken of [llength $signal_nets] nets taken up (full)"
@@ -369,10 +421,27 @@ if {![llength $reroute]} {
     set failure [eco_route 3]
   }
   if {[llength $failure]} {
-    eco_write_line $report "result   route failed: [lindex $failure 0] [lindex $failure 1]"
+    eco_write_line $report "result   route failed on [lindex $failure 0]: [join [lindex $failure 1] {, }]"
     error "ECO route failed: [lindex $failure 1]"
   }
 }
+
+# Count the kept wires that the router changed
+# The router may take up a kept wire to clear a violation near a new cell.
+set kept 0
+set rerouted 0
+dict for {name print} $wire_prints {
+  set net [$block findNet $name]
+  if {$print eq "" || $net == "NULL" || [dict exists $taken_nets $name]} {
+    continue
+  }
+  if {[eco_wire_print $net] eq $print} {
+    incr kept
+  } else {
+    incr rerouted
+  }
+}
+eco_write_line $report "route    $kept wires kept as they were, $rerouted more changed by the router"
 if {![design_is_routed]} {
   eco_write_line $report "result   unrouted nets left"
   error "ECO left unrouted nets"
