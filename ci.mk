@@ -2,7 +2,7 @@
 
 .PHONY: ci ci-tests ci-function ci-flow model-test siso-test ownchecks-selftest rtl-structure \
         signoff-function-engine signoff-function-top signoff-early-engine signoff-early-top shift-selftest \
-        port-paths-selftest
+        port-paths-selftest eco-selftest
 
 SIGNOFF_CORES ?= 4
 
@@ -20,7 +20,8 @@ ci:
 	  ci-tests signoff-function-engine signoff-function-top ci-flow
 	@echo "ci: PASS"
 
-ci-tests: model-test siso-test ownchecks-selftest check-cells-selftest rtl-structure schedule-test port-paths-selftest
+ci-tests: model-test siso-test ownchecks-selftest check-cells-selftest rtl-structure schedule-test port-paths-selftest \
+  eco-selftest
 
 ci-function: signoff-function-engine signoff-function-top
 
@@ -29,6 +30,10 @@ ci-flow: engine-ci signoff-early-engine signoff-early-top shift-selftest
 # Port skew and port path checks on their bad cases
 port-paths-selftest:
 	PORT_PATHS_WORK=$(BUILD)/port_paths/selftests bash tests/port_paths/run_selftests.sh
+
+# ECO figures on their bad cases
+eco-selftest:
+	ECO_WORK=$(BUILD)/eco/selftests bash tests/eco/run_selftests.sh
 
 # Shift constraints on their bad cases
 shift-selftest: engine-place

@@ -82,6 +82,9 @@ proc eco_measure {{tightening 0.0}} {
   lappend rows [list port_skew_ps $worst $limit [expr {$worst <= $limit}] $where]
 
   # Find the slowest clock edge at the typical corner
+  if {"typical" ni $::env(CORNERS)} {
+    error "ECO: no typical corner in this session, so the clock slew can't be measured"
+  }
   set worst 0.0
   set where ""
   foreach pin [all_registers -clock_pins] {
