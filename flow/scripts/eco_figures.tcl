@@ -50,25 +50,37 @@ proc eco_measure {{tightening 0.0}} {
   lappend rows [list capacitance_pins $loads 0 [expr {$loads == 0}] "over Liberty or SDC limit"]
 
   # Find the port register farthest from the mean
+  # One measurement of the tree gives every register's midpoint arrival and
+  # the mean at every corner, as sign-off takes them.
   set worst 0.0
   set limit ""
-  set where "no port register"
+  set where ""
   foreach clock [all_clocks] {
     if {[get_property $clock is_virtual]} {
       continue
     }
     set name [get_full_name $clock]
+    lassign [::clock_arrival::measure $name] clock_name latencies means
+    set pins [btc_port_register_clock_pins $name]
+    if {![dict size $means] || ![llength $pins]} {
+      continue
+    }
     set bar [expr {max($::eco_port_skew_share * [get_property $clock period], $::eco_port_skew_least)}]
-    foreach corner $::env(CORNERS) {
-      if {[catch {btc_port_skew $name $corner} result]} {
-        if {[string match "no port register*" $result]} {
-          continue
+    dict for {corner mean} $means {
+      set offset 0.0
+      set register ""
+      foreach pin $pins {
+        if {![dict exists $latencies $pin $corner]} {
+          error "ECO: no arrival of $name at [get_full_name $pin] at the $corner corner"
         }
-        error $result
+        set time [sta::time_sta_ui [expr {[dict get $latencies $pin $corner] - $mean}]]
+        if {$register eq "" || abs($time) > abs($offset)} {
+          set offset $time
+          set register [get_full_name $pin]
+        }
       }
-      lassign $result offset register count mean
       puts [format "ECO port skew %s %s: %.1f ps at %s, %d port registers, limit %.2f ps" \
-        $name $corner $offset $register $count $bar]
+        $name $corner $offset $register [llength $pins] $bar]
       if {$limit eq "" || abs($offset) - $bar > $worst - $limit} {
         set worst [expr {abs($offset)}]
         set limit $bar

@@ -124,7 +124,7 @@ with NumPy.
 | `make engine-tree-views`, `make engine-view-compare` | the early engine views from its tree that the top is built against, and the pin-by-pin comparison of the early and final views at SS and FF against `ENGINE_PIN_ALLOWANCE_PS` (15 ps) |
 | `make stage-table` | the start, end, threads and peak memory of every stage of the build (`build/stage_times.tsv`) |
 | `make top-cts top-grt top-route top-final` | the top's clock tree, route and GDS against the engine's views |
-| `make engine-eco`, `make top-eco` | the routed level's ECO (`flow/scripts/eco.tcl`): clock cells upsized for clock slew, buffers taken out of the delay chains above late port registers, slew, setup and hold repaired, every signal net routed again from its guides, and the result finished to GDS as the flow variant `eco` beside `base`; the hand-off views, sign-off and own checks read `eco` |
+| `make engine-eco`, `make top-eco` | the routed level's ECO (`flow/scripts/eco.tcl`) as the flow variant `eco` beside `base`, which the hand-off views, sign-off and own checks read. It first measures the routed base against sign-off's limits (setup and hold at every corner, slew and capacitance, port-register skew at every corner, clock slew at TT), and a base that meets them all is copied unchanged as the result. Otherwise it repairs only what the base misses, sizing and threshold swaps first and new cells in free sites after, routes only the nets that it changed, and routes every wire again only when that fails. `eco.rpt` in the variant's reports folder gives the figures before and after each step, the cells changed, the nets routed and the time of each step |
 | `make engine-signoff`, `make top-signoff` | the whole `signoff run` of one level |
 | `make own-checks` | the project's own checks on the routed levels (`doc/own_checks.rst`) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels and the own checks |
