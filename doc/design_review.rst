@@ -393,7 +393,7 @@ after it, gave the findings below.
      - serious
      - top-14 misses the ``ld_ready`` paths by 26.2 ps (ECO extraction) and
        16.2 ps flat, so the RTL change is required. It has not landed.
-     - top-14; open.
+     - top-14; top-15 (Y2).
    * - V5
      - The global-route estimate was about 45 ps pessimistic on setup
        against the routed top, with 49 ps of capture-clock latency as the
@@ -405,7 +405,7 @@ after it, gave the findings below.
        The early engine views now take the clock nets from the placement
        estimate (views-01). The repair after global route still reads the
        pessimistic clock, on the safe side.
-     - top-14, engine-14, views-01.
+     - top-14, engine-14, views-01; top-15 (Y4).
 
 Findings of the clean builds and the build schedule
 ---------------------------------------------------
@@ -438,8 +438,7 @@ X5.
        memory (``make stage-table``). The incremental ECO route gave no gain
        and stopped on DRT-1231 (eco-inc-01), so both ECOs still route every
        wire, and the expected time is about 6 h 25 min (schedule-01).
-     - Open: no clean build of the new schedule has run yet (views-01,
-       eco-inc-01).
+     - schedule-02 and the stage table of engine-15 and top-15.
    * - W2
      - top-14 put in 4,645 hold buffers at its tree and after global route,
        against 1,961 in top-12.
@@ -449,7 +448,7 @@ X5.
        The frame store's clock advance is 100 ps instead of 150, and the
        scan reorder prices hops between leaves by their skew: 2,319 buffers
        at the same stages from the same placement.
-     - hold-01; routed only in the next clean build.
+     - hold-01; top-15.
    * - W3
      - Read with the kit's Liberty, 220 of the engine's 244 ports had no
        timed path in shift mode, ``scan_in`` among them.
@@ -460,7 +459,7 @@ X5.
        engine port except ``clk`` is timed, and the flow's CI checks fail on
        an untimed port in shift (three bad cases).
      - The engine's shift timing on engine-14 (hold +5.9 ps at FF, scan
-       ports +16.0 ps); the top's in the next clean build.
+       ports +16.0 ps); the top's in top-15.
    * - W4
      - The hand-off SDC held at SS only.
      - moderate
@@ -477,7 +476,7 @@ X5.
        feed them are now fixed beside their pins before global placement,
        and late clusters get their own clock feed (5.63 um at most, tree
        stage within 17.8 ps of the mean on the pinned placement).
-     - top-14 fails the check; the next clean build.
+     - top-14 fails the check; top-15.
    * - X1
      - The engine's ECO closed the port-register skew by taking buffers out
        of delay chains, which a band on the early views could not allow.
@@ -486,14 +485,14 @@ X5.
        (30.6 ps at SS on engine-14's placement against 56.8 ps before), and
        the port paths are protected from every later repair and the ECO,
        with a check after global route and after the ECO.
-     - The engine's clock checks in the next clean build.
+     - The engine's clock checks in engine-15 (tree: 26.1 ps at SS).
    * - X2
      - The margin at the engine pins left out the top's own estimate error.
      - serious
      - The top's repairs before detailed route keep 15 ps plus the
        allowance at every engine pin and at every top register that
        captures an engine output.
-     - The top's hold at FF in the next clean build.
+     - The top's hold at FF in top-15.
    * - X3
      - Latency alone does not cover the pin arcs that the top times.
      - serious
@@ -501,15 +500,187 @@ X5.
        clock-to-output are compared at SS and FF (views-01: 26.2 ps and
        14.0 ps toward hold risk with the new early views from the
        global-route database).
-     - The per-pin comparison of the next clean build.
+     - The per-pin comparison of engine-15.
    * - X4
      - A band miss stopped the build before the final views.
      - serious
      - A pin outside the allowance is listed and does not stop the build.
-     - The record of the next clean build.
+     - The record of engine-15.
    * - X5
      - Five hours rested on steps never measured.
      - moderate
      - The expected schedule is written before the run; the lock is flock
        on an open file (its test kills a holder with ``kill -9``).
-     - Open: the stage table of the next clean build.
+     - The stage tables of schedule-02 and engine-15.
+
+Findings of top-14
+------------------
+
+The records of top-14, hold-01, views-01, eco-inc-01 and schedule-01, the
+load and configuration link RTL, the README and the pending list at d83156f
+and the top's layout picture gave the findings below. No flow was run for
+this review. The build that covers them is engine-15 with top-15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - Synthesis merged the four engine-end copies of the configuration
+       link into one set, which placement could only put at the mean of the
+       four engines' pins, 326 um from engine 0. top-14 missed setup by
+       49.6 ps on 22 of these endpoints, and its only slew violations were
+       on ``u_engine0``'s input nets.
+     - serious
+     - Each copy is kept by an attribute in the RTL, and a check after the
+       top's synthesis traces every engine's ``cfg_`` pins to flops of its
+       own copy (it fails on the merged netlist with 67 problems,
+       cfglink-01). The placement fixes each copy within 5.32 um of its
+       engine's pins.
+     - Setup and slew at the engine pins of top-15.
+   * - Y2
+     - The load link popped its shared FIFO on the far engine's
+       ``ld_ready``, which drove the 137-bit head's load enable in the same
+       cycle (-16.2 ps flat, -26.2 ps against the views in top-14).
+     - serious
+     - Each engine has its own set of four beat registers, written in turn
+       from the centre's send registers and read through a mux whose
+       one-hot select is a flop, with credit return to the centre.
+       ``ld_ready`` reaches only narrow control flops. A bench forces
+       engine ready pauses at every beat position, bit-exact. A pause
+       cannot be caused from the top's pins, because the engines lower
+       ``ld_ready`` only after a block's last beat and the link starts a
+       pass only with ``ld_ready`` high, so the pause bench runs in CI
+       beside the sign-off bench and not inside it.
+     - Flat timing in func and the top's mutants in top-15.
+   * - Y3
+     - top-14's ECO changed 98 cells, took up 44,661 of 44,746 nets (1 h 24
+       min) and read -49.6 ps after the new route against -29.6 ps after
+       its repair. A full reroute moves timing as much as the ECO repairs.
+     - serious
+     - The ECO first measures the routed base against the sign-off figures
+       and keeps it as the result when it meets them all. Where it runs, it
+       sizes and swaps threshold in place first, adds cells only in free
+       sites with the placed cells locked, and routes only the nets it
+       changed. The full reroute is the fallback and records its cause.
+     - The ECO records of engine-15 and top-15.
+   * - Y4
+     - The global-route estimate gives the clock nets 35 to 65% more
+       capacitance than extraction, so repair after global route chases
+       about 47 ps of setup that is not there (``u_engine0/cfg_data[5]``:
+       -175.1 ps estimated, -36.3 ps extracted).
+     - moderate
+     - Not yet as asked. No routed top existed on the machine to fit the
+       clock nets' values per layer, so the top's global-route stage takes
+       the clock nets from the placement estimate, which gave 3,603 fF
+       against 3,390 fF extracted and 4,281 fF from the global-route
+       estimate on engine-14 (estimate-01). The table and the fit per layer
+       wait for the routed top-15 (``make clock-rc-table``). The engine
+       keeps its estimate.
+     - The estimate against extraction table of top-15.
+   * - Y5
+     - Sign-off counted ``u_frame_store.demap_rdata[233]`` among the top's
+       port registers, 61.6 ps after their mean on a leaf of its own, and
+       why it counted was not traced.
+     - moderate
+     - Sign-off counts the first and last flop of each of the top's scan
+       chains among the port registers, because it times ``scan_in`` and
+       ``scan_out`` in func. The scan reorder after the tree picks each
+       chain's last flop anew, and top-14's chain ended on that frame-store
+       register, behind a clock gate and alone on its leaf. The top's tree
+       now counts the chain ends as port registers and ends each chain on a
+       flop within 25 ps of the mean (a dev tree of d83156f: a chain end
+       moved from 177.6 ps to 2.1 ps, port skew 10.4 ps at SS).
+     - The port-register skew of top-15.
+
+Review of the load link change
+------------------------------
+
+The load link's change was reviewed before it was merged, with only the
+requirements, the specification's section "Load links" and the change. The
+review simulated the link alone with a demapper and an engine model (random
+resets, random pauses at every beat position) and ran bounded and inductive
+proofs of a copy. It found no failing case in the order, the data, the
+credits, the resets or the level switch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Nothing placed the far register sets beside their engines, so the
+       placer could leave a set near the demapper and ``ld_ready`` and the
+       mux output would cross the strip again.
+     - serious
+     - The placement fixes every register of a set within 30 um of its
+       engine's ``ld_`` pins or stops with an error (beats within 27.8 um,
+       loadplace-01).
+     - loadplace-01; setup into the engine pins in top-15.
+   * - L2
+     - The send strobe crosses the long wire into the beats' write enables.
+     - moderate
+     - No change. The enable of each entry reaches one clock gate, not 136
+       flops, and the path had +207.4 ps at placement (loadplace-01).
+       Writing every cycle, as proposed, would keep one entry's clock
+       running at all times.
+     - Setup of the send paths in top-15.
+   * - L3
+     - The diff under review formed ``ld_valid`` from the next count, the
+       file from the old one.
+     - moderate
+     - The landed file is the one that the proof, the cone check and the
+       benches run on in CI.
+     - CI.
+   * - L4
+     - The seven quiet cycles before a pass are more than the engine needs.
+     - minor
+     - Kept, with the reason in the specification. They cost seven cycles
+       a pass, and the workload run stays at 1,164.5 cycles a frame.
+     - Top bench workload run.
+   * - L5
+     - ``DEPTH`` is a parameter, but the counts are 3 bits and the credit
+       loop is four cycles, so another depth breaks the link or its rate.
+     - minor
+     - The specification states that the depth is 4 and why.
+     - None.
+   * - L6
+     - ``can_send`` is high during reset, and a take without a credit would
+       wrap the count.
+     - minor
+     - The demapper is reset with the link and takes only on ``can_send``,
+       which the specification now states. The proof assumes it.
+     - The link proof.
+   * - L7
+     - The beat outputs are undefined from reset until the first beat.
+     - minor
+     - The specification says they are undefined while ``ld_valid`` is low.
+     - Gate-level bench runs from random starts.
+   * - L8
+     - The section left out ``ready_seen``, the centre registers and the
+       send contract, and gave the wrong moment for ``can_send``.
+     - minor
+     - Corrected in the specification.
+     - None.
+   * - L9
+     - The two links grow to about 2,250 flops, 7% more top logic area.
+     - minor
+     - Counted in the placement of loadplace-01 (channel density 27.8 to
+       31.2% over the pins).
+     - top-15 utilization.
+   * - L10
+     - The sets' scan flops sit at four places along the strip, and
+       ``ld_ready`` reaches ``ready_seen`` through few gates.
+     - minor
+     - Scan chains are stitched by location and reordered by clock leaf,
+       and hold repair covers the short paths.
+     - Scan shift and hold in top-15.
