@@ -12,21 +12,20 @@ framer. Tables and code selection are programmed over AHB-Lite.
 
 ![Routed btc_engine](runs/engine-routed.png)
 
-The design is **not signed off**. The RTL is frozen at commit 4d87f8b
-(engine RTL from 59eabc1), apart from a synthesis attribute that keeps the
-configuration link's engine copies (commit ea78702, for top-14's setup
-miss): later RTL changes need a reason from a report, a review or a failing
-test. The last clean-checkout `make signoff` (commit
-1096391, its top's global route from f440e73, resumed once with no input
-changed) gives **SIGNOFF PASS** at the engine with every own check
-(runs/engine-14.rst) and **SIGNOFF FAIL** at the top (runs/top-14.rst):
-setup misses by 49.6 ps on the configuration link into engine 0, one pin is
-over the slew limit, one port register is 61.6 ps from the mean, and flat
-timing misses by 16.2 ps on the load link, whose RTL change is now required.
-Hold, clock slew, DRC, LVS and IR drop pass. The build schedule of the plan
-(the top built against early engine views, one detailed route at a time) is
-in the make files but has not yet run as a whole. Open items stand in
-`signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 5621a61
+(engine RTL from 59eabc1). It holds two changes since top-14, each with
+top-14's report as its reason: a register set for each engine at the far
+end of the load links, so that `ld_ready` no longer drives a wide load
+enable (flat setup -16.2 ps), and the configuration link's four engine
+copies kept through synthesis (setup -49.6 ps into engine 0). The last
+finished `make signoff` (commit 1096391, its top's global route from
+f440e73) gives **SIGNOFF PASS** at the engine with every own check
+(runs/engine-14.rst) and **SIGNOFF FAIL** at the top (runs/top-14.rst).
+The build that decides the top on the new RTL and flow, engine-15 with
+top-15, began from an empty build folder at d83156f for the engine and
+takes the top from commit 362ba7e on. Its engine tree took 2 h 54 min, and
+it had not reached the top's route when these figures were written
+(runs/schedule-02.rst). Open items stand in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -82,34 +81,30 @@ The top bench's runs and checks are listed in `tests/top/notes.rst`.
 
 ## Known weaknesses
 
-- No clean build of the new build schedule has run: the top's back end
-  against early engine views with the 15 ps pin allowance, the engine's tree
-  closing the port-register skew, the protected port paths, the route lock
-  and the stage table are tested only in parts (runs/views-01.rst,
-  runs/hold-01.rst) and by their own cases. The expected time is about
-  6 h 25 min against the plan's 5 hours (runs/schedule-01.rst).
-- The incremental ECO route stopped on DRT-1231 and was no faster than a
-  full route (runs/eco-inc-01.rst), so both levels route every wire again
-  after an ECO. The full-route fallback has not run to its end, and the
-  cause of DRT-1231 is open.
-- The load link's RTL change is required by top-14 and is not in the design.
-  A trial with four far-end beat registers passed the bench bit-exact, also
-  with engine stalls at every beat position, but no sign-off bench run stalls
-  a load, so one sign-off mutant of the link survives (29 of 30).
-- In top-14 synthesis merged the configuration link's engine-side
-  registers into one set that drives all four engines, so the placement
-  could put them only at the mean of the engines' pins (325.7 um from engine
-  0's). The RTL now marks the four copies `keep`, the top's synthesis keeps
-  them, 16 flops each, and the placement fixes each copy within 5.3 um of
-  its own engine's pins (run cfglink-01, through pin placement only). The
-  kept copies have not been through global placement or routing, so their
-  effect on the setup miss is unmeasured. The decision links' registers
-  stand within 9.3 um of their engine pins.
-- The top's port registers are now fixed at their pins and fed by their own
-  clock branches; this has been run only through the tree stage of a dev
-  build, where setup after repair read -114.6 ps against -83.1 ps.
-- The global-route estimate overstates the clock nets' capacitance, so setup
-  repair after global route stays about 47 ps pessimistic at the top.
+- No build has yet signed off the top. The deciding build (engine-15 and
+  top-15) is expected to take 7 h 40 min to 8 h 40 min against the plan's 5
+  hours, because the engine's tree stage took 2 h 54 min on 8 threads to
+  close the port-register skew in a third balancing pass (26.1 ps against a
+  30.45 ps target). That pass also left two clock buffers without loads,
+  which stopped the early views once (fixed in e1a6cdd).
+- The ECO now keeps the routed base when it meets every sign-off figure and
+  otherwise routes only the nets that it changed, with a retry that frees
+  the pins of a DRT-1231 and a full reroute as the last resort. It has run
+  only on its own cases and on a small example design, not yet on a routed
+  database of this design, and the cause of DRT-1231 is not yet traced.
+- The sign-off bench cannot make an engine pause a load, because an engine
+  lowers `ld_ready` only after a block's last beat and the link starts a
+  pass only with `ld_ready` high. The pauses are forced at the engine ports
+  by a bench that runs in CI beside the sign-off bench
+  (`tests/top/run_load_pause.sh`), so sign-off mutants in the link's pause
+  logic can survive there.
+- The top's clock nets are estimated after global route from placement, as
+  an interim for the per-layer values that a routed top is needed to fit
+  (runs/estimate-01.rst). The table of estimate against extraction waits
+  for the routed top-15.
+- The top's port registers fixed at their pins read -114.6 ps against
+  -83.1 ps at a dev build's tree stage. Where those paths go after global
+  route and after the route has not been read yet.
 - The hand-off files of the top have been built only from its clock-tree
   database; the per-corner hand-off SDC has been compared on engine-14 and
   on the top's tree database only.
