@@ -119,3 +119,7 @@ eco-inc-01,2026-12-23,btc_engine,incremental ECO route on engine-14's base (stop
 hold-01,2026-12-23,btc_top,tree and global route with a 100 ps frame-store advance and skew-priced scan hops (dev),-138.0,-857.4,,0,,,,,31a739a
 cfglink-01,2026-12-24,btc_top,synthesis and pin placement with kept configuration copies (dev),,,,,,,,35440,ea78702
 loadplace-01,2026-12-24,btc_top,detailed placement with the load-link sets fixed at their engines (dev; placed-engine views),-11.48,-12.36,,,,,,,d217ab4
+engine-15,2026-12-24,btc_engine,clock tree (third balancing pass; port skew 26.1 ps at SS),5.2,0.0,15.0,,,,,,d83156f
+engine-15,2026-12-24,btc_engine,detailed route (1 h 44 min on 12 threads),,,,,0,,,,d83156f
+top-15,2026-12-24,btc_top,synthesis,,,,,,,,37582,fa38706
+top-15,2026-12-24,btc_top,clock tree with repair (flow estimate),-127.3,-2924.3,9.26,,,,,,362ba7e
