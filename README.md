@@ -25,7 +25,7 @@ The build that decides the top on the new RTL and flow, engine-15 with
 top-15, began from an empty build folder at d83156f for the engine and
 takes the top from commit 362ba7e on. Its engine tree took 2 h 54 min, and
 it had not reached the top's route when these figures were written
-(runs/schedule-02.rst). Open items stand in `signoff/pending`.
+(runs/schedule-02.rst, runs/build-15.rst). Open items stand in `signoff/pending`.
 
 ## Targets and measured results
 
