@@ -277,93 +277,143 @@ proc btc_remove_unloaded_scan_buffers {net} {
   }
 }
 
-# End each top chain on a flop clocked near the mean
-# The reorder ends a chain with the last leaf group that its walk reaches,
-# often a stray flop alone on a leaf. A last flop further than the limit
-# (ps) from the mean is followed by a flop moved from inside a leaf group,
-# within a tenth of the limit, so that the walk gains one leaf change only.
-proc btc_end_scan_chains {clock corner limit} {
+# Nearest flop to a point inside a leaf group, clocked within a tenth of the limit
+# Moving such a flop leaves its neighbours on one leaf, so the chain gains
+# leaf changes only where the flop is put. Returns its index or "".
+proc btc_scan_candidate {flops point clock corner mean limit} {
+  set candidates {}
+  for {set index 1} {$index < [llength $flops] - 2} {incr index} {
+    set inst [lindex $flops $index]
+    set leaf [[$inst findITerm CLK] getNet]
+    if {[[[lindex $flops [expr {$index - 1}]] findITerm CLK] getNet] != $leaf ||
+        [[[lindex $flops [expr {$index + 1}]] findITerm CLK] getNet] != $leaf ||
+        [string match $::env(SCAN_SYNC_FIRST_STAGE) [$inst getName]]} {
+      continue
+    }
+    lappend candidates [list [btc_distance [btc_inst_point $inst] $point] $index]
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set index [lindex $candidate 1]
+    set pin [get_pins "[[lindex $flops $index] getName]/CLK"]
+    if {abs([btc_clock_arrival $pin $clock $corner] - $mean) <= 0.1 * $limit} {
+      return $index
+    }
+  }
+  return ""
+}
+
+# Take a flop out of its chain and join its neighbours
+# Returns the nets that fed its scan input and its successor's.
+proc btc_take_scan_flop {flops index} {
+  set moved [lindex $flops $index]
+  set after [[lindex $flops [expr {$index + 1}]] findITerm SI]
+  set old_nets [list [$after getNet] [[$moved findITerm SI] getNet]]
+  $after disconnect
+  $after connect [[[lindex $flops [expr {$index - 1}]] findITerm QN] getNet]
+  [$moved findITerm SI] disconnect
+  return $old_nets
+}
+
+proc btc_clock_offset {inst clock corner mean} {
+  return [expr {[btc_clock_arrival [get_pins "[$inst getName]/CLK"] $clock $corner] - $mean}]
+}
+
+# Start and end each top chain on a flop clocked near the mean
+# Sign-off times scan_in and scan_out in the functional mode and counts the
+# first and last flop of each chain among the port registers. The reorder
+# ends a chain with the last leaf group that its walk reaches, often a stray
+# flop alone on a leaf, and keeps the first flop of the stitch, which the
+# port register placement may have fixed far from scan_in. A last flop
+# further than the limit (ps) from the mean gets a flop near the mean after
+# it, and a first flop out of the limit or further than the reach (um) from
+# scan_in gets the nearest flop near the mean before it, if that one stands
+# nearer the pin or the first flop is out of the limit.
+proc btc_end_scan_chains {clock corner limit reach} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set mean [mean_clock_arrival $clock $corner]
   set source [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
-  set seen [dict create]
   foreach chain [dict get $::env(SCAN_CHAINS) $source] {
+    set seen [dict create]
     set flops [btc_trace_scan_chain $block $chain seen]
     set last [lindex $flops end]
-    set offset [expr {[btc_clock_arrival [get_pins "[$last getName]/CLK"] $clock $corner] - $mean}]
+    set offset [btc_clock_offset $last $clock $corner $mean]
     if {abs($offset) <= $limit} {
       puts [format "Scan chain %s ends on %s, %.1f ps from the mean" $chain [$last getName] $offset]
-      continue
-    }
-
-    # Pick the nearest flop inside a group within a tenth of the limit
-    lassign [btc_inst_point $last] last_x last_y
-    set candidates {}
-    for {set index 1} {$index < [llength $flops] - 2} {incr index} {
-      set inst [lindex $flops $index]
-      set leaf [[$inst findITerm CLK] getNet]
-      if {[[[lindex $flops [expr {$index - 1}]] findITerm CLK] getNet] != $leaf ||
-          [[[lindex $flops [expr {$index + 1}]] findITerm CLK] getNet] != $leaf ||
-          [string match $::env(SCAN_SYNC_FIRST_STAGE) [$inst getName]]} {
-        continue
-      }
-      lappend candidates [list [btc_distance [btc_inst_point $inst] [list $last_x $last_y]] $index]
-    }
-    set chosen ""
-    foreach candidate [lsort -integer -index 0 $candidates] {
-      set index [lindex $candidate 1]
-      set inst [lindex $flops $index]
-      set chosen_offset [expr {[btc_clock_arrival [get_pins "[$inst getName]/CLK"] $clock $corner] - $mean}]
-      if {abs($chosen_offset) <= 0.1 * $limit} {
-        set chosen $index
-        break
-      }
-    }
-    if {$chosen eq ""} {
+    } elseif {[set index [btc_scan_candidate $flops [btc_inst_point $last] $clock $corner $mean $limit]] eq ""} {
       puts [format "Scan chain %s ends on %s, %.1f ps from the mean, and no flop near the mean can follow it" \
         $chain [$last getName] $offset]
+    } else {
+      set moved [lindex $flops $index]
+      set old_nets [btc_take_scan_flop $flops $index]
+
+      # Hand the scan output and its own buffers over
+      # The buffers next to the old last flop may drive its functional loads
+      # too, so only the part that serves the scan output alone moves.
+      set scan_out [$block findBTerm "scan_out\[$chain\]"]
+      set exit $scan_out
+      set net [$scan_out getNet]
+      while {1} {
+        set driver [$net getFirstOutput]
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$driver == "NULL" || $loads != 1 || ![btc_scan_buffer [$driver getInst]]} {
+          break
+        }
+        set exit [[$driver getInst] findITerm A]
+        set net [$exit getNet]
+      }
+      $exit disconnect
+      $exit connect [[$moved findITerm QN] getNet]
+      [$moved findITerm SI] connect [[$last findITerm QN] getNet]
+      foreach name [lmap net $old_nets {$net getName}] {
+        btc_remove_unloaded_scan_buffers [$block findNet $name]
+      }
+      btc_estimate
+      puts [format "Scan chain %s ended on %s, %.1f ps from the mean, after %s at %.1f ps, %.1f um apart" \
+        $chain [$moved getName] [btc_clock_offset $moved $clock $corner $mean] [$last getName] $offset \
+        [expr {[btc_distance [btc_inst_point $moved] [btc_inst_point $last]] / double($dbu)}]]
+    }
+
+    # Put a flop near scan_in at the head
+    # The scan input comes straight from the port, and the buffers that led
+    # to the old first flop are removed.
+    set seen [dict create]
+    set flops [btc_trace_scan_chain $block $chain seen]
+    set first [lindex $flops 0]
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
+    set pin [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set offset [btc_clock_offset $first $clock $corner $mean]
+    set distance [expr {[btc_distance [btc_inst_point $first] $pin] / double($dbu)}]
+    if {abs($offset) <= $limit && $distance <= $reach} {
+      puts [format "Scan chain %s starts on %s, %.1f ps from the mean, %.1f um from scan_in" \
+        $chain [$first getName] $offset $distance]
       continue
     }
-
-    # Close the gap and move the flop to the end
-    set moved [lindex $flops $chosen]
-    set before [[[lindex $flops [expr {$chosen - 1}]] findITerm QN] getNet]
-    set after [[lindex $flops [expr {$chosen + 1}]] findITerm SI]
-    set old_nets [list [$after getNet] [[$moved findITerm SI] getNet]]
-    $after disconnect
-    $after connect $before
-    [$moved findITerm SI] disconnect
-
-    # Hand the scan output and its own buffers over
-    # The buffers next to the old last flop may drive its functional loads
-    # too, so only the part that serves the scan output alone moves.
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set exit $scan_out
-    set net [$scan_out getNet]
-    while {1} {
-      set driver [$net getFirstOutput]
-      set loads [llength [$net getBTerms]]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr loads
-        }
-      }
-      if {$driver == "NULL" || $loads != 1 || ![btc_scan_buffer [$driver getInst]]} {
-        break
-      }
-      set exit [[$driver getInst] findITerm A]
-      set net [$exit getNet]
+    set index [btc_scan_candidate $flops $pin $clock $corner $mean $limit]
+    if {$index eq "" || ([btc_distance [btc_inst_point [lindex $flops $index]] $pin] / double($dbu) >= $distance &&
+                         abs($offset) <= $limit)} {
+      puts [format "Scan chain %s starts on %s, %.1f ps from the mean, %.1f um from scan_in, and no flop nearer the pin and the mean can go before it" \
+        $chain [$first getName] $offset $distance]
+      continue
     }
-    $exit disconnect
-    $exit connect [[$moved findITerm QN] getNet]
-    [$moved findITerm SI] connect [[$last findITerm QN] getNet]
+    set moved [lindex $flops $index]
+    set old_nets [btc_take_scan_flop $flops $index]
+    lappend old_nets [[$first findITerm SI] getNet]
+    [$first findITerm SI] disconnect
+    [$first findITerm SI] connect [[$moved findITerm QN] getNet]
+    [$moved findITerm SI] connect [$scan_in getNet]
     foreach name [lmap net $old_nets {$net getName}] {
       btc_remove_unloaded_scan_buffers [$block findNet $name]
     }
     btc_estimate
-    set distance [expr {[lindex $candidate 0] / double([$block getDbUnitsPerMicron])}]
-    puts [format "Scan chain %s ended on %s, %.1f ps from the mean, after %s at %.1f ps, %.1f um apart" \
-      $chain [$moved getName] [expr {[btc_clock_arrival [get_pins "[$moved getName]/CLK"] $clock $corner] - $mean}] \
-      [$last getName] $offset $distance]
+    puts [format "Scan chain %s starts on %s, %.1f ps from the mean, %.1f um from scan_in, before %s at %.1f ps and %.1f um" \
+      $chain [$moved getName] [btc_clock_offset $moved $clock $corner $mean] \
+      [expr {[btc_distance [btc_inst_point $moved] $pin] / double($dbu)}] [$first getName] $offset $distance]
   }
 }
