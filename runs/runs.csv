@@ -117,3 +117,5 @@ top-14,2026-12-23,btc_top,sign-off in make signoff (SIGNOFF FAIL: slack and leve
 top-14,2026-12-23,btc_top,flat timing with engine-14 (func fails on the load link),-16.2,-189.0,5.85,,,,,,f440e73
 eco-inc-01,2026-12-23,btc_engine,incremental ECO route on engine-14's base (stopped on DRT-1231 in pass 2),11.2,,15.0,,521,,,,3e0db67
 hold-01,2026-12-23,btc_top,tree and global route with a 100 ps frame-store advance and skew-priced scan hops (dev),-138.0,-857.4,,0,,,,,31a739a
+topdev-01,2026-12-24,btc_top,global route from a dev placement with the scripts of d83156f (dev),-78.2,-575.3,8.4,0,,,,,d83156f
+topdev-01,2026-12-24,btc_top,global route from the same placement with the scan chain ends near the mean (dev),-94.5,-723.6,9.4,0,,,,,9f6185b

@@ -148,10 +148,9 @@ btc_reorder_scan_chains
 # Start and end the chains near the mean
 # Sign-off counts the first and last flop of each chain among the port
 # registers. The reorder picks the last one anew, after the port registers
-# were balanced, and on top-14 ended a chain on a frame-store read register
-# behind a clock gate, alone on its leaf and 61.6 ps after the mean at SS.
-# In topdev-01 the first flop of chain 16 stood at the bit port, 719 um
-# from scan_in.
+# were balanced, and in topdev-01 ended the chains on flops 188.4 and 90.4 ps
+# after the mean at SS. The first flop of chain 16 stood at the bit port,
+# 719 um from scan_in.
 set ::btc_scan_ends 1
 btc_end_scan_chains core_clk slow 25.0 100
 btc_balance_port_registers core_clk slow 25.0 BUFx2_ASAP7_75t_L
