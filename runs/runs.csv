@@ -123,3 +123,5 @@ engine-15,2026-12-24,btc_engine,clock tree (third balancing pass; port skew 26.1
 engine-15,2026-12-24,btc_engine,detailed route (1 h 44 min on 12 threads),,,,,0,,,,d83156f
 top-15,2026-12-24,btc_top,synthesis,,,,,,,,37582,fa38706
 top-15,2026-12-24,btc_top,clock tree with repair (flow estimate),-127.3,-2924.3,9.26,,,,,,362ba7e
+topdev-01,2026-12-24,btc_top,global route from a dev placement with the scripts of d83156f (dev),-78.2,-575.3,8.4,0,,,,,d83156f
+topdev-01,2026-12-24,btc_top,global route from the same placement with the scan chain ends near the mean (dev),-94.5,-723.6,9.4,0,,,,,9f6185b
