@@ -36,6 +36,10 @@ ENGINE_TREE_PORT_SKEW_PS = $(shell awk 'BEGIN { print 45.45 - $(ENGINE_PIN_ALLOW
 ROUTE_LOCK ?= /tmp/cocos-btc-detail-route.lock
 ROUTE_CORES ?= $(NUM_CORES)
 
+# Flags of both sign-off runs
+# make signoff sets --release, under which an open item fails.
+SIGNOFF_RUN_FLAGS ?=
+
 # Stage times
 # Each stage appends its name, start and end (s since the epoch), threads,
 # peak memory of its largest process (kB) and result.

@@ -156,4 +156,4 @@ ENGINE_SIGNOFF_JOBS ?= $(NUM_CORES)
 engine-signoff: engine-eco
 	@mkdir -p $(dir $(STAGE_TIMES))
 	$(call timed,engine-signoff,$(ENGINE_SIGNOFF_JOBS),\
-	  signoff run signoff/btc_engine.toml -j $(ENGINE_SIGNOFF_JOBS) --out $(ENGINE_SIGNOFF_OUT) $(ENGINE_SIGNOFF_VARS))
+	  signoff run signoff/btc_engine.toml -j $(ENGINE_SIGNOFF_JOBS) --out $(ENGINE_SIGNOFF_OUT) $(ENGINE_SIGNOFF_VARS) $(SIGNOFF_RUN_FLAGS))

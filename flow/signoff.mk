@@ -27,7 +27,12 @@ OWN_CHECKS = own-cells-engine own-cells-top own-scan-engine own-scan-top own-res
   own-pinreg-top
 
 # Build both levels to GDS, run sign-off on each, then the own checks
-# Three jobs let the engine's back end run beside the top's front end and
+# The engine's stages up to its tree run first on SIGNOFF_TREE_CORES, since
+# nothing can run beside them: the top's stages wait for the views that the
+# engine's tree gives, and the tree took 2 h 54 min on 8 threads in the
+# deciding build (build-15). Both sign-off runs apply the release bars, under
+# which an open item fails. Three jobs then let the engine's back end run
+# beside the top's front end and
 # its tree and global route, which are built against the engine's early
 # views. The detailed routes and ECOs take turns under the route lock with
 # SIGNOFF_ROUTE_CORES threads, in the order that ROUTE_ORDER sets, and every
@@ -35,14 +40,17 @@ OWN_CHECKS = own-cells-engine own-cells-top own-scan-engine own-scan-top own-res
 # starts last, when nothing else runs. A failing sign-off verdict still lets
 # the own checks run, so that one pass shows every result; the target fails
 # if either part failed. The stage table ends the run.
+SIGNOFF_TREE_CORES ?= 8
 SIGNOFF_ROUTE_CORES ?= 12
 SIGNOFF_STAGE_CORES ?= 3
 
 signoff: lib
 	@status=0; \
+	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_TREE_CORES) engine-cts && \
 	$(MAKE) --no-print-directory -k -j3 ROUTE_ORDER=signoff ROUTE_CORES=$(SIGNOFF_ROUTE_CORES) \
 	  NUM_CORES=$(SIGNOFF_STAGE_CORES) ENGINE_SIGNOFF_JOBS=$(SIGNOFF_STAGE_CORES) \
-	  TOP_SIGNOFF_JOBS=$(SIGNOFF_ROUTE_CORES) engine-signoff engine-view-compare top-signoff || \
+	  TOP_SIGNOFF_JOBS=$(SIGNOFF_ROUTE_CORES) SIGNOFF_RUN_FLAGS=--release \
+	  engine-signoff engine-view-compare top-signoff || \
 	  { echo "signoff: a sign-off run FAILED"; status=1; }; \
 	$(call timed,own-checks,$(OWN_JOBS),$(MAKE) --no-print-directory own-checks) || status=1; \
 	$(if $(dry_run),,$(PYTHON) scripts/stage_table.py $(STAGE_TIMES) || status=1;) \

@@ -142,7 +142,7 @@ TOP_SIGNOFF_JOBS ?= $(NUM_CORES)
 top-signoff: top-eco
 	@mkdir -p $(dir $(STAGE_TIMES))
 	$(call timed,top-signoff,$(TOP_SIGNOFF_JOBS),\
-	  signoff run signoff/btc_top.toml -j $(TOP_SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) $(TOP_SIGNOFF_VARS))
+	  signoff run signoff/btc_top.toml -j $(TOP_SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) $(TOP_SIGNOFF_VARS) $(SIGNOFF_RUN_FLAGS))
 
 # Clock estimate against extraction
 # Times a routed base with the global-route estimate before and after the
