@@ -1,5 +1,5 @@
-Deciding build, engine-15 and top-15 (in progress)
-==================================================
+Deciding build, engine-15 and top-15 (stopped)
+==============================================
 
 The build began at 02:52 UTC from an empty build folder and a clean clone of
 d83156f. The engine's stages run in one ``make`` on 8 threads with 12 for the
@@ -70,9 +70,76 @@ the mean (Y5) does not cover a chain's first flop. The tree's final report
 lists -647.0 ps from ``smp_data[22]`` into ``u_sample_port.pin_data[22]``,
 which has not been read yet.
 
+After the record
+----------------
+
+The build ran on until the machine's session ended at about 11:22 UTC, and
+its processes ended with it. It was not resumed: the closure round ended
+without it, and the next session began the release run from a clean
+checkout instead (release-01). The figures below are from its logs.
+
+The top's global route took 46 min 30 s on 6 threads (07:58:52 to
+08:45:22, 3.2 GB) with no overflow (13.8% of the routing
+resource in use). With the flow's estimate, setup started at -103.1 ps on
+150 endpoints, the worst on the load link's ``ld_addr`` pins, and the repair left
+-101.6 ps on 70 endpoints (TNS -2,238 ps), with 369 hold buffers::
+
+   [INFO RSZ-0094] Found 150 endpoints with setup violations.
+       0* | ... | -103.066 |   -15624.0 |    -2572.7 |    150 | u_engine3/ld_addr[0]
+    final | ... | -101.604 |   -15318.1 |    -2238.2 |     70 | u_engine2/ld_addr[0]
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 369 hold buffers.
+
+The top's detailed route then waited for the route lock, which the engine's
+ECO held.
+
+Engine ECO
+----------
+
+The ECO found that the routed base misses three sign-off figures, so it ran.
+Sizing alone met setup and the clock slew, but moved hold from +6.88 to
+-9.52 ps, and the hold repair added 169 buffers::
+
+   ECO base     setup_ps               -2.65       0.00  MISS  worst of every corner
+   ECO base     hold_ps                 6.88       0.00  met   worst of every corner
+   ECO base     slew_pins              55.00       0.00  MISS  over Liberty or SDC limit
+   ECO base     clock_slew_ps          63.09      60.00  MISS  u_siso.u_output.extrinsic[205]$_DFF_P_/CLK, typical
+   ECO repair   setup_ps               10.06       0.00  met   worst of every corner
+   ECO repair   hold_ps                13.07       0.00  met   worst of every corner
+   ECO repair   slew_pins               0.00       0.00  met   over Liberty or SDC limit
+   ECO repair   clock_slew_ps          47.95      60.00  met   u_siso.u_output.extrinsic[241]$_DFF_P_/CLK, typical
+   ECO cells    added 169, removed 0, resized 2, threshold swapped 7, moved 1
+   ECO route    322 of 68730 nets to route (incremental), 153 wires taken up here and the rest lost in the repair or new
+
+The 55 slew misses are the scan enable pins of the SISO unit's hold
+registers, at up to 397.7 ps against 320 ps. The route then took far longer
+than the plan's 5 to 30 minutes:
+
+=========================  ===========  =============================================================
+route                      time         result
+=========================  ===========  =============================================================
+incremental, attempt 1     42 min       529 violations from the first pass, stopped on DRT-1231
+incremental, attempt 2     47 min       136 more nets taken up around the two pins, stopped on DRT-1231
+full reroute (fallback)    over 87 min  18,136, 2,497, 1,693, 39 violations after passes 0 to 3, 17 when stopped
+=========================  ===========  =============================================================
+
+::
+
+   [ERROR DRT-1231] Pin u_config.g_bank\[1\].g_entry\[1\].alpha_entry\[0\]$_SDFF_PN0_/D does not have access point
+   [ERROR DRT-1231] Pin u_config.g_bank\[0\].g_entry\[10\].alpha_entry\[4\]$_SDFF_PN1_/SE does not have access point
+   ECO pin u_config.g_bank\[1\].g_entry\[1\].alpha_entry\[0\]$_SDFF_PN0_/D: neighbour hold19979 (BUFx2_ASAP7_75t_R) added, 2 nets, 0 with kept wires
+   [ERROR DRT-1231] Pin u_output_corner_turn.u_array.g_row\[3\].g_column\[7\].from_below\[20\]$_DFF_P_/D does not have access point
+   ECO route incremental failed, every signal wire is routed again
+
+The first pin has a new hold buffer beside it. The second pin's neighbours
+were all unchanged, with their wires kept. The cause of either stop had not
+been traced when the build ended. engine-14's incremental test (eco-inc-01)
+stopped the same way on another configuration flop's SE pin.
+
 Not done
 --------
 
-The engine's ECO, hand-off, view comparison and sign-off, the top's global
-route, detailed route, ECO and sign-off, the own checks and the per-port
-table had not run when this was written. The build goes on from its stamps.
+The engine's ECO did not finish, so its hand-off, view comparison and
+sign-off did not run. The top's detailed route, ECO and sign-off, the own
+checks and the per-port table did not run either. No figure of this build
+is a routed top's.

@@ -125,3 +125,5 @@ top-15,2026-12-24,btc_top,synthesis,,,,,,,,37582,fa38706
 top-15,2026-12-24,btc_top,clock tree with repair (flow estimate),-127.3,-2924.3,9.26,,,,,,362ba7e
 topdev-01,2026-12-24,btc_top,global route from a dev placement with the scripts of d83156f (dev),-78.2,-575.3,8.4,0,,,,,d83156f
 topdev-01,2026-12-24,btc_top,global route from the same placement with the scan chain ends near the mean (dev),-94.5,-723.6,9.4,0,,,,,9f6185b
+top-15,2026-12-24,btc_top,global route with repair (flow estimate; worst on ld_addr),-101.6,-2238.2,15.0,0,,,,,362ba7e
+engine-15,2026-12-24,btc_engine,ECO repair figures (route: two incremental attempts stopped on DRT-1231; full reroute at 17 violations when stopped),10.06,,13.07,,17,,,,9740f9b
