@@ -446,21 +446,26 @@ with the revised constraints.
 IR drop
 -------
 
-The static drop budget is 3% per rail. The top has 2.1% from the bumps to
-the engine pins, and the engine 0.8% from its pins to its cells.
+The static drop budget is 3% per rail: 2.1% for the top, from the bumps to
+the engine pins, and 0.8% for the engine, from its pins to its cells.
+Sign-off takes each level's drop at the power of its workload run on the
+final netlist with extracted parasitics, at the typical corner. The figures
+below are from the last finished ``make signoff``, of commit 1096391 with
+the top's global route from f440e73 (runs engine-14 and top-14).
 
-======  ======  ===============================================  ===========
-level   share   measured at sign-off                             run
-======  ======  ===============================================  ===========
-engine  0.8%    0.41% on VDD, the worst rail                     engine-11
-top     2.1%    1.71% on VDD and 1.74% on VSS at 293.2 mW        top-11
-======  ======  ===============================================  ===========
+======  ======  ==============================  ========  =================================================
+level   share   measured at sign-off            power     workload run
+======  ======  ==============================  ========  =================================================
+engine  0.8%    0.42% on VDD, 0.34% on VSS      61.5 mW   engine bench ``+test=back_to_back +seed=1``
+top     2.1%    1.73%                           292.2 mW  top bench ``+test=workload``, engines at 61.5 mW
+======  ======  ==============================  ========  =================================================
 
-Run top-12 kept the grid of top-11, and its record gives no IR figure, so the
-top's drop is top-11's. Added up, the two levels drop 2.15% of the 3%. The own IR check that judges this sum last ran on
-top-09, where it failed at 4.96% on the old grid, and has not yet run on
-engine-11 and top-12. Every figure in this section is an estimate (see
-section Typical-only memory views).
+The engine's bench has no run named for the workload, so sign-off takes its
+first run. In the top's figure each engine counts at its own run's power.
+Added up, the two levels drop 2.15% of the 3%. The own IR check judges that
+sum in each ``make signoff``, and the records of engine-14 and top-14 do not
+give its verdict. Every figure in this section is
+an estimate (see section Typical-only memory views).
 
 Input slew
 ----------
@@ -505,8 +510,8 @@ figures rest on it and are estimates:
   and the flat timing. The TT view is used at SS and FF with 10% derate
   instead of 5%.
 * The engine's typical view, and through it the top's power and IR
-  figures: 61.8 mW an engine (run engine-11), 293.2 mW for the top
-  (run top-11) and the drops in section IR drop. Sign-off also assumes
+  figures: 61.5 mW an engine (run engine-14), 292.2 mW for the top
+  (run top-14) and the drops in section IR drop. Sign-off also assumes
   5 mW for each 64x256, 3 mW for each two-port and 9 mW for each 256x256
   macro.
 * The frame store's clock advance of 150 ps, chosen for the 50 ps hold of
