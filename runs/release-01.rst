@@ -18,7 +18,7 @@ thread counts.
 Expected schedule
 -----------------
 
-Written at 14:30 UTC, during the engine's tree. Times are minutes, a star
+Written at 14:00 UTC, during the engine's tree. Times are minutes, a star
 marks the critical path, and each basis is the run whose measured time it
 takes, scaled for the thread count where that differs.
 
