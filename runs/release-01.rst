@@ -25,8 +25,8 @@ takes, scaled for the thread count where that differs.
 ======================  =======  ============  ==============  =====================================
 stage                   threads  expected      expected start  basis
 ======================  =======  ============  ==============  =====================================
-lib to engine-place     8        20            13:29           build-15 (measured here: 22.0)
-engine-cts \*           8        175           13:51           build-15
+lib to engine-place     8        23            13:29           build-15 (measured here: 15.4)
+engine-cts \*           8        175           13:45           build-15
 engine-views \*         3        1             16:46           build-15
 top-synth \*            3        2             16:47           build-15
 top-floorplan \*        3        2             16:49           build-15
