@@ -20,12 +20,15 @@ enable (flat setup -16.2 ps), and the configuration link's four engine
 copies kept through synthesis (setup -49.6 ps into engine 0). The last
 finished `make signoff` (commit 1096391, its top's global route from
 f440e73) gives **SIGNOFF PASS** at the engine with every own check
-(runs/engine-14.rst) and **SIGNOFF FAIL** at the top (runs/top-14.rst).
-The build that decides the top on the new RTL and flow, engine-15 with
-top-15, began from an empty build folder at d83156f for the engine and
-takes the top from commit 362ba7e on. Its engine tree took 2 h 54 min, and
-it had not reached the top's route when these figures were written
-(runs/schedule-02.rst, runs/build-15.rst). Open items stand in `signoff/pending`.
+(runs/engine-14.rst) and **SIGNOFF FAIL** at the top (runs/top-14.rst), so
+the figures below are from those runs where no later run gives one. The
+deciding build on the new RTL (engine-15 with top-15) stopped before the
+top's route: its top read -101.6 ps of setup after global route on the load
+link's `ld_addr` pins, and the engine's ECO did not finish its route
+(runs/build-15.rst). The release run, `make signoff` of commit e45fdf1 from
+an empty build folder, began at 13:29 UTC on 24 December and is expected to
+take 9 to 16 hours (runs/release-01.rst). Open items stand in
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -81,17 +84,22 @@ The top bench's runs and checks are listed in `tests/top/notes.rst`.
 
 ## Known weaknesses
 
-- No build has yet signed off the top. The deciding build (engine-15 and
-  top-15) is expected to take 7 h 40 min to 8 h 40 min against the plan's 5
-  hours, because the engine's tree stage took 2 h 54 min on 8 threads to
-  close the port-register skew in a third balancing pass (26.1 ps against a
-  30.45 ps target). That pass also left two clock buffers without loads,
-  which stopped the early views once (fixed in e1a6cdd).
-- The ECO now keeps the routed base when it meets every sign-off figure and
-  otherwise routes only the nets that it changed, with a retry that frees
-  the pins of a DRT-1231 and a full reroute as the last resort. It has run
-  only on its own cases and on a small example design, not yet on a routed
-  database of this design, and the cause of DRT-1231 is not yet traced.
+- No build has yet signed off the top. The engine's tree stage took 2 h
+  54 min on 8 threads in engine-15 to close the port-register skew in a
+  third balancing pass (26.1 ps against a 30.45 ps target), so a clean
+  `make signoff` is expected to take 9 to 16 hours against the plan's 5
+  (runs/release-01.rst).
+- The ECO ran on a routed database of this design for the first time in
+  engine-15. Its repair met every figure (setup +10.06 ps, hold +13.07 ps),
+  but both routes of only the changed nets stopped on DRT-1231 after 42 and
+  47 minutes, and the full reroute that followed had 17 violations left
+  when the build stopped (runs/build-15.rst). One of the pins without an
+  access point had a new hold buffer beside it, and the cause of the others
+  is not yet traced.
+- The top of top-15 missed setup by 101.6 ps after global route, on the load
+  link's `ld_addr` pins, although the link's registers stand beside their
+  engines. The release run builds the same RTL, so it is expected to miss
+  there too. The cause is not yet traced.
 - The sign-off bench cannot make an engine pause a load, because an engine
   lowers `ld_ready` only after a block's last beat and the link starts a
   pass only with `ld_ready` high. The pauses are forced at the engine ports
@@ -101,10 +109,10 @@ The top bench's runs and checks are listed in `tests/top/notes.rst`.
 - The top's clock nets are estimated after global route from placement, as
   an interim for the per-layer values that a routed top is needed to fit
   (runs/estimate-01.rst). The table of estimate against extraction waits
-  for the routed top-15.
+  for a routed top.
 - The top's port registers fixed at their pins read -114.6 ps against
-  -83.1 ps at a dev build's tree stage. Where those paths go after global
-  route and after the route has not been read yet.
+  -83.1 ps at a dev build's tree stage. Where those paths go after the
+  route has not been read yet.
 - The hand-off files of the top have been built only from its clock-tree
   database; the per-corner hand-off SDC has been compared on engine-14 and
   on the top's tree database only.
@@ -128,7 +136,7 @@ with NumPy.
 | `make engine-eco`, `make top-eco` | the routed level's ECO (`flow/scripts/eco.tcl`) as the flow variant `eco` beside `base`, which the hand-off views, sign-off and own checks read. It first measures the routed base against sign-off's limits (setup and hold at every corner, slew and capacitance, port-register skew at every corner, clock slew at TT), and a base that meets them all is copied unchanged as the result. Otherwise it repairs only what the base misses, sizing and threshold swaps first and new cells in free sites after, routes only the nets that it changed, and routes every wire again only when that fails. `eco.rpt` in the variant's reports folder gives the figures before and after each step, the cells changed, the nets routed and the time of each step |
 | `make engine-signoff`, `make top-signoff` | the whole `signoff run` of one level |
 | `make own-checks` | the project's own checks on the routed levels (`doc/own_checks.rst`) |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels and the own checks |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels with the release bars (`--release`, under which an open item fails) and the own checks. The engine's stages up to its tree run first on 8 threads (`SIGNOFF_TREE_CORES`), then three jobs share the machine, 3 threads a stage and 12 for each detailed route or ECO |
 | `make handoff` | the views that chip integration receives, copied into `build/handoff` with a `manifest.txt` of each file's size and SHA-256: `engine/` (GDS, LEF, Liberty and SPEF per corner, netlist, and SDC per mode and corner), `top/` (GDS, netlist, SPEF per corner extracted from the routed top, and SDC per mode and corner) and `lib/` (the approved and withdrawn cells and the filtered Liberty views). The SDC files (for example `btc_engine_func_slow.sdc`, one for each level, mode and corner SS, TT and FF) are written by OpenSTA from the constraints as sign-off reads them at that corner, on the routed layout with the hand-off SPEF and the tree propagated (`flow/scripts/handoff_sdc.tcl`), and each is read back alone and compared port by port with the sign-off reading at its corner: a slack more than 0.001 ps off fails the target (`make handoff-selftest` shows it failing on a 1 ps change). They source nothing, and every port delay is a number counted from the clock edge at the clock port. Both levels are built first through their stage targets. With `HANDOFF_PREREQUISITES=` the results already in `build/` are taken as they are. The target fails on a file that is missing, empty, unlike the manifest or no longer a view, and `make handoff-check` checks a folder on its own |
 | `python3 -m model.btc.vectors` | writes the vectors in `tests/cases` from the reference model |
 
