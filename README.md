@@ -93,9 +93,14 @@ The top bench's runs and checks are listed in `tests/top/notes.rst`.
   engine-15. Its repair met every figure (setup +10.06 ps, hold +13.07 ps),
   but both routes of only the changed nets stopped on DRT-1231 after 42 and
   47 minutes, and the full reroute that followed had 17 violations left
-  when the build stopped (runs/build-15.rst). One of the pins without an
-  access point had a new hold buffer beside it, and the cause of the others
-  is not yet traced.
+  when the build stopped (runs/build-15.rst). Each stop came from a kept
+  wire that ends on its pin exactly on a gcell line with every access point
+  beyond it, and the ECO's clock slew repair left two new clock nets
+  without parasitics, which cost 15 ps of hold and 166 hold buffers
+  (runs/eco-trace-01.rst). The fix for the wire ends waits until the
+  release is tagged, so the release run's ECO runs without it, and no
+  detailed route has tried it yet. The clock repair's hold loss is not
+  fixed.
 - The top of top-15 missed setup by 101.6 ps after global route, on the load
   link's `ld_addr` pins, although the link's registers stand beside their
   engines. The release run builds the same RTL, so it is expected to miss
