@@ -101,10 +101,14 @@ The top bench's runs and checks are listed in `tests/top/notes.rst`.
   release is tagged, so the release run's ECO runs without it, and no
   detailed route has tried it yet. The clock repair's hold loss is not
   fixed.
-- The top of top-15 missed setup by 101.6 ps after global route, on the load
-  link's `ld_addr` pins, although the link's registers stand beside their
-  engines. The release run builds the same RTL, so it is expected to miss
-  there too. The cause is not yet traced.
+- The top of top-15 misses setup by 128.8 ps after global route on 286
+  load-link paths into the engines' `ld_` pins, although the link's
+  registers stand beside their engines. The engine-side sets clock up to
+  201 ps after the clock mean, on branches that the tree does not balance
+  because it balances only port registers, and engine 0's configuration
+  copy stands 206 ps late the same way (runs/top15-grt.rst). The release
+  run builds the same RTL and tree, so it is expected to miss there too.
+  No fix has been tried on a new tree.
 - The sign-off bench cannot make an engine pause a load, because an engine
   lowers `ld_ready` only after a block's last beat and the link starts a
   pass only with `ld_ready` high. The pauses are forced at the engine ports
@@ -115,9 +119,9 @@ The top bench's runs and checks are listed in `tests/top/notes.rst`.
   an interim for the per-layer values that a routed top is needed to fit
   (runs/estimate-01.rst). The table of estimate against extraction waits
   for a routed top.
-- The top's port registers fixed at their pins read -114.6 ps against
-  -83.1 ps at a dev build's tree stage. Where those paths go after the
-  route has not been read yet.
+- The top's port registers fixed at their pins pass after top-15's global
+  route (worst setup +25.9 ps, hold +15.4 ps), and the earlier -114.6 ps
+  does not appear there. They have not been read after a detailed route.
 - The hand-off files of the top have been built only from its clock-tree
   database; the per-corner hand-off SDC has been compared on engine-14 and
   on the top's tree database only.
