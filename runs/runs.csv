@@ -129,3 +129,4 @@ top-15,2026-12-24,btc_top,global route with repair (flow estimate; worst on ld_a
 engine-15,2026-12-24,btc_engine,ECO repair figures (route: two incremental attempts stopped on DRT-1231; full reroute at 17 violations when stopped),10.06,,13.07,,17,,,,9740f9b
 eco-trace-01,2026-12-24,btc_engine,ECO replay on the routed base up to its first route with the pin access check (dev; no detailed route),10.06,0.0,13.07,,,,,71276,7c3eec4
 top15-grt,2026-12-24,btc_top,global route of top-15 (stage estimate with the clock nets from placement),-128.8,-6903.3,14.8,0,,,,,362ba7e
+eco-clock-01,2026-12-24,btc_engine,ECO replay on the routed base up to its first route with the fitted clock estimate (dev; no detailed route),10.06,0.0,0.32,,,,,71110,22959ba

@@ -99,8 +99,11 @@ The top bench's runs and checks are listed in `tests/top/notes.rst`.
   without parasitics, which cost 15 ps of hold and 166 hold buffers
   (runs/eco-trace-01.rst). The fix for the wire ends waits until the
   release is tagged, so the release run's ECO runs without it, and no
-  detailed route has tried it yet. The clock repair's hold loss is not
-  fixed.
+  detailed route has tried it yet. A fitted estimate of the nets that the
+  clock repair changes takes the replayed hold after sizing to +0.32 ps
+  with no hold buffer (runs/eco-clock-01.rst), and waits for the tag in the
+  same way. The repair's split still clocks its six registers 5.2 to 5.6 ps
+  early.
 - The top of top-15 misses setup by 128.8 ps after global route on 286
   load-link paths into the engines' `ld_` pins, although the link's
   registers stand beside their engines. The engine-side sets clock up to
