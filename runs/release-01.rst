@@ -53,3 +53,58 @@ and the ECOs decide where in that range it ends. The ECO holds the top's
 sign-off back because the top's final stages wait for the engine's final
 views. A machine session lasts 8 hours, so the run is expected to be
 resumed from its stamps in a later session, with no stage input changed.
+
+Measured so far
+---------------
+
+Written at 17:40 UTC, with the engine's detailed route and the top's global
+route running. ``make stage-table`` on the build folder::
+
+  stage                       start      end  minutes threads  peak GB  result
+  lib                      13:29:25 13:29:41      0.3       2      0.1  ok
+  engine-synth             13:29:41 13:31:25      1.7       8      0.8  ok
+  engine-floorplan         13:31:27 13:32:40      1.2       8      0.6  ok
+  engine-place             13:32:40 13:44:47     12.1       8      1.2  ok
+  engine-cts               13:44:47 16:18:56    154.2       8      1.7  ok
+  engine-views             16:18:59 16:19:47      0.8       3      0.7  ok
+  top-synth                16:19:47 16:20:52      1.1       3      0.4  ok
+  top-floorplan            16:20:57 16:22:28      1.5       3      0.5  ok
+  engine-tree-views        16:19:00 16:25:51      6.8       3      2.1  ok
+  top-place                16:25:51 16:49:25     23.6       3      1.7  ok
+  engine-grt               16:19:00 16:54:51     35.9       3      2.6  ok
+  engine-route-lock        16:54:51 16:54:51      0.0       0      0.0  ok
+  top-cts                  16:49:25 17:33:16     43.9       3      1.6  ok
+
+The engine's tree repeated engine-15's figures exactly (port-register skew
+26.1 ps at SS and 18.7 ps at FF after the third balancing pass), in 20 min
+less. The check after the top's synthesis found each engine's own
+configuration copy (4 engines, 16 flops each, one tied address bit). The top
+stages ran faster on 3 threads than the expected schedule assumed, and the
+engine's global route slower.
+
+The top's tree balanced the 76 port registers, sign-off's count with the
+scan ends, to 22.6 ps at SS and 31.3 ps at FF. The chain ends and starts
+moved as intended, and the log shows the late link registers that
+top15-grt found::
+
+   Scan chain 16 ended on u_demapper.level1_words\[1\]\[23\]$_DFF_P_, 0.5 ps from the mean, after u_config_link.g_engine\[0\].data\[1\]$_DFF_P_ at 205.9 ps, 358.5 um apart
+   Scan chain 16 starts on u_frame_store.g_memory\[0\].write_word\[159\]$_DFF_P_, 2.2 ps from the mean, 425.0 um from scan_in, before u_bit_port.u_fifo.store\[0\]\[22\]$_DFF_P_ at -20.2 ps and 705.1 um
+   Scan chain 17 ended on u_demapper.soft_rows\[11\]\[95\]$_DFF_P_, 0.7 ps from the mean, after u_load_east.g_engine\[0\].read_select\[3\]$_SDFFE_PN0P_ at 201.3 ps, 176.8 um apart
+   Scan chain 17 starts on u_sample_port.beat_data\[5\]$_DFF_P_, -0.0 ps from the mean, 172.7 um from scan_in, before u_load_west.g_engine\[0\].g_entry\[2\].beat\[44\]$_DFF_P_ at 77.5 ps and 104.6 um
+   Port skew slow: 22.6 ps at u_sample_port.pin_data[24]$_DFF_P_/CLK, 76 port registers, mean 676.1 ps
+   Port skew fast: 31.3 ps at u_sample_port.pin_data[24]$_DFF_P_/CLK, 76 port registers, mean 406.5 ps
+
+The tree's repair, with the stage's own constraints (``scan_en`` free),
+started at -1,614.8 ps on a scan input and left -213.0 ps on the new head
+of chain 16, with 15 endpoints below its margin and 2,913 hold buffers::
+
+       0* | ... | -1614.790 |   -19929.1 |   -75402.1 |    426 | u_decision_link0.far_data\[60\]$_DFF_P_/SI
+    final | ... |  -212.962 |   -15507.6 |    -1264.0 |     15 | u_frame_store.g_memory\[0\].write_word\[159\]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 2913 hold buffers.
+
+The head of chain 16 now stands 425 um from ``scan_in[16]`` instead of
+705 um, yet its input path reads -213.0 ps at the placement estimate, where
+the dev build of topdev-01 read +156.9 ps after global route for its own
+head. Why was not traced.
+
+The run goes on from its stamps in the next session.

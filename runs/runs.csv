@@ -130,3 +130,5 @@ engine-15,2026-12-24,btc_engine,ECO repair figures (route: two incremental attem
 eco-trace-01,2026-12-24,btc_engine,ECO replay on the routed base up to its first route with the pin access check (dev; no detailed route),10.06,0.0,13.07,,,,,71276,7c3eec4
 top15-grt,2026-12-24,btc_top,global route of top-15 (stage estimate with the clock nets from placement),-128.8,-6903.3,14.8,0,,,,,362ba7e
 eco-clock-01,2026-12-24,btc_engine,ECO replay on the routed base up to its first route with the fitted clock estimate (dev; no detailed route),10.06,0.0,0.32,,,,,71110,22959ba
+release-01,2026-12-24,btc_engine,clock tree (third balancing pass; port skew 26.1 ps at SS),,,,,,,,,e45fdf1
+release-01,2026-12-24,btc_top,clock tree with repair (stage constraints; worst on chain 16's new head),-213.0,-1264.0,10.0,,,,,,e45fdf1
