@@ -132,3 +132,4 @@ top15-grt,2026-12-24,btc_top,global route of top-15 (stage estimate with the clo
 eco-clock-01,2026-12-24,btc_engine,ECO replay on the routed base up to its first route with the fitted clock estimate (dev; no detailed route),10.06,0.0,0.32,,,,,71110,22959ba
 release-01,2026-12-24,btc_engine,clock tree (third balancing pass; port skew 26.1 ps at SS),,,,,,,,,e45fdf1
 release-01,2026-12-24,btc_top,clock tree with repair (stage constraints; worst on chain 16's new head),-213.0,-1264.0,10.0,,,,,,e45fdf1
+linkclock-01,2026-12-24,btc_top,tree database of top-15 with the link feeds (placement estimate; no repair after the change),-166.7,-1021.5,-161.4,,,,,,e5c158d

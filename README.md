@@ -113,7 +113,12 @@ The top bench's runs and checks are listed in `tests/top/notes.rst`.
   because it balances only port registers, and engine 0's configuration
   copy stands 206 ps late the same way (runs/top15-grt.rst). The release
   run builds the same RTL and tree, so it is expected to miss there too.
-  No fix has been tried on a new tree.
+  A tree step that clocks the sets from their own engine's clock, on feeds
+  around the macros, passes every `ld_` input on top-15's tree database
+  (+14.8 ps) and reads 19.4 ps of port skew, but leaves -166.7 ps on
+  `ld_ready` through the old repair's hold buffers, moves misses of up to
+  -51.2 ps onto paths from the centre into the sets, and has had no repair
+  or route after it (runs/linkclock-01.rst). It waits for the release tag.
 - The sign-off bench cannot make an engine pause a load, because an engine
   lowers `ld_ready` only after a block's last beat and the link starts a
   pass only with `ld_ready` high. The pauses are forced at the engine ports
