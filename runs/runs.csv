@@ -133,3 +133,4 @@ eco-clock-01,2026-12-24,btc_engine,ECO replay on the routed base up to its first
 release-01,2026-12-24,btc_engine,clock tree (third balancing pass; port skew 26.1 ps at SS),,,,,,,,,e45fdf1
 release-01,2026-12-24,btc_top,clock tree with repair (stage constraints; worst on chain 16's new head),-213.0,-1264.0,10.0,,,,,,e45fdf1
 linkclock-01,2026-12-24,btc_top,tree database of top-15 with the link feeds (placement estimate; no repair after the change),-166.7,-1021.5,-161.4,,,,,,e5c158d
+releasegrt-01,2026-12-24,btc_top,global route of the release run (stage estimate with the clock nets from placement),-124.7,-8600.9,14.99,0,,,,,e45fdf1
