@@ -107,4 +107,31 @@ The head of chain 16 now stands 425 um from ``scan_in[16]`` instead of
 the dev build of topdev-01 read +156.9 ps after global route for its own
 head. Why was not traced.
 
-The run goes on from its stamps in the next session.
+Resumed
+-------
+
+The machine session ended at about 18:21 UTC and stopped every process of
+the run. The top's global route had ended at 18:20:21, and the engine's
+detailed route, started at 16:54:51 on 12 threads, was in its sixth
+stubborn-tiles pass with 5 violations. Detailed routing keeps no partial
+result, so that stage was lost.
+
+The run was resumed at 19:06 UTC in the same checkout (e45fdf1) and build
+folder with ``make signoff`` and no stage input changed. The stamps of
+every finished stage held, and ``make`` started again at the engine's
+detailed route, which took the route lock at 19:06:23. It ended with no
+violation at 20:30:24, after 84.0 min on 12 threads with a 25.9 GB peak
+(532,582 um of wire, 745,184 vias)::
+
+   [INFO DRT-0199]   Number of violations = 2521.
+   [INFO DRT-0199]   Number of violations = 1678.
+   [INFO DRT-0199]   Number of violations = 44.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The top's detailed route took the lock at 20:30:24, with the engine's fill
+and final report beside it. The top's global route is read in
+releasegrt-01: -124.7 ps of setup at SS on the load link, the cause that
+top15-grt found, and the new head of chain 16 met at +111.7 ps once the
+route's slew repair buffered its input.
