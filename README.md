@@ -27,9 +27,12 @@ top's route: its top read -101.6 ps of setup after global route on the load
 link's `ld_addr` pins, and the engine's ECO did not finish its route
 (runs/build-15.rst). The release run, `make signoff` of commit e45fdf1 from
 an empty build folder, began at 13:29 UTC on 24 December and is expected to
-take 9 to 16 hours. Its engine tree repeated engine-15's, and its top tree
-balanced the port registers to 22.6 ps at SS but left -213.0 ps of setup on
-a scan chain's new head at the placement estimate (runs/release-01.rst). Open items stand in
+take 9 to 16 hours. Its engine tree repeated engine-15's. Its top reads
+-124.7 ps of setup at SS on the load link after global route, for the cause
+that top-15 showed (engine-side link sets clocked late), with every port
+register within 22.5 ps at SS (runs/releasegrt-01.rst). A session end
+stopped the engine's detailed route, which ran again from the stamps with
+no stage input changed (runs/release-01.rst). Open items stand in
 `signoff/pending`.
 
 ## Targets and measured results
