@@ -130,8 +130,39 @@ violation at 20:30:24, after 84.0 min on 12 threads with a 25.9 GB peak
    [INFO DRT-0199]   Number of violations = 5.
    [INFO DRT-0199]   Number of violations = 0.
 
-The top's detailed route took the lock at 20:30:24, with the engine's fill
-and final report beside it. The top's global route is read in
+The engine's fill, final report and GDS (engine-final) ran beside the
+top's route from 20:30:24 to 20:42:02 (11.6 min on 3 threads).
+
+The top's detailed route took the lock at 20:30:24 and ended with no
+violation at 23:32:32, after 182.1 min on 12 threads with a 29.4 GB peak
+(702,164 um of wire, 579,107 vias). Top-14's route took 89 min on 11
+threads. The first optimization passes converged more slowly here::
+
+   [INFO DRT-0199]   Number of violations = 22976.
+   [INFO DRT-0199]   Number of violations = 3703.
+   [INFO DRT-0199]   Number of violations = 2925.
+   [INFO DRT-0199]   Number of violations = 148.
+   [INFO DRT-0199]   Number of violations = 14.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The engine's ECO took the lock at 23:32:32. Its routed base meets setup
+(+1.59 ps, worst of every corner; engine-15's read -2.65 ps), hold
+(+7.20 ps) and port-register skew (27.7 ps at SS), and misses on 55 scan
+enable pins over the 320 ps slew limit and on clock slew (62.89 ps at the
+typical corner against 60 ps), as engine-15's did::
+
+   ECO base     slew_pins              55.00       0.00  MISS  over Liberty or SDC limit
+   ECO base     clock_slew_ps          62.89      60.00  MISS  u_siso.u_output.extrinsic[205]$_DFF_P_/CLK, typical
+   ECO repair   hold_ps                13.12       0.00  met   worst of every corner
+   ECO repair   clock_slew_ps          47.38      60.00  met   u_siso.u_output.extrinsic[241]$_DFF_P_/CLK, typical
+   ECO cells    added 156, removed 0, resized 1, threshold swapped 0, moved 1
+   ECO route    297 of 68717 nets to route (incremental), 141 wires taken up here and the rest lost in the repair or new
+
+The clock repair's sizing took hold to -9.36 ps before the hold repair
+added 152 buffers, the case that eco-clock-01 traced. That fix is not in
+the release run's stage inputs. The top's global route is read in
 releasegrt-01: -124.7 ps of setup at SS on the load link, the cause that
 top15-grt found, and the new head of chain 16 met at +111.7 ps once the
 route's slew repair buffered its input.
