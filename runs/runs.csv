@@ -134,3 +134,6 @@ release-01,2026-12-24,btc_engine,clock tree (third balancing pass; port skew 26.
 release-01,2026-12-24,btc_top,clock tree with repair (stage constraints; worst on chain 16's new head),-213.0,-1264.0,10.0,,,,,,e45fdf1
 linkclock-01,2026-12-24,btc_top,tree database of top-15 with the link feeds (placement estimate; no repair after the change),-166.7,-1021.5,-161.4,,,,,,e5c158d
 releasegrt-01,2026-12-24,btc_top,global route of the release run (stage estimate with the clock nets from placement),-124.7,-8600.9,14.99,0,,,,,e45fdf1
+release-01,2026-12-24,btc_engine,detailed route (resumed; 0 violations; 84.0 min on 12 threads),,,,,0,,,,e45fdf1
+release-01,2026-12-24,btc_top,detailed route (0 violations; 182.1 min on 12 threads),,,,,0,,,,e45fdf1
+release-01,2026-12-24,btc_engine,ECO base measure (worst of every corner; 55 slew pins and clock slew 62.89 ps missed),1.59,,7.20,,,,,,e45fdf1
