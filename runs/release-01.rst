@@ -162,7 +162,24 @@ typical corner against 60 ps), as engine-15's did::
 
 The clock repair's sizing took hold to -9.36 ps before the hold repair
 added 152 buffers, the case that eco-clock-01 traced. That fix is not in
-the release run's stage inputs. The top's global route is read in
+the release run's stage inputs.
+
+The ECO's first incremental route, started at 23:38, stopped in its second
+optimization pass at about 00:33 with DRT-1231 on two pins of the
+configuration bank, as engine-15's did on other pins::
+
+   [ERROR DRT-1231] Pin u_config.g_bank\[1\].g_entry\[1\].alpha_entry\[0\]$_SDFF_PN0_/D does not have access point
+   [ERROR DRT-1231] Pin u_config.g_bank\[0\].g_entry\[10\].alpha_entry\[4\]$_SDFF_PN1_/SE does not have access point
+   ECO route    136 more nets taken up around the pins
+
+The ECO took up the wires of 136 more nets around the two pins and
+started its second route at 00:34:46. eco-trace-01 traced the cause, kept
+wires of the pins' own nets that end on a flop's M2 pin exactly on a gcell
+line, and its fix (7c3eec4) takes those wires up before the first route.
+The fix is not in the release run's stage inputs, so the ECO keeps its
+retry and, where that stops too, its full reroute. At 00:35 UTC the second
+route was running. The run goes on from its stamps in the next session
+where this session ends before it. The top's global route is read in
 releasegrt-01: -124.7 ps of setup at SS on the load link, the cause that
 top15-grt found, and the new head of chain 16 met at +111.7 ps once the
 route's slew repair buffered its input.
