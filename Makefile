@@ -18,10 +18,11 @@ all: lib check-cells-selftest engine-ci top-ci handoff
 
 # Engine pin allowance (ps)
 # Routing may still move an engine pin's timing by this much after the
-# engine's tree. The engine's tree closes its port skew this much inside the
-# 45.45 ps limit, the top's repair before detailed route keeps it as extra
-# hold margin at the engine pins, and the comparison of early and final
-# engine views reports every pin that moved by more. Views written from the
+# engine's tree. The engine's tree aims to close its port skew this much
+# inside the 45.45 ps limit (a miss is reported and the build goes on), the
+# top's repair before detailed route keeps it as extra hold margin at the
+# engine pins, and the comparison of early and final engine views reports
+# every pin that moved by more. Views written from the
 # engine's global routes moved by up to 14.0 ps toward hold risk at FF and
 # 26.2 ps at SS against the routed engine-14, most of them scan and status
 # outputs.

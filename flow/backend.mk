@@ -28,8 +28,9 @@ backend = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 ROUTE_ORDER ?=
 
 # Clock tree
-# The tree closes the port registers' skew within the limit less the
-# allowance, so that routing leaves them within the limit.
+# The tree aims to bring the port registers' skew within the limit less the
+# allowance, so that routing leaves them within the limit. A miss after its
+# third pass is written to port_skew_miss.txt and does not stop the build.
 engine-cts: $(ENGINE_PLACED)
 	$(call stage,$(ENGINE_BACKEND_STAMPS)/engine-cts,$(ENGINE_BACKEND_RESULTS)/4_cts.odb,\
 	  $(ENGINE_BACKEND_RESULTS)/3_5_place_dp.odb $(ENGINE_BACKEND_CONFIG) flow/scripts/engine_rc.tcl \

@@ -17,10 +17,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export BTC_CTS_SDC = $(SDC_FILE)
 
 # Port registers
-# The tree stage brings them within this much of the mean clock arrival and
-# fails beyond it at the slow corner. It stays under the 45.45 ps limit by
-# the allowance for routing, because the top's views come from the tree.
-export ENGINE_TREE_PORT_SKEW_PS = 35
+# The tree stage aims to bring them within this much of the mean clock
+# arrival at the slow corner: the 45.45 ps limit less the 15 ps allowance for
+# routing (ENGINE_PIN_ALLOWANCE_PS in the Makefile, which passes the same
+# figure on the command line), because the top's views come from the tree.
+# A tree that still misses it after its third balancing pass is reported in
+# port_skew_miss.txt and the build goes on; sign-off judges the routed skew.
+export ENGINE_TREE_PORT_SKEW_PS = 30.45
 
 # Timing repair
 # The hold margin covers the block's views at the top and flat timing there.

@@ -24,9 +24,10 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 R180 MX 
 add_pdn_connect -grid memories -layers {M4 M5}
 
 # Strap the decision register file densely on M5
-# Its 9 mW enter the grid through M4 pin stripes only 0.096 um wide, and on
-# the core pitch of 5.4 um they alone dropped 1.67% (engine-08). Straps at
-# 0.54 um bring the drop at the macro to about 0.3%.
+# Its 3 mW, the specification's estimate for a two-port and the figure that
+# sign-off gives it, enter the grid through M4 pin stripes only 0.096 um
+# wide, and on the core pitch of 5.4 um they alone dropped 1.67% (engine-08).
+# Straps at 0.54 um bring the drop at the macro to about 0.3%.
 define_pdn_grid -name regfile -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.3
