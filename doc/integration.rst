@@ -325,8 +325,7 @@ sections Sample port and Bit port, gives the exact rules.
 Resets
 ------
 
-Every flop has a synchronous reset, so both clocks must run while a reset is
-asserted.
+Resets are synchronous, so both clocks must run while a reset is asserted.
 
 =======  ===========  =====  ===================================================  ==========================
 domain   reset        clock  path to the flops                                    minimum low time
@@ -340,7 +339,7 @@ fabric   ``hresetn``  hclk   the AHB-Lite slave and registers directly, as a    
 =======  ===========  =====  ===================================================  ==========================
 
 ``rst_n`` is also synchronized into the fabric domain, where it sets
-``CORE_RESET``, and the 10 ns minimum makes sure that the fabric sees every
+``CORE_RESET`` also through a fabric reset, and the 10 ns minimum makes sure that the fabric sees every
 core reset. ``hresetn`` must be deasserted synchronously to ``hclk`` and is
 timed as an AHB-Lite input. It reaches the core through one ``hclk`` register
 and a two-flop synchronizer on ``clk``.

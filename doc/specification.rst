@@ -518,8 +518,8 @@ with 5% on-chip variation and 10% on the typical-only fakeram views. The
 modes are ``func`` and ``shift``, and the shift constraints keep the clock
 names on the same ports.
 
-Every flop has a synchronous reset, because the kit's scan flops have no
-asynchronous one. A clock gate's enable includes its bank's reset, so reset
+Resets are synchronous, because the kit's scan flops have no asynchronous
+one. A clock gate's enable includes its bank's reset, so reset
 reaches gated flops. ``rst_n`` passes through a two-flop synchronizer at the
 top; each engine re-times its ``rst_n`` on the ungated clock, and its idle
 clock gate is open during reset (see Idle clock gate). The AHB-Lite
@@ -601,7 +601,12 @@ Crossings
 Both crossings are qualified: a request and an acknowledge, each through a
 two-flop synchronizer, with data held stable from before the request until
 the acknowledge. Both sides' reset state is the idle state (request and
-acknowledge low).
+acknowledge low). A core reset keeps the status snapshot, so that a copy
+that the fabric still takes for the dropped request holds a value from
+before it, and the core loads the next snapshot only once it sees the
+fabric's acknowledge low; that synchronizer, like those of each domain's
+reset into the other, takes no reset. A fabric reset sets the committed copy
+to the reset values, and a set that the core was capturing is discarded.
 
 ===========  ==================  ===============================================
 crossing     direction           data

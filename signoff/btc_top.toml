@@ -94,7 +94,7 @@ reason = "the committed copy changes only at a commit, which is refused while a 
 scheme = "qualified"
 from = ["u_control.u_status_sender.snapshot"]
 to = ["u_control.u_status_receiver.status_copy"]
-reason = "the core loads its snapshot only while the status handshake is idle and holds it until the acknowledge has been seen; the fabric copies it once per request, when its synchronized request is first seen. A core reset clears the snapshot and the request together, and a copy taken across it is replaced by the next snapshot, which the reset marks as due"
+reason = "the core loads its snapshot only while the status handshake is idle and holds it until the acknowledge has been seen; the fabric copies it once per request, when its synchronized request is first seen. A core reset drops the request and keeps the snapshot, which the fabric may still copy within three hclk cycles; the core loads the next snapshot only after the reset, which lasts at least four hclk cycles, and once its acknowledge synchronizer, which takes no reset, shows the fabric's acknowledge low"
 
 # Hardened engine
 # Its hand-off views are written from the routed engine, one corner a

@@ -76,11 +76,14 @@ module btc_control (
     );
 
     // Synchronize the core reset into the fabric domain
+    // The chain follows rst_n through a fabric reset, so that CORE_RESET and
+    // the table sender see the core's state from the first cycle after
+    // hresetn rises; hresetn lasts at least two hclk cycles, which fill it.
     btc_sync2 #(
         .RESET_VALUE(1'b1)
     ) u_core_reset_fabric_sync (
         .clk(hclk),
-        .rst_n(hresetn),
+        .rst_n(1'b1),
         .d(rst_n),
         .q(core_running)
     );
@@ -96,11 +99,13 @@ module btc_control (
     end
 
     // Synchronize the fabric reset into the core domain
+    // The chain follows the fabric's state through a core reset in the same
+    // way, and the core reset, which lasts longer than the chain, fills it.
     btc_sync2 #(
         .RESET_VALUE(1'b0)
     ) u_fabric_reset_sync (
         .clk(clk),
-        .rst_n(core_rst_n),
+        .rst_n(1'b1),
         .d(fabric_reset_n),
         .q(fabric_running)
     );

@@ -19,11 +19,14 @@ module btc_status_sender (
     reg        request;
 
     // Synchronize the acknowledge
+    // The chain follows the fabric's acknowledge through a core reset, so
+    // that the first load after the reset waits until the fabric has
+    // answered the dropped request.
     btc_sync2 #(
         .RESET_VALUE(1'b0)
     ) u_acknowledge_sync (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(1'b1),
         .d(status_acknowledge),
         .q(acknowledge_seen)
     );
@@ -33,16 +36,23 @@ module btc_status_sender (
     // changed until the fabric is running again.
     wire load = dirty & !loaded & !request & !acknowledge_seen;
 
+    // Hold the snapshot through a core reset
+    // The reset drops the request, but the fabric may already have seen it
+    // and take its copy up to three hclk cycles later, so the snapshot keeps
+    // its value until the first load after the reset, which the reset marks
+    // as due. The snapshot is always loaded before a request first rises.
+    always @(posedge clk) begin
+        if (rst_n & load) begin
+            held <= status;
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            held <= 88'd0;
             dirty <= 1'b1;
             loaded <= 1'b0;
             request <= 1'b0;
         end else begin
-            if (load) begin
-                held <= status;
-            end
             dirty <= status_changed | !fabric_running | (dirty & !load);
             loaded <= load;
             if (loaded) begin

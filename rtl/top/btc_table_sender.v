@@ -35,8 +35,8 @@ module btc_table_sender #(
 
     // Raise and drop the request
     // The request waits two cycles after the fabric reset, so that the
-    // synchronized acknowledge and core state have left their reset values,
-    // and it never rises in the data phase of a COMMIT write. A core reset
+    // synchronized acknowledge has left its reset value, and it never rises
+    // in the data phase of a COMMIT write. A core reset
     // drops the request, so that a commit during the core reset is taken;
     // the core is already in reset when the fabric sees it.
     wire raise = send_needed & !request & !acknowledge_seen & core_running & settle[1] & !commit_hold;
