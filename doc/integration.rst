@@ -194,8 +194,10 @@ core       clk     909 ps       10 ns
 fabric     hclk    2,500 ps     10 ns
 =========  ======  ===========  ============
 
-The two clocks are asynchronous. Uncertainty is 27 ps for setup and 8 ps for
-hold. The SDC adds 5% on-chip variation and 10% on the fakeram views.
+The two clocks are asynchronous. Both must run continuously, each at its
+rated frequency or slower, with ``clk`` at least as fast as ``hclk``.
+Uncertainty is 27 ps for setup and 8 ps for hold. The SDC adds 5% on-chip
+variation and 10% on the fakeram views.
 
 The port budgets count from the mean clock arrival at the top's registers of
 each clock, so you must balance the equalizer's and the framer's clocks to
@@ -248,7 +250,9 @@ engine pin holds only while the engine's port registers keep the latency
 that the views give. The engine's tree must therefore bring its 370 port
 registers within 45.45 ps of the register mean less a routing allowance, and
 after the tree only routing may move them (*Block turbo decoder:
-architecture*, section Build schedule). The allowance has not been set yet.
+architecture*, section Build schedule). The allowance is 15 ps
+(``ENGINE_PIN_ALLOWANCE_PS`` in the Makefile), so the engine's tree aims at
+30.45 ps.
 Engine-14 does not meet this rule:
 
 ====================================  ===============  ===============  ===============
@@ -368,8 +372,10 @@ The table registers take effect only through a commit:
 1. Read ``STATUS`` until ``COMMIT_PENDING`` is 0.
 2. Write the new values into ``ALPHA1`` to ``CODE`` (any transfer size).
 3. Write 1 to ``COMMIT``.
-4. Read ``SET_FRAME`` until its set count (bits 23 to 16) changes. Bits 15 to
-   0 then give the first frame decoded with the new set.
+4. Read ``STATUS`` until ``COMMIT_PENDING`` is 0. The new set is then in
+   force, also if a core reset came meanwhile, and within the status
+   crossing's bound ``SET_FRAME`` bits 15 to 0 give the first frame decoded
+   with it.
 
 A ``COMMIT`` written while a transfer is in progress gets an ERROR response
 and must be repeated. After a fabric reset the reset values are in force

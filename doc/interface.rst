@@ -117,7 +117,8 @@ A transfer gets ERROR when:
 * the address is not aligned to the size;
 * the address is not in the register map;
 * it writes a read-only register;
-* it writes ``COMMIT`` while a table transfer is in progress, whatever its data.
+* it writes byte 0 of ``COMMIT`` while a table transfer is in progress,
+  whatever its data.
 
 The slave is reset by ``hresetn`` directly, so a transfer whose address phase
 is in the first cycle after ``hresetn`` rises is served.
@@ -131,14 +132,15 @@ address  name            access  reset       contents
 0x000    ``ID``          RO      0x42544331  identification
 0x004    ``STATUS``      RO      see below   bit 0 ``CORE_RESET``, bit 1
                                              ``COMMIT_PENDING``, bit 2 ``TRANSFER_BUSY``
-0x008    ``COMMIT``      RW      0           write bit 0 as 1 to commit; reads
+0x008    ``COMMIT``      RW      1           write bit 0 as 1 to commit; reads
                                              ``COMMIT_PENDING`` in bit 0
-0x010    ``FRAMES_IN``   RO      0           bits 15 to 0: frames received
-0x014    ``FRAMES_OUT``  RO      0           bits 15 to 0: frames sent
+0x010    ``FRAMES_IN``   RO      0           bits 15 to 0: complete frames received
+0x014    ``FRAMES_OUT``  RO      0           bits 15 to 0: frames whose last word
+                                             has been taken
 0x018    ``SET_FRAME``   RO      0           bits 15 to 0: first frame of the set in
                                              force; bits 23 to 16: sets put in force
-0x01C    ``SOF_ERRORS``  RO      0           bits 15 to 0: discarded beats; bits 31
-                                             to 16: abandoned frames
+0x01C    ``SOF_ERRORS``  RO      0           bits 15 to 0: beats discarded outside a
+                                             frame; bits 31 to 16: abandoned frames
 0x100    ``ALPHA1``      RW      see below   bytes 0x100 to 0x107: ``alpha(0..7)``,
                                              level 1
 0x108    ``ALPHA2``      RW      see below   bytes 0x108 to 0x10F: level 2
@@ -158,8 +160,9 @@ increasing addresses, and ``BETA1`` and ``BETA2`` hold 24, 32, 40, 48, 56,
 64, 72, 80.
 
 ``FRAMES_IN``, ``FRAMES_OUT``, ``SET_FRAME`` and ``SOF_ERRORS`` are copies of
-core counters, renewed by the status crossing a few cycles after they change,
-and cleared by a core reset (counters wrap, the error counts saturate).
+core counters, renewed by the status crossing within 24 cycles of ``hclk``
+after they change, and cleared by a core reset (counters wrap, the error
+counts saturate).
 Frames are numbered from 0 after a core reset, in the order in which their
 last beat arrives. ``STATUS`` is kept in the fabric domain. Its reset value
 has ``COMMIT_PENDING`` set, ``CORE_RESET`` reflects ``rst_n`` through a
@@ -326,7 +329,8 @@ fabric             the AHB-Lite slave and every register return to their reset
 (``hresetn``)      values, the reset values are committed and sent once the
                    crossing is idle; the core keeps decoding and each frame
                    keeps its bound set; a set that the core was capturing when
-                   the reset came is discarded
+                   the reset came is discarded; the counter registers read 0
+                   until the core renews them, within 24 cycles of ``hclk``
 =================  ===============================================================
 
 ``rst_n`` must stay low for at least 4 cycles of ``hclk`` (10 ns) with both

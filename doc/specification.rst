@@ -443,6 +443,9 @@ block: 8 half-iterations plus swap                           2,329
 frame period with paired engines: block / 2 (bound 1,200)    1,165
 ===========================================================  ==========
 
+With the bit port taking every word, a frame's last word leaves within 7,200
+cycles of its last beat.
+
 The input corner turn keeps two codewords of a group on each pass over its
 8 tile words, so a half-iteration reads every word four times. This keeps the
 corner-turn buffers at 1,280 bits, against about 5,000 for a double buffer of
