@@ -147,4 +147,6 @@ What was not run
 * The change (commits 940b142 and 22959ba, after the pin access fix of
   eco-trace-01) changes a stage input of both ECOs, so it joins the flow
   only after the release is tagged, and the release run (release-01) runs
-  the ECO without it.
+  the ECO without it. Neither commit reached main, and both were lost with
+  the machine on 25 December (release-01), so the repository does not hold
+  them.

@@ -200,8 +200,10 @@ What was not run
   in the ECO for that case.
 * The fix is commit 7c3eec4. It changes a stage input of both ECOs, so it
   joins the flow only after the release is tagged, and the release run
-  (release-01) runs the ECO without it. The top's ECO, which runs the same script, was
-  not replayed.
+  (release-01) runs the ECO without it. The top's ECO, which runs the same
+  script, was not replayed. The commit never reached main and was lost
+  with the machine on 25 December (release-01), so the repository does not
+  hold it.
 * The nets of the 529 markers and the cause of the persistent M1 spacing
   markers are unknown.
 * The hold loss of the clock repair is not fixed: the tree is still timed

@@ -178,4 +178,7 @@ Not checked
 * The 246 delay buffers add clock power that was not estimated.
 * The change is commit e5c158d. It changes a stage input of the top's
   tree, so it joins the flow only after the release is tagged, and the
-  release run (release-01) builds the tree without it.
+  release run (release-01) builds the tree without it. The commit never
+  reached main and was lost with the machine on 25 December (release-01),
+  so the repository does not hold it. ``runs/linkclock-01.tcl``, the
+  script that this record ran on the tree database, stays.

@@ -1,5 +1,5 @@
-Release run (in progress)
-=========================
+Release run (stopped)
+=====================
 
 The release run is ``make signoff`` on a clean clone of e45fdf1, main's
 head, in an empty build folder, started at 13:29:25 UTC. Both sign-off runs
@@ -175,11 +175,39 @@ configuration bank, as engine-15's did on other pins::
 The ECO took up the wires of 136 more nets around the two pins and
 started its second route at 00:34:46. eco-trace-01 traced the cause, kept
 wires of the pins' own nets that end on a flop's M2 pin exactly on a gcell
-line, and its fix (7c3eec4) takes those wires up before the first route.
-The fix is not in the release run's stage inputs, so the ECO keeps its
+line, and its fix (commit 7c3eec4, on a branch that never reached main and
+was lost with the machine, see below) takes those wires up before the first
+route. The fix is not in the release run's stage inputs, so the ECO keeps its
 retry and, where that stops too, its full reroute. At 00:35 UTC the second
 route was running. The run goes on from its stamps in the next session
 where this session ends before it. The top's global route is read in
 releasegrt-01: -124.7 ps of setup at SS on the load link, the cause that
 top15-grt found, and the new head of chain 16 met at +111.7 ps once the
 route's slew repair buffered its input.
+
+Run lost with the machine
+-------------------------
+
+The machine was replaced between sessions on 25 December, after 00:35 UTC,
+and its build folder went with it. The release run therefore stopped in
+the engine ECO's second route, with the engine routed and finished and the
+top routed (``5_route.odb``) but neither level signed off. No sign-off
+verdict, own check, hand-off or stage table of this run exists, and the
+branches that held the pin access fix, the ECO's clock estimate and the
+link clock step (eco-trace-01, eco-clock-01, linkclock-01) were lost with
+it, since none had reached main.
+
+The figures above are the last of this RTL. The next RTL changes the
+status crossing and the reset synchronizers of the top (relayout-01), so
+the run was not rebuilt.
+
+========================  ===================  ==============================
+stage                     end (UTC)            result
+========================  ===================  ==============================
+engine-route              24 Dec 20:30         0 violations, 84.0 min
+engine-final              24 Dec 20:42         GDS written
+top-route                 24 Dec 23:32         0 violations, 182.1 min
+engine-eco                running at the loss  repair met every figure; first
+                                               route stopped on DRT-1231
+engine-handoff and later  not run
+========================  ===================  ==============================
