@@ -12,28 +12,24 @@ framer. Tables and code selection are programmed over AHB-Lite.
 
 ![Routed btc_engine](runs/engine-routed.png)
 
-The design is **not signed off**. The RTL is frozen at commit 5621a61
-(engine RTL from 59eabc1). It holds two changes since top-14, each with
-top-14's report as its reason: a register set for each engine at the far
-end of the load links, so that `ld_ready` no longer drives a wide load
-enable (flat setup -16.2 ps), and the configuration link's four engine
-copies kept through synthesis (setup -49.6 ps into engine 0). The last
-finished `make signoff` (commit 1096391, its top's global route from
+The design is **not signed off**. The RTL is frozen at commit 0bb1a8a
+(engine RTL from 59eabc1). Its one change since the last layouts is in the
+top's control block: the status snapshot now holds its value through a
+core reset, and the synchronizers of each domain's reset into the other and
+the status sender's acknowledge synchronizer take no reset, so that
+`STATUS.CORE_RESET` follows `rst_n` from the first cycle after `hresetn`
+rises. No layout of this RTL has finished yet. The engine is unchanged, but
+every layout result was lost with the machine on 25 December, so both
+levels are rebuilt from synthesis by `make signoff` (runs/relayout-01.rst),
+which is expected to take 9 to 16 hours. The figures below are therefore
+from the last runs of the previous RTL (commit 5621a61 and earlier): the
+last finished `make signoff` (commit 1096391, its top's global route from
 f440e73) gives **SIGNOFF PASS** at the engine with every own check
-(runs/engine-14.rst) and **SIGNOFF FAIL** at the top (runs/top-14.rst), so
-the figures below are from those runs where no later run gives one. The
-deciding build on the new RTL (engine-15 with top-15) stopped before the
-top's route: its top read -101.6 ps of setup after global route on the load
-link's `ld_addr` pins, and the engine's ECO did not finish its route
-(runs/build-15.rst). The release run, `make signoff` of commit e45fdf1 from
-an empty build folder, began at 13:29 UTC on 24 December and is expected to
-take 9 to 16 hours. Its engine tree repeated engine-15's. Its top reads
--124.7 ps of setup at SS on the load link after global route, for the cause
-that top-15 showed (engine-side link sets clocked late), with every port
-register within 22.5 ps at SS (runs/releasegrt-01.rst). A session end
-stopped the engine's detailed route, which ran again from the stamps with
-no stage input changed (runs/release-01.rst). Open items stand in
-`signoff/pending`.
+(runs/engine-14.rst) and **SIGNOFF FAIL** at the top (runs/top-14.rst).
+The release run of e45fdf1 routed both levels with no violation but was
+lost in the engine's ECO, before any sign-off (runs/release-01.rst). Its
+top read -124.7 ps of setup at SS on the load link after global route
+(runs/releasegrt-01.rst). Open items stand in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -90,10 +86,10 @@ The top bench's runs and checks are listed in `tests/top/notes.rst`.
 ## Known weaknesses
 
 - No build has yet signed off the top. The engine's tree stage took 2 h
-  54 min on 8 threads in engine-15 to close the port-register skew in a
-  third balancing pass (26.1 ps against a 30.45 ps target), so a clean
-  `make signoff` is expected to take 9 to 16 hours against the plan's 5
-  (runs/release-01.rst).
+  34 to 2 h 54 min on 8 threads to close the port-register skew in a third
+  balancing pass (26.1 ps against a 30.45 ps target in engine-15), so a
+  clean `make signoff` is expected to take 9 to 16 hours against the
+  plan's 5 (runs/release-01.rst), longer than one machine session.
 - The ECO ran on a routed database of this design for the first time in
   engine-15. Its repair met every figure (setup +10.06 ps, hold +13.07 ps),
   but both routes of only the changed nets stopped on DRT-1231 after 42 and
@@ -102,26 +98,26 @@ The top bench's runs and checks are listed in `tests/top/notes.rst`.
   wire that ends on its pin exactly on a gcell line with every access point
   beyond it, and the ECO's clock slew repair left two new clock nets
   without parasitics, which cost 15 ps of hold and 166 hold buffers
-  (runs/eco-trace-01.rst). The fix for the wire ends waits until the
-  release is tagged, so the release run's ECO runs without it, and no
-  detailed route has tried it yet. A fitted estimate of the nets that the
-  clock repair changes takes the replayed hold after sizing to +0.32 ps
-  with no hold buffer (runs/eco-clock-01.rst), and waits for the tag in the
-  same way. The repair's split still clocks its six registers 5.2 to 5.6 ps
-  early.
+  (runs/eco-trace-01.rst). A fix for the wire ends, and a fitted estimate
+  of the nets that the clock repair changes, which took the replayed hold
+  after sizing to +0.32 ps with no hold buffer (runs/eco-clock-01.rst),
+  were never merged and were lost with the machine, so the ECO runs without
+  them and keeps its retry and full reroute.
 - The top of top-15 misses setup by 128.8 ps after global route on 286
   load-link paths into the engines' `ld_` pins, although the link's
   registers stand beside their engines. The engine-side sets clock up to
   201 ps after the clock mean, on branches that the tree does not balance
   because it balances only port registers, and engine 0's configuration
   copy stands 206 ps late the same way (runs/top15-grt.rst). The release
-  run builds the same RTL and tree, so it is expected to miss there too.
+  run built the same RTL and tree and read -124.7 ps there.
   A tree step that clocks the sets from their own engine's clock, on feeds
   around the macros, passes every `ld_` input on top-15's tree database
   (+14.8 ps) and reads 19.4 ps of port skew, but leaves -166.7 ps on
   `ld_ready` through the old repair's hold buffers, moves misses of up to
   -51.2 ps onto paths from the centre into the sets, and has had no repair
-  or route after it (runs/linkclock-01.rst). It waits for the release tag.
+  or route after it (runs/linkclock-01.rst). That step was never merged
+  and was lost with the machine, so the rebuild is expected to miss on the
+  load link as the release run did.
 - The sign-off bench cannot make an engine pause a load, because an engine
   lowers `ld_ready` only after a block's last beat and the link starts a
   pass only with `ld_ready` high. The pauses are forced at the engine ports
