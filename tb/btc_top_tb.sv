@@ -269,6 +269,10 @@ module btc_top_tb;
       "ahb_protocol": runs.run_ahb_protocol();
       "commit_twice": runs.run_commit_twice();
       "fabric_reset_commit": runs.run_fabric_reset_commit();
+      "status_power_on": runs.run_status_power_on();
+      "status_core_first": runs.run_status_core_first();
+      "status_fabric_reset": runs.run_status_fabric_reset();
+      "counter_copy_reset": runs.run_counter_copy_reset();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     if (!failed) begin

@@ -1118,3 +1118,399 @@
       frames = set_first[set_count] + 2;
     end
   endtask
+
+  // order of the STATUS values from a core reset through the resend after it
+  function automatic integer status_step(input [31:0] value);
+    if (value == 32'h3) begin
+      status_step = 0;
+    end else if (value == 32'h2) begin
+      status_step = 1;
+    end else if (value == 32'h6) begin
+      status_step = 2;
+    end else if (value == 32'h0) begin
+      status_step = 3;
+    end else begin
+      status_step = -1;
+    end
+  endfunction
+
+  // Release hresetn with a STATUS read in its first cycle and read STATUS in
+  // every cycle after it until the reset set is in force. A read while rst_n
+  // is settled low must give 0x3, and one while it is settled high must have
+  // CORE_RESET clear. A core reset still held is released after reset_reads
+  // reads have seen it. Call at a falling edge of hclk with hresetn_level low.
+  task automatic status_from_release(input integer reset_reads, input integer first_state);
+    integer id;
+    integer first;
+    integer checked;
+    integer slot;
+    integer index;
+    integer step;
+    integer last_step;
+    integer in_reset;
+    integer idle_read;
+    integer busy_read;
+    integer release_hcycle;
+    integer done_hcycle;
+    reg [31:0] value;
+
+    // first read queued for the cycle in which hresetn rises
+    push_access(1'b0, ADDR_STATUS, 3'd2, 32'd0, first);
+    hresetn_level = 1'b1;
+    release_hcycle = hcycle;
+    checked = first;
+    last_step = 0;
+    in_reset = 0;
+    idle_read = -1;
+    busy_read = -1;
+    done_hcycle = 0;
+    while (idle_read < 0 || checked < transfer_put) begin
+      @(negedge hclk);
+      if (idle_read < 0) begin
+        push_access(1'b0, ADDR_STATUS, 3'd2, 32'd0, id);
+      end
+
+      // check the reads completed at the last edge
+      while (checked < transfer_put && transfer_done[slot_of(checked)]) begin
+        slot = slot_of(checked);
+        index = checked - first;
+        value = transfer_rdata[slot];
+        if (transfer_error[slot]) begin
+          fail($sformatf("STATUS read %0d after hresetn rose was not served", index));
+        end
+        if (index == 0 && hcycle != release_hcycle + 3) begin
+          fail($sformatf("bench sequence: the first STATUS read completed %0d hclk cycles after its release edge, not in the cycle after hresetn rose",
+                         hcycle - release_hcycle - 1));
+        end
+        if (index == 0 && transfer_core_state[slot] != first_state) begin
+          fail($sformatf("bench sequence: rst_n was not settled at level %0d at the first STATUS read", first_state - 1));
+        end
+        if (index > 0 && hcycle != done_hcycle + 1) begin
+          fail($sformatf("bench sequence: STATUS read %0d did not follow read %0d back to back", index, index - 1));
+        end
+        done_hcycle = hcycle;
+        step = status_step(value);
+        if (step < 0) begin
+          fail($sformatf("STATUS read %0d after hresetn rose returned 0x%08h, which is no state of a core reset and the resend after it",
+                         index, value));
+        end
+        if (transfer_core_state[slot] == 1 && value != 32'h3) begin
+          fail($sformatf("STATUS read %0d after hresetn rose returned 0x%08h with rst_n low, expected 0x3 (CORE_RESET and COMMIT_PENDING)",
+                         index, value));
+        end
+        if (transfer_core_state[slot] == 2 && value[0]) begin
+          fail($sformatf("STATUS read %0d after hresetn rose returned 0x%08h with rst_n high, expected CORE_RESET clear", index, value));
+        end
+        if (step < last_step) begin
+          fail($sformatf("STATUS read %0d returned 0x%08h after a read of a later state", index, value));
+        end
+        if (step == 2 && busy_read < 0) begin
+          busy_read = index;
+        end
+        if (step == 3 && busy_read < 0) begin
+          fail($sformatf("STATUS read %0d shows COMMIT_PENDING clear, but no read showed TRANSFER_BUSY", index));
+        end
+        if (step == 3 && idle_read < 0) begin
+          idle_read = index;
+        end
+        if (transfer_core_state[slot] == 1) begin
+          in_reset = in_reset + 1;
+        end
+        last_step = step;
+        checked = checked + 1;
+      end
+      if (checked - first > 400) begin
+        fail($sformatf("STATUS did not reach 0 within 400 reads after hresetn rose (last 0x%08h)", value));
+      end
+
+      // release the core reset once enough reads have seen it
+      if (!rst_n_level && in_reset >= reset_reads) begin
+        @(posedge clk);
+        rst_n_level = 1'b1;
+        note($sformatf("rst_n released after %0d STATUS reads of 0x3 from the first cycle after hresetn rose", in_reset));
+      end
+    end
+    if (in_reset < reset_reads) begin
+      fail($sformatf("bench sequence: only %0d STATUS reads with rst_n settled low, expected %0d", in_reset, reset_reads));
+    end
+    note($sformatf("%0d back-to-back STATUS reads: %0d of 0x3 in core reset, TRANSFER_BUSY from read %0d, 0 from read %0d",
+                   checked - first, in_reset, busy_read, idle_read));
+  endtask
+
+  task automatic run_status_power_on;
+    integer reads;
+    reads = $urandom_range(16, 10);
+    note("power-on, hresetn released before rst_n, STATUS read in every cycle from the first after hresetn rises");
+    note($sformatf("expect 0x3 in %0d reads with rst_n held low, then CORE_RESET clear, TRANSFER_BUSY and 0", reads));
+    repeat (7) @(posedge hclk);
+    @(negedge hclk);
+    status_from_release(reads, 1);
+    wait_first_set(SET_RESET);
+    expect_status(3'b000, "after power-on");
+  endtask
+
+  task automatic run_status_core_first;
+    integer high_cycles;
+    integer low_cycles;
+    integer reads;
+
+    // power-on with rst_n released first
+    note("power-on, rst_n released before hresetn");
+    repeat (4) @(posedge hclk);
+    @(posedge clk);
+    rst_n_level = 1'b1;
+    high_cycles = $urandom_range(8, 3);
+    while (core_high_hedges < high_cycles) begin
+      @(negedge hclk);
+    end
+    note($sformatf("rst_n high for %0d hclk cycles, so expect CORE_RESET clear from the first STATUS read after hresetn rises",
+                   core_high_hedges));
+    status_from_release(0, 2);
+    wait_first_set(SET_RESET);
+    expect_status(3'b000, "after power-on");
+
+    // core reset asserted during a fabric reset
+    reads = $urandom_range(16, 10);
+    low_cycles = $urandom_range(8, 4);
+    note($sformatf("fabric reset, with rst_n falling during it and low for %0d hclk cycles before hresetn rises", low_cycles));
+    @(negedge hclk);
+    hresetn_level = 1'b0;
+    repeat (2) @(negedge hclk);
+    @(posedge clk);
+    rst_n_level = 1'b0;
+    while (core_low_hedges < low_cycles) begin
+      @(negedge hclk);
+    end
+    note($sformatf("expect 0x3 in %0d reads from the first cycle after hresetn rises", reads));
+    status_from_release(reads, 1);
+    wait_first_set(SET_RESET);
+    expect_status(3'b000, "after the core reset");
+  endtask
+
+  task automatic run_status_fabric_reset;
+    integer reads;
+    startup();
+    reads = $urandom_range(16, 10);
+
+    // core reset held through a fabric reset
+    @(posedge clk);
+    rst_n_level = 1'b0;
+    @(negedge clk);
+    note("rst_n low, held through a fabric reset 20 hclk cycles later");
+    repeat (20) @(negedge hclk);
+    hresetn_level = 1'b0;
+    repeat (2) @(negedge hclk);
+    note($sformatf("hresetn released, expect 0x3 in %0d STATUS reads from its first cycle", reads));
+    status_from_release(reads, 1);
+    wait_first_set(SET_RESET);
+    expect_status(3'b000, "after the core reset");
+  endtask
+
+  // status copy through a core reset, driven from both sides
+  localparam integer COPY_CLEAR_LIMIT = 24;
+  integer copy_phase = 0;
+  integer copy_count = 0;
+  integer copy_misses = 0;
+  integer copy_changed = 0;
+  string copy_miss = "";
+  string copy_first_miss = "";
+  string copy_missed_resets = "";
+
+  task automatic copy_core_side(input integer beat_cycles, input integer low_cycles);
+    wait_cycles(beat_cycles);
+
+    // stop the beats, then assert rst_n with the count frozen
+    flush_samples();
+    @(posedge clk);
+    copy_count = discarded_beats;
+    copy_phase = 1;
+    rst_n_level = 1'b0;
+    wait_cycles(low_cycles);
+    @(posedge clk);
+    rst_n_level = 1'b1;
+    copy_phase = 2;
+  endtask
+
+  // record the first broken rule of this reset
+  task automatic copy_rule(input integer round, input string message);
+    if (copy_miss == "") begin
+      copy_miss = message;
+      note($sformatf("reset %0d: %s", round, message));
+    end
+  endtask
+
+  // Read SOF_ERRORS in every hclk cycle from the beats to the clear after the
+  // reset, and FRAMES_IN, FRAMES_OUT and SET_FRAME once during the reset.
+  task automatic copy_fabric_side(input integer round, input integer side_offset);
+    integer id;
+    integer checked;
+    integer slot;
+    integer state;
+    integer start_hcycle;
+    integer fall_hcycle;
+    integer rise_hcycle;
+    integer clear_hcycle;
+    integer side_pushed;
+    integer side_checked;
+    integer tail;
+    integer last;
+    integer held_first;
+    integer held_last;
+    integer count;
+    reg [11:0] addr;
+    reg [31:0] value;
+    reg [31:0] expected;
+    checked = transfer_put;
+    state = 0;
+    start_hcycle = hcycle;
+    fall_hcycle = 0;
+    rise_hcycle = 0;
+    clear_hcycle = 0;
+    side_pushed = 0;
+    side_checked = 0;
+    tail = 0;
+    last = 0;
+    held_first = -1;
+    held_last = -1;
+    copy_miss = "";
+    while (tail < 4 || checked < transfer_put) begin
+      @(negedge hclk);
+
+      // rst_n as the last hclk edge saw it
+      if (state == 0 && core_low_hedges > 0) begin
+        state = 1;
+        fall_hcycle = hcycle;
+      end
+      if (state == 1 && core_high_hedges > 0) begin
+        state = 2;
+        rise_hcycle = hcycle;
+      end
+
+      // one read each cycle, the other copies once in the reset
+      if (state == 1 && hcycle - fall_hcycle >= side_offset && side_pushed < 3) begin
+        addr = (side_pushed == 0) ? ADDR_FRAMES_IN : (side_pushed == 1) ? ADDR_FRAMES_OUT : ADDR_SET_FRAME;
+        side_pushed = side_pushed + 1;
+      end else begin
+        addr = ADDR_SOF_ERRORS;
+      end
+      if (tail < 4) begin
+        push_access(1'b0, addr, 3'd2, 32'd0, id);
+      end
+      if (state == 3) begin
+        tail = tail + 1;
+      end
+
+      // check the reads completed at the last edge
+      while (checked < transfer_put && transfer_done[slot_of(checked)]) begin
+        slot = slot_of(checked);
+        value = transfer_rdata[slot];
+        count = (copy_phase >= 1) ? copy_count : discarded_beats;
+        if (transfer_error[slot]) begin
+          fail($sformatf("read of 0x%03h got ERROR", transfer_addr[slot]));
+        end
+        if (transfer_addr[slot] != ADDR_SOF_ERRORS) begin
+          expected = (transfer_addr[slot] == ADDR_SET_FRAME) ? 32'h0001_0000 : 32'd0;
+          if (state != 1) begin
+            fail("bench sequence: a read of FRAMES_IN, FRAMES_OUT or SET_FRAME completed outside the core reset");
+          end
+          if (value != expected) begin
+            copy_rule(round, $sformatf("0x%03h reads 0x%08h in core reset, expected 0x%08h from before it",
+                                       transfer_addr[slot], value, expected));
+          end
+          side_checked = side_checked + 1;
+        end else if (value[31:16] != 16'd0) begin
+          copy_rule(round, $sformatf("SOF_ERRORS reads 0x%08h, but no frame was abandoned", value));
+        end else if (state == 3) begin
+          if (value != 0) begin
+            copy_rule(round, $sformatf("SOF_ERRORS reads %0d after it had cleared", value));
+          end
+        end else if (value == 0 && state == 2) begin
+          state = 3;
+          clear_hcycle = hcycle;
+          if (clear_hcycle - rise_hcycle > COPY_CLEAR_LIMIT) begin
+            copy_rule(round, $sformatf("SOF_ERRORS cleared %0d hclk cycles after rst_n rose, more than %0d",
+                                       clear_hcycle - rise_hcycle, COPY_CLEAR_LIMIT));
+          end
+        end else begin
+          if (state >= 1 && value == 0) begin
+            copy_rule(round, $sformatf("SOF_ERRORS reads 0 in core reset, %0d hclk cycles after rst_n fell, after %0d (%0d beats discarded before the reset)",
+                                       hcycle - fall_hcycle, last, copy_count));
+          end else if (value < last) begin
+            copy_rule(round, $sformatf("SOF_ERRORS went back from %0d to %0d", last, value));
+          end else if (value > count) begin
+            copy_rule(round, $sformatf("SOF_ERRORS reads %0d, but only %0d beats were discarded", value, count));
+          end
+          if (state >= 1) begin
+            if (held_first < 0) begin
+              held_first = value;
+            end
+            held_last = value;
+          end
+          last = value;
+        end
+        checked = checked + 1;
+      end
+
+      // the copy must clear soon after the reset
+      if (state == 2 && hcycle - rise_hcycle > COPY_CLEAR_LIMIT) begin
+        copy_rule(round, $sformatf("SOF_ERRORS still %0d, %0d hclk cycles after rst_n rose", last, COPY_CLEAR_LIMIT));
+      end
+      if (state == 2 && hcycle - rise_hcycle > 200) begin
+        fail($sformatf("SOF_ERRORS did not clear within 200 hclk cycles after the core reset (reads %0d)", last));
+      end
+      if (state == 0 && hcycle - start_hcycle > 2000) begin
+        fail("bench sequence: rst_n did not fall");
+      end
+    end
+    if (side_checked != 3) begin
+      fail($sformatf("bench sequence: %0d reads of the other copies in the core reset, expected 3", side_checked));
+    end
+    if (held_first != held_last) begin
+      copy_changed = copy_changed + 1;
+    end
+    note($sformatf("reset %0d: %0d beats discarded, SOF_ERRORS %0d to %0d from the fall of rst_n, 0 after %0d hclk cycles",
+                   round, copy_count, held_first, held_last, clear_hcycle - rise_hcycle));
+  endtask
+
+  // Offer beats without smp_sof in every cycle, so that SOF_ERRORS changes in
+  // every cycle and a status snapshot is nearly always in flight, and assert
+  // rst_n after a random number of beats. The copy must hold a value from
+  // before the reset until the first snapshot after it.
+  task automatic run_counter_copy_reset;
+    integer resets;
+    integer round;
+    integer beat_cycles;
+    integer side_offset;
+    if (!$value$plusargs("resets=%d", resets)) begin
+      resets = 16;
+    end
+    startup();
+    note($sformatf("%0d core resets while the discarded-beat count changes in every cycle", resets));
+    for (round = 0; round < resets; round = round + 1) begin
+      beat_cycles = $urandom_range(600, 300);
+      side_offset = $urandom_range(48, 8);
+      copy_phase = 0;
+      push_segment(vector_of(round), 0, FRAME_BEATS, 1'b0);
+      fork
+        copy_core_side(beat_cycles, 200);
+        copy_fabric_side(round, side_offset);
+      join
+      if (copy_count == 0) begin
+        fail($sformatf("bench sequence: no beat was discarded before reset %0d", round));
+      end
+      if (copy_miss != "") begin
+        if (copy_misses == 0) begin
+          copy_first_miss = $sformatf("reset %0d: %s", round, copy_miss);
+        end
+        copy_misses = copy_misses + 1;
+        copy_missed_resets = $sformatf("%s %0d", copy_missed_resets, round);
+      end
+      wait_first_set(SET_RESET);
+    end
+    note($sformatf("%0d of %0d resets saw the copy renewed with a value from before the reset", copy_changed, resets));
+    if (copy_misses > 0) begin
+      fail($sformatf("status copy broken in %0d of %0d core resets (resets%s), first %s", copy_misses, resets,
+                     copy_missed_resets, copy_first_miss));
+    end
+    check_counters();
+  endtask

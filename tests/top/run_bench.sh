@@ -85,6 +85,10 @@ if [ ${#runs[@]} -eq 0 ]; then
     "+test=ahb_protocol +seed=10"
     "+test=commit_twice +seed=11"
     "+test=fabric_reset_commit +seed=12"
+    "+test=status_power_on +seed=13"
+    "+test=status_core_first +seed=14"
+    "+test=status_fabric_reset +seed=15"
+    "+test=counter_copy_reset +seed=16"
   )
 fi
 include_flags=()
