@@ -112,6 +112,7 @@ module btc_top_tb;
   integer extra_count;
 
   // run control
+  string run_tests;
   string test_name;
   integer seed;
   integer watchdog_ns;
@@ -122,8 +123,10 @@ module btc_top_tb;
   reg failed = 1'b0;
 
   task automatic fail(input string message);
-    if (!failed) begin
-      $display("BENCH FAIL %s (at %0.1f ns, core cycle %0d)", message, $realtime, cycle);
+    if (!failed && test_name == "") begin
+      $display("BENCH FAIL %s (at %0.1f ns)", message, $realtime);
+    end else if (!failed) begin
+      $display("BENCH FAIL %s (test %s, at %0.1f ns, core cycle %0d)", message, test_name, $realtime, cycle);
     end
     failed = 1'b1;
     $finish;
@@ -193,20 +196,6 @@ module btc_top_tb;
     rst_n <= rst_n_level;
   end
 
-  // watchdog
-  initial begin
-    if (!$value$plusargs("watchdog_ns=%d", watchdog_ns)) begin
-      watchdog_ns = 60000;
-      // give the runs with the longer sequences more time
-      if ($test$plusargs("test=backpressure") || $test$plusargs("test=commit_twice") || $test$plusargs("test=ahb_in_core_reset")
-          || $test$plusargs("test=commit") || $test$plusargs("test=fabric_reset_commit")) begin
-        watchdog_ns = 160000;
-      end
-    end
-    #(watchdog_ns * 1.0);
-    fail($sformatf("watchdog: run %s did not finish within %0d ns", test_name, watchdog_ns));
-  end
-
   // load vectors
   task automatic load_vectors;
     integer frame;
@@ -244,19 +233,122 @@ module btc_top_tb;
     note($sformatf("loaded %0d vector frames and %0d extra frames", vector_count, extra_count));
   endtask
 
-  // run dispatch
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+  // chained tests
+  localparam integer WATCHDOG_NS = 60000;
+  localparam integer LONG_WATCHDOG_NS = 160000;
+  localparam integer POWER_ON_HCLK_CYCLES = 16;
+  localparam integer POWER_ON_WATCHDOG_NS = 5000;
+  string tests [$];
+
+  function automatic known_test(input string name);
+    known_test = name == "workload" || name == "core_reset_traffic" || name == "core_reset_output"
+                 || name == "fabric_reset" || name == "first_access" || name == "commit" || name == "ahb_in_core_reset"
+                 || name == "backpressure" || name == "sof" || name == "ahb_protocol" || name == "commit_twice"
+                 || name == "fabric_reset_commit" || name == "status_power_on" || name == "status_core_first"
+                 || name == "status_fabric_reset" || name == "counter_copy_reset";
+  endfunction
+
+  // tests that check the design from the real power-on, while flops without reset hold the start's values
+  function automatic power_on_test(input string name);
+    power_on_test = name == "first_access" || name == "status_power_on" || name == "status_core_first";
+  endfunction
+
+  function automatic integer test_watchdog_ns(input string name);
+    if (name == "backpressure" || name == "commit_twice" || name == "ahb_in_core_reset" || name == "commit"
+        || name == "fabric_reset_commit") begin
+      test_watchdog_ns = LONG_WATCHDOG_NS;
+    end else begin
+      test_watchdog_ns = WATCHDOG_NS;
     end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
+  endfunction
+
+  // split the +test list at its commas
+  task automatic parse_tests(input string list);
+    integer first;
+    integer index;
+    first = 0;
+    for (index = 0; index <= list.len(); index = index + 1) begin
+      if (index == list.len() || list[index] == ",") begin
+        tests.push_back(list.substr(first, index - 1));
+        first = index + 1;
+      end
     end
-    void'($urandom(seed));
-    load_vectors();
-    note($sformatf("run %s, seed %0d", test_name, seed));
-    runs = new;
-    case (test_name)
+  endtask
+
+  function automatic longint greatest_divisor(input longint a, input longint b);
+    longint rest;
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    greatest_divisor = a;
+  endfunction
+
+  // copy $realtime first, because a product with it is taken as an integer
+  function automatic longint now_ps;
+    real now_ns;
+    now_ns = $realtime;
+    now_ps = longint'(now_ns * 1000.0);
+  endfunction
+
+  // Put the design and the bench back to their state at time 0
+  // The bench draws from one random generator in every clock cycle, so the
+  // next test draws what it draws alone only if it starts at the clock phase
+  // of time 0, with every bench variable at its initial value. The test
+  // therefore starts at a falling edge of clk that lies a whole number of
+  // periods of both clocks after time 0.
+  task automatic power_on_again;
+    longint rise_ps;
+    longint clk_period_ps;
+    longint hclk_period_ps;
+    longint phase_period_ps;
+    integer asserted_hcycle;
+    integer held_cycles;
+
+    // assert both resets
+    @(posedge clk);
+    rst_n_level = 1'b0;
+    hresetn_level = 1'b0;
+    asserted_hcycle = hcycle;
+    repeat (POWER_ON_HCLK_CYCLES) @(posedge hclk);
+    if (rst_n !== 1'b0 || hresetn !== 1'b0) begin
+      fail("rst_n or hresetn did not fall for the power-on sequence");
+    end
+
+    // find the period after which both clocks repeat their phase
+    @(posedge clk);
+    rise_ps = now_ps();
+    @(posedge clk);
+    clk_period_ps = now_ps() - rise_ps;
+    @(posedge hclk);
+    rise_ps = now_ps();
+    @(posedge hclk);
+    hclk_period_ps = now_ps() - rise_ps;
+    phase_period_ps = clk_period_ps / greatest_divisor(clk_period_ps, hclk_period_ps) * hclk_period_ps;
+
+    // keep the wait within the watchdog's allowance for a power-on
+    if (phase_period_ps > (POWER_ON_WATCHDOG_NS - 1000) * 1000) begin
+      fail($sformatf("clk (%0d ps) and hclk (%0d ps) repeat their phase only every %0d ps, more than the power-on sequence allows",
+                     clk_period_ps, hclk_period_ps, phase_period_ps));
+    end
+    do begin
+      @(negedge clk);
+    end while (now_ps() % phase_period_ps != 0);
+
+    // restart every model, monitor, counter and driver
+    held_cycles = hcycle - asserted_hcycle - 1;
+    cycle = 0;
+    hcycle = 0;
+    scan_en = 1'b0;
+    scan_in = 19'd0;
+    stream_power_on();
+    ahb_power_on();
+    note($sformatf("both resets held low for %0d hclk cycles, bench back to its state at time 0", held_cycles));
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": runs.run_workload();
       "core_reset_traffic": runs.run_core_reset_traffic();
       "core_reset_output": runs.run_core_reset_output();
@@ -273,8 +365,58 @@ module btc_top_tb;
       "status_core_first": runs.run_status_core_first();
       "status_fabric_reset": runs.run_status_fabric_reset();
       "counter_copy_reset": runs.run_counter_copy_reset();
-      default: fail($sformatf("unknown run %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // run dispatch
+  initial begin
+    integer index;
+    if (!$value$plusargs("test=%s", run_tests)) begin
+      run_tests = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    parse_tests(run_tests);
+
+    // check the list and give each test its time
+    watchdog_ns = 0;
+    for (index = 0; index < tests.size(); index = index + 1) begin
+      if (!known_test(tests[index])) begin
+        fail($sformatf("unknown test \"%s\" in the list %s", tests[index], run_tests));
+      end
+      if (index > 0 && power_on_test(tests[index])) begin
+        fail($sformatf("test %s checks the real power-on, so it must be the first of its list %s", tests[index], run_tests));
+      end
+      watchdog_ns = watchdog_ns + test_watchdog_ns(tests[index]) + (index > 0 ? POWER_ON_WATCHDOG_NS : 0);
+    end
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    fork
+      begin
+        #(watchdog_ns * 1.0);
+        fail($sformatf("watchdog: run %s did not finish within %0d ns", run_tests, watchdog_ns));
+      end
+    join_none
+
+    load_vectors();
+    note($sformatf("run %s, seed %0d, watchdog %0d ns", run_tests, seed, watchdog_ns));
+    for (index = 0; index < tests.size() && !failed; index = index + 1) begin
+      test_name = tests[index];
+      if (index > 0) begin
+        note($sformatf("power-on sequence before test %s", test_name));
+        power_on_again();
+      end
+
+      // each test draws from the run's seed, as when it runs alone
+      void'($urandom(seed));
+      note($sformatf("test %s (%0d of %0d) started, seed %0d", test_name, index + 1, tests.size(), seed));
+      runs = new;
+      run_test(test_name);
+      if (!failed) begin
+        note($sformatf("test %s finished", test_name));
+      end
+    end
     if (!failed) begin
       $display("BENCH PASS");
     end

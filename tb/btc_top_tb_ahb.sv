@@ -53,6 +53,63 @@
   integer core_high_hedges = 0;
   integer error_responses = 0;
 
+  // state of time 0, for the next test of a run
+  task automatic ahb_power_on;
+    integer slot;
+    for (slot = 0; slot < TRANSFER_SLOTS; slot = slot + 1) begin
+      transfer_sel[slot] = 1'b0;
+      transfer_trans[slot] = HTRANS_IDLE;
+      transfer_write[slot] = 1'b0;
+      transfer_addr[slot] = 12'd0;
+      transfer_size[slot] = 3'd0;
+      transfer_burst[slot] = 3'd0;
+      transfer_wdata[slot] = 32'd0;
+      transfer_wait[slot] = 0;
+      transfer_expect[slot] = 0;
+      transfer_withdraw[slot] = 1'b0;
+      transfer_core_state[slot] = 0;
+      transfer_rdata[slot] = 32'd0;
+      transfer_error[slot] = 1'b0;
+      transfer_done[slot] = 1'b0;
+      transfer_poll[slot] = 1'b0;
+    end
+    for (slot = 0; slot < SHADOW_BYTES; slot = slot + 1) begin
+      shadow[slot] = 8'd0;
+    end
+    transfer_put = 0;
+    transfer_issue = 0;
+    poll_armed = 1'b0;
+    poll_reads = 0;
+    poll_commit_id = -1;
+
+    // master, interconnect and reset tracking
+    address_live = 1'b0;
+    address_id = 0;
+    data_live = 1'b0;
+    data_id = 0;
+    data_second = 1'b0;
+    data_ours = 1'b0;
+    other_ready = 1'b1;
+    other_left = 0;
+    ahb_armed = 1'b0;
+    hresetn_before = 1'b0;
+    hresetn_low_edges = 0;
+    core_low_hedges = 0;
+    core_high_hedges = 0;
+    error_responses = 0;
+
+    // port drivers
+    ahb_hsel = 1'b0;
+    ahb_haddr = 12'd0;
+    ahb_htrans = 2'd0;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd0;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'd0;
+    ahb_hmastlock = 1'b0;
+    ahb_hwdata = 32'd0;
+  endtask
+
   // the interconnect returns the ready of the slave that owns the data phase
   assign ahb_hready = data_ours ? ahb_hreadyout : other_ready;
 

@@ -76,6 +76,82 @@
   reg previous_sof = 1'b0;
   reg previous_last = 1'b0;
 
+  // state of time 0, for the next test of a run
+  task automatic stream_power_on;
+    integer slot;
+    for (slot = 0; slot < SEGMENT_SLOTS; slot = slot + 1) begin
+      segment_vector[slot] = 0;
+      segment_first[slot] = 0;
+      segment_count[slot] = 0;
+      segment_sof[slot] = 1'b0;
+    end
+    for (slot = 0; slot < FRAME_SLOTS; slot = slot + 1) begin
+      expected_vector[slot] = 0;
+      last_beat_cycle[slot] = 0;
+      frame_match[slot] = 3'b000;
+      last_word_cycle[slot] = 0;
+      first_offer_cycle[slot] = 0;
+    end
+    segment_put = 0;
+    segment_take = 0;
+    segment_beat = 0;
+    gap_percent = 0;
+    flush_request = 0;
+    flush_done = 0;
+    offered = 1'b0;
+    offer_vector = 0;
+    offer_beat = 0;
+
+    // frame model
+    receiving = 1'b0;
+    receive_vector = 0;
+    receive_count = 0;
+    receive_consistent = 1'b1;
+    frames_in = 0;
+    frames_out = 0;
+    discarded_beats = 0;
+    abandoned_frames = 0;
+    epoch = 0;
+    first_beat_cycle = 0;
+    refused_cycles = 0;
+    completed_cycle = -10;
+    full_sof_offers = 0;
+
+    // bit port
+    out_word = 0;
+    match_reset = 1'b1;
+    match_alt = 1'b1;
+    match_low = 1'b1;
+    allowed_sets = 3'b001;
+    ready_mode = READY_ALWAYS;
+    ready_percent = 100;
+    burst_left = 0;
+    burst_level = 1'b1;
+    take_cycle = 0;
+    word_pause = 0;
+    first_offer_seen = 1'b0;
+
+    // rules
+    core_armed = 1'b0;
+    rst_low_edges = 0;
+    rst_high_edges = 0;
+    ready_seen = 1'b0;
+    idle_free_run = 0;
+    held_max = 0;
+    previous_rst_n = 1'b0;
+    previous_valid = 1'b0;
+    previous_ready = 1'b0;
+    previous_data = 32'd0;
+    previous_sof = 1'b0;
+    previous_last = 1'b0;
+
+    // port drivers
+    smp_valid = 1'b0;
+    smp_data = 32'd0;
+    smp_sof = 1'b0;
+    bit_ready = 1'b0;
+  endtask
+
   function automatic integer saturate(input integer value);
     saturate = (value > COUNT_LIMIT) ? COUNT_LIMIT : value;
   endfunction

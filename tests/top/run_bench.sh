@@ -74,21 +74,17 @@ fi
 if [ ${#runs[@]} -eq 0 ]; then
   runs=(
     "+test=workload"
-    "+test=core_reset_traffic +seed=2"
-    "+test=core_reset_output +seed=3"
-    "+test=fabric_reset +seed=4"
+    "+test=core_reset_traffic,counter_copy_reset +seed=2"
+    "+test=core_reset_output,status_fabric_reset +seed=3"
+    "+test=status_power_on,fabric_reset +seed=4"
     "+test=first_access +seed=5"
     "+test=commit +seed=6"
     "+test=ahb_in_core_reset +seed=7"
     "+test=backpressure +seed=8"
-    "+test=sof +seed=9"
+    "+test=status_core_first,sof +seed=9"
     "+test=ahb_protocol +seed=10"
     "+test=commit_twice +seed=11"
     "+test=fabric_reset_commit +seed=12"
-    "+test=status_power_on +seed=13"
-    "+test=status_core_first +seed=14"
-    "+test=status_fabric_reset +seed=15"
-    "+test=counter_copy_reset +seed=16"
   )
 fi
 include_flags=()

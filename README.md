@@ -81,7 +81,9 @@ fakeram views with a 10% derate, so it is an estimate.
 The function figures come from `make ci` on a clean checkout of commit 11244dd (`signoff run --only lock,design,bench,coverage,mutants`).
 Engine bench runs are named `+test=a,b`: a run may hold
 several tests with a short core reset between them (`tb/btc_engine_tb.rst`).
-The top bench's runs and checks are listed in `tests/top/notes.rst`.
+Top bench runs chain tests the same way, with a full power-on sequence of both
+resets and the bench between two tests. The top bench's runs and checks are
+listed in `tests/top/notes.rst`.
 
 ## Known weaknesses
 
