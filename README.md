@@ -70,15 +70,15 @@ fakeram views with a 10% derate, so it is an estimate.
 |---|---|---|
 | model tests (`make model-test`) | 32 pass | |
 | SISO unit bench, 400 codewords | pass at P = 4 to 8 | |
-| signoff `bench`, 12 runs each | 12 pass | 12 pass |
-| signoff `coverage` | 600 of 600 lines, 359 of 359 branches | 1,506 of 1,506 lines, 837 of 837 branches (one exclusion with its reason) |
+| signoff `bench`, 12 runs each | 12 pass | 12 pass (16 tests) |
+| signoff `coverage` | 600 of 600 lines, 359 of 359 branches | 1,545 of 1,545 lines, 854 of 854 branches (one exclusion with its reason) |
 | signoff `mutants` | passes: 29 of 30, control 15 of 20 (75%), each of the 6 survivors argued equivalent in `tb/btc_engine_tb.rst` | passes: 30 of 30, control 19 of 20, the survivor argued equivalent in `tests/top/notes.rst` |
 | idle gate enable from flops only (`scripts/check_gate_enable.py`) | pass | |
 | top ports before their first flop (`scripts/port_depth.py`): core-clock and AHB-Lite control inputs at most 2 gates, address-phase inputs at most 10 (deepest 8) | | pass |
 | one configuration link copy per engine after the top's synthesis (`scripts/check_link_copies.py`) | | pass, 4 copies of 16 flops (run cfglink-01) |
 | own checks on their bad cases | 64 pass, with the view comparison (16), schedule, port path (12), shift (4) and hand-off cases (`make ci` on commit ea4397d) | |
 
-The function figures come from `make ci` on a clean checkout of commit 11244dd (`signoff run --only lock,design,bench,coverage,mutants`).
+The function figures come from `signoff run --only lock,design,bench,coverage,mutants`: the engine's from `make ci` on a clean checkout of commit 11244dd, the top's on commit a46dd52.
 Engine bench runs are named `+test=a,b`: a run may hold
 several tests with a short core reset between them (`tb/btc_engine_tb.rst`).
 Top bench runs chain tests the same way, with a full power-on sequence of both
