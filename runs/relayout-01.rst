@@ -19,32 +19,36 @@ brought to main's head and goes on from its stamps. The engine's tree
 setting in its ORFS configuration changed to 30.45 ps in 1db4cce, which
 changes the stage's input hash and not its command line.
 
-Order of the stages
--------------------
+Schedule
+--------
 
-The top's detailed route takes about three hours and would end after this
-machine session, so it is left to the next session, and the route lock goes
-to the engine first: its route, its ECO, then its hand-off views and its
-sign-off with the release bars, beside the top's stages up to its global
-route. These are the make targets and settings that ``make signoff``
-passes (3 threads a stage, 12 for each detailed route or ECO), without
-``ROUTE_ORDER``, under which the engine's ECO waits for the top's route.
-The order changes no stage's inputs. The next session runs ``make signoff``
-in the same checkout, which takes every finished stage from its stamp.
+The tree stage ended at 09:40:58 UTC after 60.7 min on 8 threads, with the
+figures of engine-15 and release-01 (37.2 ps of port skew after its second
+balancing pass, 26.1 ps after the third), where release-01's took 154.2 min.
+This machine runs the stages about 1.6 to 2.5 times as fast as the last
+one did (engine-place 6.7 min against 12.1). ``make signoff`` was then
+started in the same checkout at d443bb5, at 09:45:38, and took the stages up
+to the tree from their stamps. Before it, a start of the later stages alone
+ran twice side by side for about half a minute, through a fault of the
+launching script, and was stopped before any stage finished; a single
+start after it finished ``engine-views`` (27 s, alone on the machine) and was
+stopped for ``make signoff``, which kept that stamp. The times below are release-01's, scaled by
+1.8.
 
-======================  =======  ========  ==============  =====================
-stage                   threads  expected  expected start  basis (release-01)
-======================  =======  ========  ==============  =====================
-lib to engine-place     8        9         08:31           measured here
-engine-cts              8        154       08:40           154.2
-engine-grt              3        36        11:15           35.9
-top-synth to top-place  3        35        11:15           34.5 with the views
-engine-route            12       84        11:51           84.0
-top-cts                 3        44        11:50           43.9
-top-grt                 3        47        12:34           47.0
-engine-final            3        12        13:15           11.6
-engine-eco              12       60 - 150  13:27           first route 55 min
-engine-handoff          3        10        14:30 - 16:00   engine-14 (7 on 8)
-engine-signoff          3        30        after handoff   engine-14 (20 on 8)
-top-route               12       182       next session    182.1
-======================  =======  ========  ==============  =====================
+======================  =======  ========  ==============
+stage                   threads  expected  expected start
+======================  =======  ========  ==============
+engine-grt              3        20        09:46
+top-place               3        13        09:50
+engine-route            12       47        10:06
+top-cts                 3        24        10:03
+top-grt                 3        26        10:27
+top-route               12       101       10:53
+engine-final            3        7         10:53
+engine-eco              12       35 - 85   12:34
+engine-handoff          3        5         13:10 - 14:00
+top-final               3        7         12:34
+top-eco                 12       70        13:15 - 14:05
+top-signoff             12       25        14:25 - 15:15
+own checks              3        15        14:50 - 15:40
+======================  =======  ========  ==============
