@@ -161,8 +161,8 @@ increasing addresses, and ``BETA1`` and ``BETA2`` hold 24, 32, 40, 48, 56,
 
 ``FRAMES_IN``, ``FRAMES_OUT``, ``SET_FRAME`` and ``SOF_ERRORS`` are copies of
 core counters, renewed by the status crossing within 24 cycles of ``hclk``
-after they change, and cleared by a core reset (counters wrap, the error
-counts saturate).
+after they change, and cleared by a core reset once the core is out of it
+(counters wrap, the error counts saturate).
 Frames are numbered from 0 after a core reset, in the order in which their
 last beat arrives. ``STATUS`` is kept in the fabric domain. Its reset value
 has ``COMMIT_PENDING`` set, ``CORE_RESET`` reflects ``rst_n`` through a
@@ -323,8 +323,9 @@ core (``rst_n``)   every frame in flight is dropped, the engines are reset, the
                    core counters clear, ``smp_ready`` and ``bit_valid`` stay low
                    until the core is out of reset and has received a table set;
                    the fabric keeps its registers, answers status reads from its
-                   own copies with ``CORE_RESET`` set, and sends the committed
-                   copy again once the core is out of reset
+                   own copies (the last values from before the reset) with
+                   ``CORE_RESET`` set, and sends the committed copy again once
+                   the core is out of reset
 fabric             the AHB-Lite slave and every register return to their reset
 (``hresetn``)      values, the reset values are committed and sent once the
                    crossing is idle; the core keeps decoding and each frame
