@@ -52,3 +52,54 @@ top-eco                 12       70        13:15 - 14:05
 top-signoff             12       25        14:25 - 15:15
 own checks              3        15        14:50 - 15:40
 ======================  =======  ========  ==============
+
+Tree and global route
+---------------------
+
+The check after the top's synthesis found each engine's own configuration
+copy::
+
+   check_link_copies: PASS: 4 engines, each with its own 16 flops and 1 tied pin bit
+
+The engine's global route took 16.1 min and the top's stages ran about two
+to three times as fast as in release-01 (top-place 10.3 min, top-cts
+14.7 min, top-grt 26.8 min, all on 3 threads).
+
+The top's tree did not balance its port registers this time. 72 of the 76
+stand more than 25 ps after the mean, and the feed step gave up on both of
+its clusters, because each joins leaves of the main tree with leaves of the
+35-sink clock net ``_33675_``, and the step feeds only a cluster whose leaves
+share one input net::
+
+   Port register feeds: 10 leaves in 2 clusters later than 25.0 ps after the mean 679.0 ps
+   Port register leaves clkbuf_leaf_40_clk_regs clkbuf_2_3__f__33675_ clkbuf_2_2__f__33675_ clkbuf_2_1__f__33675_ clkbuf_2_0__f__33675_ hang on different nets and keep them
+   Port skew slow: 105.7 ps at u_bit_port.pin_word[29]$_SDFF_PN0_/CLK, 76 port registers, mean 679.0 ps
+   Port skew fast: 90.0 ps at u_bit_port.pin_word[29]$_SDFF_PN0_/CLK, 76 port registers, mean 408.6 ps
+
+release-01's tree, on the placement of the previous RTL, read 22.6 ps at SS.
+The RTL change moved the synthesis and so the placement, and the step's
+clustering has no fallback for mixed nets. The ECO balances port registers
+to 35 ps on the routed base, so sign-off decides this figure. The flow was
+not changed, since the change under test is the RTL's.
+
+The tree's repair left -149.8 ps on the new head of chain 16
+(``u_decision_link1.read_delay[0]``, 398.8 um from ``scan_in``) and inserted
+4,926 hold buffers (release-01: 2,913). After global route, with no
+overflow, the top reads -112.6 ps of setup at SS on the load link, the miss
+that top15-grt traced, with hold at its 15 ps margin and 445 more hold
+buffers::
+
+       final | ... | -149.760 |   -15665.9 |     -993.6 |     25 | u_decision_link1.read_delay\[0\]$_SDFF_PN0_/SI
+       final | ... | -112.569 |   -15413.3 |     -974.7 |     69 | u_engine3/ld_addr[0]
+       final | ... |  15.001 |   0.000 | u_control.u_status_sender.snapshot[28]$_DFF_P_/SI
+
+Detailed routes
+---------------
+
+Both detailed routes ended with no violation. The engine's took 41.2 min on
+12 threads (25.3 GB), with 532,637 um of wire and 743,872 vias (release-01:
+532,582 um and 745,184 vias), its passes going 18,477, 2,479, 1,756, 31, 1,
+1, 0. The top's took 108.0 min on 12 threads (28.4 GB), with 730,119 um and
+596,827 vias (release-01: 702,164 um and 579,107), its passes going
+25,169, 4,495, 3,610, 200, 52, 10, 10, 0. The engine's ECO took the route
+lock at 12:30:57.
