@@ -103,3 +103,33 @@ Both detailed routes ended with no violation. The engine's took 41.2 min on
 596,827 vias (release-01: 702,164 um and 579,107), its passes going
 25,169, 4,495, 3,610, 200, 52, 10, 10, 0. The engine's ECO took the route
 lock at 12:30:57.
+
+Engine ECO
+----------
+
+The engine's routed base misses setup by 3.49 ps (release-01's read
++1.59 ps) and clock slew at the typical corner, and meets hold, signal slew
+(release-01 missed on 55 scan enable pins) and port skew. Sizing met setup
+and clock slew and took hold to -9.90 ps, and the hold repair brought it
+back::
+
+   base     setup_ps               -3.49       0.00  MISS  worst of every corner
+   base     hold_ps                 6.57       0.00  met   worst of every corner
+   base     port_skew_ps           27.19      45.45  met   u_sequencer.st_half[0]$_SDFFE_PN0P_/CLK, core_clk, slow
+   base     clock_slew_ps          62.52      60.00  MISS  u_siso.u_output.extrinsic[205]$_DFF_P_/CLK, typical
+   sizing   hold_ps                -9.90       0.00  MISS  worst of every corner
+   repair   setup_ps               10.09       0.00  met   worst of every corner
+   repair   hold_ps                13.44       0.00  met   worst of every corner
+   repair   clock_slew_ps          48.09      60.00  met   u_siso.u_output.extrinsic[241]$_DFF_P_/CLK, typical
+   cells    added 156, removed 0, resized 4, threshold swapped 24, moved 2
+   route    310 of 68717 nets to route (incremental), 154 wires taken up here and the rest lost in the repair or new
+
+The incremental route stopped after 19 min in its third pass on DRT-1231,
+on the same configuration-bank pin as in release-01 and on one more::
+
+   route    attempt 1: 3 passes, stopped: DRT-1231
+   route    DRT-1231 on u_config.g_bank\[1\].g_entry\[1\].alpha_entry\[0\]$_SDFF_PN0_/D, u_siso.u_competitor.stage_metric\[17\]$_SDFF_PN0_/D
+   route    153 more nets taken up around the pins
+
+The fix that eco-trace-01 made for this stop was lost before it was merged,
+so the ECO ran its retry, with 153 more nets taken up, at about 12:59.
