@@ -132,4 +132,10 @@ on the same configuration-bank pin as in release-01 and on one more::
    route    153 more nets taken up around the pins
 
 The fix that eco-trace-01 made for this stop was lost before it was merged,
-so the ECO ran its retry, with 153 more nets taken up, at about 12:59.
+so the ECO ran its retry, with 153 more nets taken up, at about 12:59. The
+retry stopped in its third pass on DRT-1231 on another pin, and at about
+13:18 the ECO took up every signal wire and routed the engine again::
+
+   route    attempt 2: 3 passes, stopped: DRT-1231
+   route    failed on DRT-1231: u_output_corner_turn.u_array.g_row\[3\].g_column\[7\].from_below\[20\]$_DFF_P_/D
+   route    68174 of 68717 nets taken up (full)
