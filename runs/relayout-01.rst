@@ -139,3 +139,20 @@ retry stopped in its third pass on DRT-1231 on another pin, and at about
    route    attempt 2: 3 passes, stopped: DRT-1231
    route    failed on DRT-1231: u_output_corner_turn.u_array.g_row\[3\].g_column\[7\].from_below\[20\]$_DFF_P_/D
    route    68174 of 68717 nets taken up (full)
+
+The full reroute took 36.9 min and ended with no violation (532,766 um,
+746,277 vias). The ECO ended at 13:56:25 after 85.5 min on 12 threads
+(28.8 GB). Its check of the rerouted engine meets setup, hold, port skew and
+clock slew, but 15 scan enable pins now stand over the 320 ps slew limit,
+by up to 12.8 ps, because the slew repair was measured on the wires that the
+full reroute replaced, and the ECO does not repair again after its
+fallback route::
+
+   result   repaired, every wire routed again after DRT-1231
+   route    setup_ps                3.58       0.00  met   worst of every corner
+   route    hold_ps                 9.35       0.00  met   worst of every corner
+   route    slew_pins              15.00       0.00  MISS  over Liberty or SDC limit
+   route    port_skew_ps           27.11      45.45  met   u_sequencer.st_half[0]$_SDFFE_PN0P_/CLK, core_clk, slow
+   route    clock_slew_ps          46.90      60.00  met   u_siso.u_output.extrinsic[241]$_DFF_P_/CLK, typical
+   u_siso.u_output_hold.g_copy[0].value[21]$_SDFF_PN0_/SE  320.00  332.83  -12.83 (VIOLATED)
+   u_siso.u_syndrome_hold.held[4]$_SDFF_PN0_/SE  320.00  326.95   -6.95 (VIOLATED)
