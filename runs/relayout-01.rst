@@ -156,3 +156,21 @@ fallback route::
    route    clock_slew_ps          46.90      60.00  met   u_siso.u_output.extrinsic[241]$_DFF_P_/CLK, typical
    u_siso.u_output_hold.g_copy[0].value[21]$_SDFF_PN0_/SE  320.00  332.83  -12.83 (VIOLATED)
    u_siso.u_syndrome_hold.held[4]$_SDFF_PN0_/SE  320.00  326.95   -6.95 (VIOLATED)
+
+Engine views
+------------
+
+The engine's hand-off views (3 corners) took 5.7 min. Against the tree
+views that the top was routed against, 6 of 245 pins moved by more than the
+15 ps allowance, the full reroute included::
+
+   OUTSIDE scan_en: setup +29.37 ps against 15 ps
+   OUTSIDE ld_ready: clock_to_out_max -23.41, clock_to_out_min -23.18 ps against 15 ps
+   OUTSIDE scan_out[2]: clock_to_out_max -22.84, clock_to_out_min -22.64 ps against 15 ps
+   OUTSIDE scan_out[3]: clock_to_out_max -19.39, clock_to_out_min -18.38 ps against 15 ps
+   OUTSIDE dec_valid: clock_to_out_max -18.01, clock_to_out_min -17.99 ps against 15 ps
+   OUTSIDE scan_in[2]: hold -17.88, setup +16.80 ps against 15 ps
+
+``ld_ready`` and ``dec_valid`` now leave the engine up to 23.2 ps earlier,
+which costs hold margin at the top, and ``scan_en`` needs 29.4 ps more setup.
+The top's ECO times against these final views.
