@@ -13,23 +13,26 @@ framer. Tables and code selection are programmed over AHB-Lite.
 ![Routed btc_engine](runs/engine-routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit 0bb1a8a
-(engine RTL from 59eabc1). Its one change since the last layouts is in the
-top's control block: the status snapshot now holds its value through a
+(engine RTL from 59eabc1). Its one change since the previous layouts is in
+the top's control block: the status snapshot now holds its value through a
 core reset, and the synchronizers of each domain's reset into the other and
 the status sender's acknowledge synchronizer take no reset, so that
 `STATUS.CORE_RESET` follows `rst_n` from the first cycle after `hresetn`
-rises. No layout of this RTL has finished yet. The engine is unchanged, but
-every layout result was lost with the machine on 25 December, so both
-levels are rebuilt from synthesis by `make signoff` (runs/relayout-01.rst),
-which is expected to take 9 to 16 hours. The figures below are therefore
-from the last runs of the previous RTL (commit 5621a61 and earlier): the
-last finished `make signoff` (commit 1096391, its top's global route from
-f440e73) gives **SIGNOFF PASS** at the engine with every own check
-(runs/engine-14.rst) and **SIGNOFF FAIL** at the top (runs/top-14.rst).
-The release run of e45fdf1 routed both levels with no violation but was
-lost in the engine's ECO, before any sign-off (runs/release-01.rst). Its
-top read -124.7 ps of setup at SS on the load link after global route
-(runs/releasegrt-01.rst). Open items stand in `signoff/pending`.
+rises. The layouts of the previous RTL were lost with the machine on 25
+December, so `make signoff` of commit d443bb5 rebuilds both levels from
+synthesis (runs/relayout-01.rst). It has routed both levels with no
+violation and signed off the engine with the release bars: **SIGNOFF FAIL**,
+on one port register at 48.7 ps against 45.45 ps and on 15 scan enable pins
+up to 12.8 ps over the slew limit, both left by the ECO's full reroute after
+DRT-1231, with every other check passing (setup +3.6 ps, hold +9.4 ps). The
+top's ECO was running when the session ended, so its sign-off, the own
+checks of the top and the hand-off wait for the next run from the stamps.
+After global route the top reads -112.6 ps of setup on the load link, and
+its tree left 72 of its 76 port registers up to 105.7 ps after the mean.
+The top's figures below are therefore from the last routed top, of the
+previous RTL: **SIGNOFF FAIL** at top-14 (commit f440e73), whose engine,
+engine-14, gave **SIGNOFF PASS** with every own check. Open items stand in
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -42,17 +45,17 @@ top read -124.7 ps of setup at SS on the load link after global route
 | top size | about 15,000 cells of the top's own logic | 35,496 cells after synthesis; the estimate was corrected after the first synthesis (specification, floorplan section) | top-05 | 4d87f8b |
 | engine outline | at most 28,400 um2 | 153.36 x 183.60 um (28,157 um2) at 53% | engine-08 | 59eabc1 |
 | top outline | at most 175,000 um2 | 828.36 x 209.52 um (173,558 um2) | top-05 | 4d87f8b |
-| engine setup | no violation at sign-off | +8.1 ps at the slow corner, extracted, after the ECO | engine-14 | 1096391 |
-| engine hold | no violation at sign-off | +5.9 ps at the fast corner, extracted, after the ECO | engine-14 | 1096391 |
-| engine clocks | port registers within 45.45 ps of the mean, clock slew at most 60 ps | 34.1 ps (port registers measured by their midpoint), 44.7 ps at the typical corner | engine-14 | 1096391 |
-| engine routing | no DRC marker | 0 markers after the ECO's detailed route; signoff drc and lvs pass | engine-14 | 1096391 |
-| engine IR drop | at most 0.8% | 0.42% on VDD, 0.34% on VSS | engine-14 | 1096391 |
-| engine power | | 61.5 mW on the engine bench workload (estimate: typical-only memory views) | engine-14 | 1096391 |
+| engine setup | no violation at sign-off | +3.6 ps at the slow corner, extracted, after the ECO's full reroute | relayout-01 | d443bb5 |
+| engine hold | no violation at sign-off | +9.4 ps at the fast corner, extracted, after the ECO | relayout-01 | d443bb5 |
+| engine clocks | port registers within 45.45 ps of the mean, clock slew at most 60 ps | 48.7 ps at SS on `u_memory_control.extrinsic_y_write` (1 of 379 port registers over the limit; the ECO's own count of 370 reads 27.1 ps), clock slew 46.9 ps at the typical corner | relayout-01 | d443bb5 |
+| engine routing | no DRC marker | 0 markers after the ECO's full reroute; signoff drc and lvs pass | relayout-01 | d443bb5 |
+| engine IR drop | at most 0.8% | 0.47% | relayout-01 | d443bb5 |
+| engine power | | 61.5 mW on the engine bench workload (estimate: typical-only memory views) | relayout-01 | d443bb5 |
 | hold buffers | under 10% of cell area | 5.80% in the engine after the ECO (7,123 buffers) | engine-14 | 1096391 |
 | SLVT share | under 25% per level | 1.4% in the engine after the ECO | engine-14 | 1096391 |
 | withdrawn cells | none in any netlist | none in the synthesized, tree, routed and ECO engine netlists | engine-14 | 1096391 |
-| top global route | no overflow | no overflow after the repair; 1,254 + 1,144 hold endpoints and 4,645 hold buffers at the tree and after global route (2,319 in a dev build with the fixes of runs/hold-01.rst) | top-14 | f440e73 |
-| top detailed route | no DRC marker | 0 markers after 7 passes (1 h 29 min on 11 threads, 28.7 GB peak); signoff drc and lvs pass after the ECO | top-14 | f440e73 |
+| top global route | no overflow | no overflow after the repair; setup -112.6 ps at SS on the load link at the estimate; 4,926 hold buffers at the tree and 445 after global route | relayout-01 | d443bb5 |
+| top detailed route | no DRC marker | 0 markers after 8 passes (108.0 min on 12 threads, 28.4 GB peak); the top's ECO and sign-off have not run yet | relayout-01 | d443bb5 |
 | top timing after routing | no violation at sign-off | setup -49.6 ps at SS (22 endpoints, configuration link into engine 0), hold +8.8 ps at FF, clock slew 45.2 ps at TT, one port register at 61.6 ps, one slew of 362.6 ps, after the ECO | top-14 | f440e73 |
 | top IR drop | at most 2.1% | 1.73% at sign-off (292.2 mW, top bench `test=workload` activity, engines at their own 61.5 mW) | top-14 | f440e73 |
 | top hold buffers | under 10% of cell area | 5.01% in the routed top after the ECO (4,669 buffers) | top-14 | f440e73 |
