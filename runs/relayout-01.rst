@@ -174,3 +174,30 @@ views that the top was routed against, 6 of 245 pins moved by more than the
 ``ld_ready`` and ``dec_valid`` now leave the engine up to 23.2 ps earlier,
 which costs hold margin at the top, and ``scan_en`` needs 29.4 ps more setup.
 The top's ECO times against these final views.
+
+Engine sign-off
+---------------
+
+``signoff run signoff/btc_engine.toml --release`` on 3 threads, beside the
+top's final stage and ECO, took 28 min::
+
+   FAIL  clocks       9 of 10 items passed, 1346 s
+   FAIL  electrical   11 of 13 items passed, 925 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL btc_engine (not signed off): 26 passed; failed: clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+   clocks       port_skew/func/SS/core_clk: 0.048706 ns (at most 0.04545), u_memory_control.extrinsic_y_write$_SDFF_PN0_/CLK at 0.4707, mean 0.422; 1 of 379 port registers over
+   electrical   slew/func/FF: 15 pins over; worst u_siso.u_output_hold.g_copy[0].value[21]$_SDFF_PN0_/SE 0.3328 ns (at most 0.32)
+
+Every other check passes, with setup +3.6 ps at SS and hold +9.4 ps at FF
+in both modes, IR drop 0.47%, 61.5 mW on the bench workload, and the record
+within 2% of engine-14's figures. Both misses come from the ECO's full
+reroute. Sign-off counts 379 port registers where the tree and the ECO
+balance 370, and the ECO's own measure of those read 27.1 ps on the same
+database, so the late register is one that no step balances or one that the
+reroute moved; which of the two was not traced. The slews are the repair
+that the reroute lost (see Engine ECO).
+
+The engine's own checks, run by hand on the same results with make's
+targets, pass: cells (SLVT 1.2%), scan shift (4 chains, 8,502 flops),
+reset, hold buffers (5.43% of cell area, 6,653 buffers) and floorplan.

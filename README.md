@@ -51,9 +51,9 @@ engine-14, gave **SIGNOFF PASS** with every own check. Open items stand in
 | engine routing | no DRC marker | 0 markers after the ECO's full reroute; signoff drc and lvs pass | relayout-01 | d443bb5 |
 | engine IR drop | at most 0.8% | 0.47% | relayout-01 | d443bb5 |
 | engine power | | 61.5 mW on the engine bench workload (estimate: typical-only memory views) | relayout-01 | d443bb5 |
-| hold buffers | under 10% of cell area | 5.80% in the engine after the ECO (7,123 buffers) | engine-14 | 1096391 |
-| SLVT share | under 25% per level | 1.4% in the engine after the ECO | engine-14 | 1096391 |
-| withdrawn cells | none in any netlist | none in the synthesized, tree, routed and ECO engine netlists | engine-14 | 1096391 |
+| hold buffers | under 10% of cell area | 5.43% in the engine after the ECO (6,653 buffers) | relayout-01 | d443bb5 |
+| SLVT share | under 25% per level | 1.2% in the engine after the ECO | relayout-01 | d443bb5 |
+| withdrawn cells | none in any netlist | none in the synthesized, tree, routed and ECO engine netlists | relayout-01 | d443bb5 |
 | top global route | no overflow | no overflow after the repair; setup -112.6 ps at SS on the load link at the estimate; 4,926 hold buffers at the tree and 445 after global route | relayout-01 | d443bb5 |
 | top detailed route | no DRC marker | 0 markers after 8 passes (108.0 min on 12 threads, 28.4 GB peak); the top's ECO and sign-off have not run yet | relayout-01 | d443bb5 |
 | top timing after routing | no violation at sign-off | setup -49.6 ps at SS (22 endpoints, configuration link into engine 0), hold +8.8 ps at FF, clock slew 45.2 ps at TT, one port register at 61.6 ps, one slew of 362.6 ps, after the ECO | top-14 | f440e73 |
@@ -61,7 +61,7 @@ engine-14, gave **SIGNOFF PASS** with every own check. Open items stand in
 | top hold buffers | under 10% of cell area | 5.01% in the routed top after the ECO (4,669 buffers) | top-14 | f440e73 |
 | flat timing of the top with four engines | no violation | func: setup -16.2 ps on the load link (`u_engine3/ld_ready`), hold +5.85 ps; shift passes | top-14 with engine-14 | f440e73 |
 | top ports registered within 20 um of their pins | every core-clock port | 255.6 to 435.7 um on all 71 bits of top-14 (own-pinreg-top); 5.63 um at most in a dev placement with the port registers fixed at their pins | top-14 | f440e73 |
-| sign-off | SIGNOFF PASS at every level | engine SIGNOFF PASS (28 checks) with its own checks; top SIGNOFF FAIL (24 pass; slack and levels fail, clocks, electrical and record open), own checks 12 of 13 (flat func fails) | engine-14, top-14 | 1096391, f440e73 |
+| sign-off | SIGNOFF PASS at every level | engine SIGNOFF FAIL with the release bars (26 checks pass; clocks and electrical fail), own checks of the engine 5 of 5 (cells, scan, reset, hold, floorplan); the top's sign-off of this RTL has not run. Last top verdict: SIGNOFF FAIL at top-14 (previous RTL), own checks 12 of 13 | relayout-01, top-14 | d443bb5, f440e73 |
 
 The commit column gives the RTL and constraints that each run used. Slack
 before extraction rests on estimated parasitics and on the typical-only
