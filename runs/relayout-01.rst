@@ -1,5 +1,5 @@
-Re-layout of the status crossing change (in progress)
-=====================================================
+Re-layout of the status crossing change (stopped in the top's ECO)
+==================================================================
 
 The RTL change of commit 0bb1a8a touches only the top's control block: the
 status snapshot keeps its value through a core reset, and the synchronizers
@@ -179,7 +179,7 @@ Engine sign-off
 ---------------
 
 ``signoff run signoff/btc_engine.toml --release`` on 3 threads, beside the
-top's final stage and ECO, took 28 min::
+top's final stage and ECO, took 32.4 min::
 
    FAIL  clocks       9 of 10 items passed, 1346 s
    FAIL  electrical   11 of 13 items passed, 925 s
@@ -201,3 +201,67 @@ that the reroute lost (see Engine ECO).
 The engine's own checks, run by hand on the same results with make's
 targets, pass: cells (SLVT 1.2%), scan shift (4 chains, 8,502 flops),
 reset, hold buffers (5.43% of cell area, 6,653 buffers) and floorplan.
+
+Top ECO
+-------
+
+The top's ECO took the route lock at 14:08:21. Its routed base misses every
+timing figure. The port registers stand as the tree left them, and the
+clock slew at the typical corner is over the limit on the engine clock pins
+and the packer::
+
+   ECO base     setup_ps             -147.03       0.00  MISS  worst of every corner
+   ECO base     hold_ps               -46.28       0.00  MISS  worst of every corner
+   ECO base     slew_pins              26.00       0.00  MISS  over Liberty or SDC limit
+   ECO base     port_skew_ps          117.29      45.45  MISS  u_bit_port.pin_word[25]$_SDFF_PN0_/CLK, core_clk, slow
+   ECO base     clock_slew_ps          97.78      60.00  MISS  u_packer.write_data[0]$_DFF_P_/CLK, typical
+   ECO repair   setup_ps              -65.10       0.00  MISS  worst of every corner
+   ECO repair   hold_ps                10.02       0.00  met   worst of every corner
+   ECO repair   slew_pins               2.00       0.00  MISS  over Liberty or SDC limit
+   ECO repair   port_skew_ps          125.93      45.45  MISS  u_bit_port.pin_word[25]$_SDFF_PN0_/CLK, core_clk, slow
+   ECO repair   clock_slew_ps          76.08      60.00  MISS  u_engine0/clk, typical
+   ECO cells    added 1796, removed 2, resized 7, threshold swapped 67, moved 14
+   ECO route    3321 of 49718 nets to route (incremental), 1525 wires taken up here and the rest lost in the repair or new
+
+The repair met hold and left setup at -65.1 ps, port skew at 125.9 ps and
+clock slew at 76.1 ps, so the top is expected to fail sign-off on slack and
+clocks as well as on the load link. The ECO's incremental route was in its
+passes (6,959 violations after the first) when the session ended, which
+stops every process. The top's ECO, its sign-off, the own checks and the
+stage table run on from the stamps in the next session; no top verdict of
+this RTL exists yet.
+
+Stage times
+-----------
+
+``make stage-table`` on the build so far (UTC; the first row's start is the
+run's start)::
+
+   stage                       start      end  minutes threads  peak GB  result
+   engine-cts               08:40:16 09:40:58     60.7       8      1.7  ok
+   top-place                09:49:03 09:59:21     10.3       3      1.7  ok
+   engine-grt               09:45:42 10:01:48     16.1       3      2.6  ok
+   top-cts                  09:59:21 10:14:05     14.7       3      1.5  ok
+   top-grt                  10:14:06 10:40:56     26.8       3      3.1  ok
+   engine-route             10:01:48 10:42:59     41.2      12     24.1  ok
+   top-route                10:42:59 12:30:57    108.0      12     27.1  ok
+   engine-eco               12:30:57 13:56:25     85.5      12     27.5  ok
+   engine-handoff           13:56:26 14:02:09      5.7       3      1.4  ok
+   top-final                14:02:09 14:08:20      6.2       3      3.7  ok
+   engine-signoff           13:56:26 14:28:49     32.4       3      9.2  failed
+   stage_table: 25 stages from 2026-12-25 08:31:24 to 14:28:49, 357.4 minutes, 1 failed
+
+The engine sign-off counts as failed because its verdict is SIGNOFF FAIL.
+Against the schedule written at 09:50, the routes took longer (top 108 min
+against 101, the engine ECO 85.5 min against 35 to 85 with its full
+reroute), and every other stage was at or under its figure.
+
+What was not done
+-----------------
+
+* No top sign-off, own check of the top, flat timing, hand-off or picture
+  of this RTL exists.
+* The cause of the late engine port register (one of the 9 that sign-off
+  counts beyond the tree's 370, or one that the reroute moved) was not
+  traced, nor why the top's tree mixed ``_33675_`` leaves into its clusters
+  on this placement and not on release-01's.
