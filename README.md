@@ -90,11 +90,26 @@ listed in `tests/top/notes.rst`.
 
 ## Known weaknesses
 
-- No build has yet signed off the top. The engine's tree stage took 2 h
-  34 to 2 h 54 min on 8 threads to close the port-register skew in a third
-  balancing pass (26.1 ps against a 30.45 ps target in engine-15), so a
-  clean `make signoff` is expected to take 9 to 16 hours against the
-  plan's 5 (runs/release-01.rst), longer than one machine session.
+- No build has yet signed off the top. On this machine `make signoff`
+  reached the engine's sign-off in 5 h 57 min and the top's ECO in 5 h
+  37 min, against the plan's 5 hours for the whole build; the top's ECO,
+  sign-off and own checks come on top (runs/relayout-01.rst). The engine's
+  tree stage still needs a third balancing pass (26.1 ps against a
+  30.45 ps target).
+- When the ECO's incremental route and its retry stop on DRT-1231, its
+  fallback routes every wire again without repairing after it. In
+  relayout-01 that left 15 scan enable pins of the engine up to 12.8 ps over
+  the slew limit that its repair had met, and one engine port register at
+  48.7 ps, where sign-off counts 379 port registers and the tree and the ECO
+  balance 370.
+- The top's tree feeds late port registers only where a cluster's leaves
+  share one input net. On relayout-01's placement both clusters mixed
+  leaves of the main tree with those of the clock net `_33675_`, so 72 of
+  76 port registers stayed up to 105.7 ps late, and the ECO's balancing left
+  125.9 ps.
+- Only the first test of a top bench run starts from a real power-on; the
+  tests after it start with what the memories and the flops without reset
+  hold, so the power-on tests must come first (`tests/top/notes.rst`).
 - The ECO ran on a routed database of this design for the first time in
   engine-15. Its repair met every figure (setup +10.06 ps, hold +13.07 ps),
   but both routes of only the changed nets stopped on DRT-1231 after 42 and
