@@ -110,11 +110,9 @@ listed in `tests/top/notes.rst`.
 - Only the first test of a top bench run starts from a real power-on; the
   tests after it start with what the memories and the flops without reset
   hold, so the power-on tests must come first (`tests/top/notes.rst`).
-- The ECO ran on a routed database of this design for the first time in
-  engine-15. Its repair met every figure (setup +10.06 ps, hold +13.07 ps),
-  but both routes of only the changed nets stopped on DRT-1231 after 42 and
-  47 minutes, and the full reroute that followed had 17 violations left
-  when the build stopped (runs/build-15.rst). Each stop came from a kept
+- The ECO's routes of only the changed nets stop on DRT-1231: in engine-15
+  after 42 and 47 minutes (runs/build-15.rst), and in relayout-01 after 19
+  and 21 minutes, before a full reroute of 37 minutes. Each stop came from a kept
   wire that ends on its pin exactly on a gcell line with every access point
   beyond it, and the ECO's clock slew repair left two new clock nets
   without parasitics, which cost 15 ps of hold and 166 hold buffers
@@ -129,15 +127,15 @@ listed in `tests/top/notes.rst`.
   201 ps after the clock mean, on branches that the tree does not balance
   because it balances only port registers, and engine 0's configuration
   copy stands 206 ps late the same way (runs/top15-grt.rst). The release
-  run built the same RTL and tree and read -124.7 ps there.
+  run built the same load link and read -124.7 ps there, and relayout-01
+  -112.6 ps.
   A tree step that clocks the sets from their own engine's clock, on feeds
   around the macros, passes every `ld_` input on top-15's tree database
   (+14.8 ps) and reads 19.4 ps of port skew, but leaves -166.7 ps on
   `ld_ready` through the old repair's hold buffers, moves misses of up to
   -51.2 ps onto paths from the centre into the sets, and has had no repair
   or route after it (runs/linkclock-01.rst). That step was never merged
-  and was lost with the machine, so the rebuild is expected to miss on the
-  load link as the release run did.
+  and was lost with the machine.
 - The sign-off bench cannot make an engine pause a load, because an engine
   lowers `ld_ready` only after a block's last beat and the link starts a
   pass only with `ld_ready` high. The pauses are forced at the engine ports
@@ -148,9 +146,9 @@ listed in `tests/top/notes.rst`.
   an interim for the per-layer values that a routed top is needed to fit
   (runs/estimate-01.rst). The table of estimate against extraction waits
   for a routed top.
-- The top's port registers fixed at their pins pass after top-15's global
-  route (worst setup +25.9 ps, hold +15.4 ps), and the earlier -114.6 ps
-  does not appear there. They have not been read after a detailed route.
+- The top's port registers fixed at their pins passed after top-15's global
+  route (worst setup +25.9 ps, hold +15.4 ps). They have not been read
+  after a detailed route.
 - The hand-off files of the top have been built only from its clock-tree
   database; the per-corner hand-off SDC has been compared on engine-14 and
   on the top's tree database only.
