@@ -111,10 +111,10 @@ listed in `tests/top/notes.rst`.
   tests after it start with what the memories and the flops without reset
   hold, so the power-on tests must come first (`tests/top/notes.rst`).
 - The ECO's routes of only the changed nets stop on DRT-1231: in engine-15
-  after 42 and 47 minutes (runs/build-15.rst), and in relayout-01 after 19
-  and 21 minutes, before a full reroute of 37 minutes. Each stop came from a kept
-  wire that ends on its pin exactly on a gcell line with every access point
-  beyond it, and the ECO's clock slew repair left two new clock nets
+  after 42 and 47 minutes (runs/build-15.rst), and in the engine of
+  relayout-01 after 19 and 21 minutes, before a full reroute of 37 minutes.
+  In engine-15 each stop came from a kept wire that ends on its pin exactly
+  on a gcell line with every access point beyond it, and the ECO's clock slew repair left two new clock nets
   without parasitics, which cost 15 ps of hold and 166 hold buffers
   (runs/eco-trace-01.rst). A fix for the wire ends, and a fitted estimate
   of the nets that the clock repair changes, which took the replayed hold
