@@ -89,7 +89,7 @@ ECO_SETTINGS = ECO_CLOCK_SLEW_PS=55 ECO_PORT_SKEW_PS=35 ECO_SLEW_MARGIN=10 ECO_C
 ENGINE_ECO_SETTINGS = $(ECO_SETTINGS) ECO_HOLD_MARGIN=15 ECO_ROUTE=incremental
 ENGINE_ECO_REPORT = $(ENGINE_BACKEND_WORK)/reports/asap7/btc_engine/eco/eco.rpt
 ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_figures.tcl flow/scripts/eco_check.tcl \
-  flow/scripts/clock_tree_tune.tcl
+  flow/scripts/clock_tree_tune.tcl scripts/check_eco_report.py
 
 # Final report, GDS and figures of a repaired ECO
 # $(call eco_finish,ORFS call macro,report[,settings])
@@ -101,16 +101,48 @@ eco_finish = if grep -q '^result   routed base' $(2); then \
       RUN_LOG_NAME_STEM=eco_check); \
   fi
 
+# ECO rounds
+# A route can break a figure that the repair before it met: a full reroute
+# after DRT-1231 routes every wire again, and no repair has seen the new
+# wires. When the figures measured on a round's routed result miss one that
+# its repair met (scripts/check_eco_report.py), another round repairs and
+# routes that result, up to ECO_ROUNDS rounds. Each earlier round's folders
+# are kept as the flow variant eco_roundN, which the next round reads as its
+# base, and the last round is the variant eco. A last round that still
+# breaks a repaired figure is reported and the build goes on; the own check
+# of the ECO report then fails.
+ECO_ROUNDS = 2
+# $(call eco_rounds,round command,ORFS call macro,work folder,design,report[,settings])
+# The round command reads the shell variable base, the variant to repair.
+eco_rounds = { round=1; base=base; \
+  rm -rf $(3)/*/asap7/$(4)/eco_round*; \
+  while :; do \
+    echo "ECO round $$round of at most $(ECO_ROUNDS), on the $$base variant"; \
+    $(call $(1)) && $(call eco_finish,$(2),$(5),$(6)) || exit 1; \
+    if grep -q '^result   routed base' $(5); then break; fi; \
+    verdict=0; $(PYTHON) scripts/check_eco_report.py $(5) || verdict=$$?; \
+    if [ $$verdict -eq 2 ]; then exit 1; fi; \
+    if [ $$verdict -eq 0 ]; then break; fi; \
+    if [ $$round -ge $(ECO_ROUNDS) ]; then \
+      echo "ECO: round $$round still misses a figure that its repair met, and no round is left"; break; \
+    fi; \
+    for kind in results logs reports objects; do \
+      if [ -d $(3)/$$kind/asap7/$(4)/eco ]; then mv $(3)/$$kind/asap7/$(4)/eco $(3)/$$kind/asap7/$(4)/eco_round$$round; fi; \
+    done; \
+    base=eco_round$$round; round=$$((round + 1)); \
+  done; }
+
+engine_eco_round = $(call backend,FLOW_VARIANT=eco ECO_BASE_VARIANT=$$base $(ENGINE_ECO_SETTINGS) \
+  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco,$(ROUTE_CORES))
+
 engine-eco: engine-final | $(if $(ROUTE_ORDER),top-route)
 	$(call stage,$(ENGINE_BACKEND_STAMPS)/engine-eco,$(ENGINE_FINAL_RESULTS)/6_final.gds,\
 	  $(ENGINE_BACKEND_STAMPS)/engine-final $(ECO_SCRIPTS) flow/backend.mk \
 	  flow/scripts/check_port_paths.tcl scripts/check_port_paths.py,\
 	  $(call route_locked,engine-eco,\
-	    $(call backend,FLOW_VARIANT=eco $(ENGINE_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
-	      RUN_LOG_NAME_STEM=eco,$(ROUTE_CORES))) && \
-	  $(call eco_finish,backend,$(ENGINE_ECO_REPORT)) && \
+	    $(call eco_rounds,engine_eco_round,backend,$(ENGINE_BACKEND_WORK),btc_engine,$(ENGINE_ECO_REPORT))) && \
 	  $(call port_paths,$(ENGINE_FINAL_RESULTS)/6_final.odb,eco_port_paths.tsv),\
-	  $(ROUTE_CORES))
+	  $(ROUTE_CORES),ECO_ROUNDS=$(ECO_ROUNDS))
 	$(PYTHON) scripts/check_cells.py $(ENGINE_FINAL_RESULTS)/6_final.v --allow 'fake*' \
 	  --approved $(BUILD)/lib/approved_cells.txt --withdrawn $(BUILD)/lib/withdrawn_cells.txt
 

@@ -2,7 +2,7 @@
 
 .PHONY: signoff pictures own-checks own-cells-engine own-cells-top own-scan-engine own-scan-top \
         own-reset-engine own-reset-top own-hold-engine own-hold-top own-floorplan-engine \
-        own-floorplan-top own-ir own-flat-func own-flat-shift own-pinreg-top
+        own-floorplan-top own-ir own-flat-func own-flat-shift own-pinreg-top own-eco-engine own-eco-top
 
 # Inputs
 # Each path can be pointed at a build elsewhere on the command line.
@@ -10,6 +10,8 @@ OWN_ENGINE_RESULTS ?= $(or $(ENGINE_BACKEND_RESULTS),$(BUILD)/btc_engine/results
 OWN_TOP_RESULTS ?= $(or $(TOP_BACKEND_RESULTS),$(BUILD)/btc_top/results/asap7/btc_top/base)
 OWN_ENGINE_FINAL ?= $(or $(ENGINE_FINAL_RESULTS),$(BUILD)/btc_engine/results/asap7/btc_engine/eco)
 OWN_TOP_FINAL ?= $(or $(TOP_FINAL_RESULTS),$(BUILD)/btc_top/results/asap7/btc_top/eco)
+OWN_ENGINE_ECO_REPORT ?= $(or $(ENGINE_ECO_REPORT),$(BUILD)/btc_engine/reports/asap7/btc_engine/eco/eco.rpt)
+OWN_TOP_ECO_REPORT ?= $(or $(TOP_ECO_REPORT),$(BUILD)/btc_top/reports/asap7/btc_top/eco/eco.rpt)
 OWN_ENGINE_HANDOFF ?= $(or $(ENGINE_HANDOFF),$(BUILD)/btc_engine/handoff)
 OWN_ENGINE_SIGNOFF ?= $(or $(ENGINE_SIGNOFF_OUT),$(BUILD)/signoff/btc_engine)
 OWN_TOP_SIGNOFF ?= $(or $(TOP_SIGNOFF_OUT),$(BUILD)/signoff/btc_top)
@@ -24,7 +26,7 @@ OWN_TOP_ECO ?= $(call eco_netlists,$(OWN_TOP_RESULTS))
 
 OWN_CHECKS = own-cells-engine own-cells-top own-scan-engine own-scan-top own-reset-engine own-reset-top \
   own-hold-engine own-hold-top own-floorplan-engine own-floorplan-top own-ir own-flat-func own-flat-shift \
-  own-pinreg-top
+  own-pinreg-top own-eco-engine own-eco-top
 
 # Build both levels to GDS, run sign-off on each, then the own checks
 # The engine's stages up to its tree run first on SIGNOFF_TREE_CORES, since
@@ -178,3 +180,10 @@ own-flat-shift:
 own-pinreg-top:
 	$(call own_check,$@,openroad -no_init -no_splash -python -exit scripts/check_port_registers.py \
 	  --odb $(OWN_TOP_FINAL)/6_final.odb)
+
+# The final ECO round's route keeps every figure that its repair met
+own-eco-engine:
+	$(call own_check,$@,$(PYTHON) scripts/check_eco_report.py $(OWN_ENGINE_ECO_REPORT))
+
+own-eco-top:
+	$(call own_check,$@,$(PYTHON) scripts/check_eco_report.py $(OWN_TOP_ECO_REPORT))

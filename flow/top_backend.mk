@@ -104,8 +104,8 @@ top-final: top-route $(TOP_ENGINE_READY)
 	  --approved $(BUILD)/lib/approved_cells.txt --withdrawn $(BUILD)/lib/withdrawn_cells.txt
 
 # Timing ECO on the routed database, as the flow variant eco
-# The top routes only the changed nets again too, with the same retry and
-# last resort as the engine. top-11's incremental route took up 39% of the
+# The top routes only the changed nets again too, with the same retry, last
+# resort and further rounds as the engine. top-11's incremental route took up 39% of the
 # nets and stopped in its third pass on a pin without access points.
 # The typical views serve the clock slew, which sign-off judges at the
 # typical corner. The memory has one view for every corner.
@@ -115,6 +115,9 @@ TOP_TYPICAL = "TYPICAL_LIB_FILES=$(TOP_TYPICAL_LIBS)"
 TOP_ECO_SETTINGS = $(ECO_SETTINGS) ECO_HOLD_MARGIN=10 ECO_ROUTE=incremental $(TOP_TYPICAL)
 TOP_ECO_REPORT = $(TOP_BACKEND_WORK)/reports/asap7/btc_top/eco/eco.rpt
 
+top_eco_round = $(call top_backend,FLOW_VARIANT=eco ECO_BASE_VARIANT=$$base $(TOP_ECO_SETTINGS) \
+  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco,,$(ROUTE_CORES))
+
 # The ECO closes the pins that the comparison of the views lists.
 TOP_ENGINE_COMPARED ?= $(if $(filter $(ENGINE_HANDOFF),$(TOP_ENGINE_VIEWS)),engine-view-compare)
 
@@ -123,10 +126,8 @@ top-eco: top-final $(TOP_ENGINE_READY) $(TOP_ENGINE_COMPARED)
 	  $(TOP_BACKEND_STAMPS)/top-final $(call view_files,$(TOP_ENGINE_VIEWS)) $(TOP_ENGINE_VIEWS)/btc_engine_typical.lib \
 	  $(ECO_SCRIPTS) flow/top_backend.mk,\
 	  $(call route_locked,top-eco,\
-	    $(call top_backend,FLOW_VARIANT=eco $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
-	      RUN_LOG_NAME_STEM=eco,,$(ROUTE_CORES))) && \
-	  $(call eco_finish,top_backend,$(TOP_ECO_REPORT),$(TOP_TYPICAL)),\
-	  $(ROUTE_CORES))
+	    $(call eco_rounds,top_eco_round,top_backend,$(TOP_BACKEND_WORK),btc_top,$(TOP_ECO_REPORT),$(TOP_TYPICAL))),\
+	  $(ROUTE_CORES),ECO_ROUNDS=$(ECO_ROUNDS))
 	$(PYTHON) scripts/check_cells.py $(TOP_FINAL_RESULTS)/6_final.v --allow 'fake*' --allow btc_engine \
 	  --approved $(BUILD)/lib/approved_cells.txt --withdrawn $(BUILD)/lib/withdrawn_cells.txt
 

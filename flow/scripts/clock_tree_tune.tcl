@@ -313,8 +313,14 @@ proc btc_delay_pins {pin_names target cell location name {clock ""} {corner ""}}
 }
 
 # Clock pins of a clock's registers on port paths
-# Scan and reset ports are left out, since in the functional mode they reach
-# every flop or none through timed paths, and so are macros.
+# These are the registers that sign-off judges for port skew: each register
+# that a data port reaches or that reaches an output port, in either mode.
+# The scan and reset ports count, since the shift mode times the chains'
+# first and last flops against scan_in and scan_out, and the functional mode
+# times rst_n into the registers it feeds (engine: 370 registers without
+# them, and sign-off's 379 with them). Only scan_en is left out: both modes
+# hold it by case analysis, and in the flow's constraints, where it is free,
+# it would reach every scan flop. Macros are left out too.
 proc btc_port_register_clock_pins {clock} {
   set registers {}
   foreach cell [all_registers -edge_triggered -clock $clock] {
@@ -323,25 +329,13 @@ proc btc_port_register_clock_pins {clock} {
       dict set registers [get_full_name $cell] 1
     }
   }
-  set skip {scan_* rst_n hresetn}
   set inputs {}
   foreach port [all_inputs -no_clocks] {
-    set keep 1
-    foreach pattern $skip {
-      if {[string match $pattern [get_full_name $port]]} {
-        set keep 0
-      }
-    }
-    if {$keep} {
+    if {[get_full_name $port] ne "scan_en"} {
       lappend inputs $port
     }
   }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![string match "scan_*" [get_full_name $port]]} {
-      lappend outputs $port
-    }
-  }
+  set outputs [all_outputs]
   set cells [concat \
     [get_fanout -from $inputs -endpoints_only -only_cells] \
     [get_fanin -to $outputs -startpoints_only -only_cells]]
@@ -566,7 +560,10 @@ proc btc_port_paths {clock} {
     }
   }
 
-  # Find the data ports as the port registers do
+  # Find the functional data ports
+  # The paths from the scan and reset ports stay free for repair: scan_in and
+  # scan_out have the shift mode's 2.5 ns, and rst_n feeds the reset's
+  # buffer tree. Their registers' clock paths are protected above.
   set ports {}
   foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     set name [get_full_name $port]

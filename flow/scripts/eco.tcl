@@ -1,22 +1,25 @@
 # Timing ECO on the routed database
 
 # Load the routed base
-# The ECO runs as its own flow variant and reads the base variant's final
-# database, so the base stays as it was routed. Extraction in this session
-# would drop the router's patches from the wires that are kept, so the final
-# report's parasitics are read.
+# The ECO runs as its own flow variant and reads the final database of the
+# variant that ECO_BASE_VARIANT names, so that database stays as it was
+# routed: the base variant (the default) in the first round, the previous
+# round's result in a later one. Extraction in this session would drop the
+# router's patches from the wires that are kept, so the final report's
+# parasitics are read.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(BTC_ROOT)/flow/scripts/eco_figures.tcl
-set base_dir $::env(RESULTS_DIR)/../base
+set base_variant [expr {[env_var_exists_and_non_empty ECO_BASE_VARIANT] ? $::env(ECO_BASE_VARIANT) : "base"}]
+set base_dir $::env(RESULTS_DIR)/../$base_variant
 set report $::env(REPORTS_DIR)/eco.rpt
 set started [clock seconds]
 set step_start $started
-eco_load ../base/6_final.odb $base_dir/6_final.spef ../base/6_final.sdc
+eco_load ../$base_variant/6_final.odb $base_dir/6_final.spef ../$base_variant/6_final.sdc
 set block [ord::get_db_block]
 
 # Start the report
 set out [open $report w]
-puts $out "ECO of $::env(DESIGN_NAME)"
+puts $out "ECO of $::env(DESIGN_NAME) on the $base_variant variant's final database"
 close $out
 proc eco_step {name} {
   set now [clock seconds]

@@ -23,6 +23,14 @@ run_case reset_with_reset pass "reset_xsim: PASS" \
 run_case reset_missing_netlist fail "netlist not found" \
   $PYTHON scripts/reset_xsim.py $CASES/no_such_netlist.v --top btc_engine --work "$WORK/reset_missing"
 
+# ECO report: a route that broke a repaired figure, one that kept them, one unchecked
+run_case eco_fallback_unrepaired fail "slew_pins: 0.00 met after the repair, 15.00 against 0.00 after the route" \
+  $PYTHON scripts/check_eco_report.py $CASES/eco_fallback_unrepaired.rpt
+run_case eco_route_kept_repair pass "check_eco_report: PASS: every figure that the repair met" \
+  $PYTHON scripts/check_eco_report.py $CASES/eco_route_kept_repair.rpt
+run_case eco_no_route_rows fail "no route row for setup_ps" \
+  $PYTHON scripts/check_eco_report.py $CASES/eco_no_route_rows.rpt
+
 # Scan chains
 run_case scan_engine_intact pass "scan_shift_sim: PASS: 4 chains" \
   $PYTHON scripts/scan_shift_sim.py $CASES/scan_engine_intact.v --top btc_engine --work "$WORK/scan_intact"
