@@ -2,7 +2,8 @@
 
 .PHONY: signoff pictures own-checks own-cells-engine own-cells-top own-scan-engine own-scan-top \
         own-reset-engine own-reset-top own-hold-engine own-hold-top own-floorplan-engine \
-        own-floorplan-top own-ir own-flat-func own-flat-shift own-pinreg-top own-eco-engine own-eco-top
+        own-floorplan-top own-ir own-flat-func own-flat-shift own-pinreg-top own-eco-engine own-eco-top \
+        own-portset-engine own-portset-top
 
 # Inputs
 # Each path can be pointed at a build elsewhere on the command line.
@@ -26,7 +27,7 @@ OWN_TOP_ECO ?= $(call eco_netlists,$(OWN_TOP_RESULTS))
 
 OWN_CHECKS = own-cells-engine own-cells-top own-scan-engine own-scan-top own-reset-engine own-reset-top \
   own-hold-engine own-hold-top own-floorplan-engine own-floorplan-top own-ir own-flat-func own-flat-shift \
-  own-pinreg-top own-eco-engine own-eco-top
+  own-pinreg-top own-eco-engine own-eco-top own-portset-engine own-portset-top
 
 # Build both levels to GDS, run sign-off on each, then the own checks
 # The engine's stages up to its tree run first on SIGNOFF_TREE_CORES, since
@@ -187,3 +188,16 @@ own-eco-engine:
 
 own-eco-top:
 	$(call own_check,$@,$(PYTHON) scripts/check_eco_report.py $(OWN_TOP_ECO_REPORT))
+
+# Every register that a sign-off mode times at a port is one that the tree
+# and the ECO balance
+# $(call portset,level,final results,more arguments)
+portset = $(PYTHON) scripts/check_port_register_set.py --design $(2)/6_final.odb \
+  --flow-sdc constraints/$(1)_func.sdc --mode func=constraints/$(1)_func.sdc --mode shift=constraints/$(1)_shift.sdc \
+  --lib-dir $(OWN_LIB) --threads $(NUM_CORES) --work $(OWN_WORK)/portset_$(1) $(3)
+
+own-portset-engine:
+	$(call own_check,$@,$(call portset,btc_engine,$(OWN_ENGINE_FINAL)))
+
+own-portset-top:
+	$(call own_check,$@,$(call portset,btc_top,$(OWN_TOP_FINAL),--liberty $(OWN_ENGINE_HANDOFF)/btc_engine_slow.lib))

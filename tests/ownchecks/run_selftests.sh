@@ -31,6 +31,21 @@ run_case eco_route_kept_repair pass "check_eco_report: PASS: every figure that t
 run_case eco_no_route_rows fail "no route row for setup_ps" \
   $PYTHON scripts/check_eco_report.py $CASES/eco_no_route_rows.rpt
 
+# Port registers: the flow's set against the registers each mode times at a port
+PORTSET=tests/cases/portset
+portset_case() {
+  $PYTHON scripts/check_port_register_set.py --design $PORTSET/portset_case.v --top portset_case \
+    --lef $KIT_LEF/asap7_tech_1x_201209.lef $KIT_LEF/asap7sc7p5t_28_R_1x_220121a.lef \
+    --flow-sdc $PORTSET/portset_case.sdc --lib-dir $LIB --threads 1 --work "$WORK/portset_$1" "${@:2}"
+}
+run_case portset_tree pass "PASS: the flow balances all 5 registers" \
+  portset_case tree --mode func=$PORTSET/portset_case.sdc --mode shift=$PORTSET/portset_case.sdc
+run_case portset_without_scan_reset fail "3 of 5 registers that a mode times at a port are not in the flow's set of 2" \
+  portset_case old --mode func=$PORTSET/portset_case.sdc --mode shift=$PORTSET/portset_case.sdc \
+  --tree-script $PORTSET/tree_without_scan_reset.tcl
+run_case portset_missing_mode_sdc fail "mode entry 'shift=.*' is not NAME=SDC with an existing file" \
+  portset_case missing --mode func=$PORTSET/portset_case.sdc --mode shift=$PORTSET/no_such.sdc
+
 # Scan chains
 run_case scan_engine_intact pass "scan_shift_sim: PASS: 4 chains" \
   $PYTHON scripts/scan_shift_sim.py $CASES/scan_engine_intact.v --top btc_engine --work "$WORK/scan_intact"
