@@ -247,8 +247,11 @@ Engine port registers
 
 The top is built against the engine's views, and its hold margin at each
 engine pin holds only while the engine's port registers keep the latency
-that the views give. The engine's tree must therefore bring its 370 port
-registers within 45.45 ps of the register mean less a routing allowance, and
+that the views give. The engine's tree must therefore bring its 379 port
+registers (each register that a sign-off mode times at a data, scan or
+reset port: the four scan chains' first and last flops and the reset
+re-timing flop among them) within 45.45 ps of the register mean less a
+routing allowance, and
 after the tree only routing may move them (*Block turbo decoder:
 architecture*, section Build schedule). The allowance is 15 ps
 (``ENGINE_PIN_ALLOWANCE_PS`` in the Makefile), so the engine's tree aims at

@@ -5,23 +5,28 @@ The ``signoff`` tool does not trace scan chains, time the top flat with its
 engines, simulate the reset in four states, measure the hold buffers, add up
 the shared IR budget, hold the cells to the approved library and the
 layout to the floorplan, or find the configuration link's engine copies in
-the top's netlist. The scripts below cover these points. Each takes
+the top's netlist. Two more hold the flow to what sign-off judges: the
+ECO's last route, and the set of port registers that the tree and the ECO
+balance. The scripts below cover these points. Each takes
 its inputs as paths on the command line, prints its progress, ends with a
 verdict line and exits non-zero on failure. A missing input, a missing tool,
 a crash, a time-out or an output that cannot be read is a failure.
 
-==========================  =================================================
-script                      what it checks
-==========================  =================================================
-``check_cells.py``          no withdrawn cell, SLVT under 25% of the cells
-``check_link_copies.py``    each engine has its own configuration registers
-``reset_xsim.py``           control outputs are known after the reset
-``scan_shift_sim.py``       every scan chain is whole and shifts as traced
-``check_hold_area.py``      hold buffers stay under 10% of the cell area
-``check_floorplan.py``      utilization, pins, macros, channels and chains
-``flat_timing.py``          setup and hold of the top with its engines flat
-``check_ir_budget.py``      top and engine static drop within the 3% budget
-==========================  =================================================
+==============================  ===============================================================================
+script                          what it checks
+==============================  ===============================================================================
+``check_cells.py``              no withdrawn cell, SLVT under 25% of the cells
+``check_link_copies.py``        each engine has its own configuration registers
+``reset_xsim.py``               control outputs are known after the reset
+``scan_shift_sim.py``           every scan chain is whole and shifts as traced
+``check_hold_area.py``          hold buffers stay under 10% of the cell area
+``check_floorplan.py``          utilization, pins, macros, channels and chains
+``flat_timing.py``              setup and hold of the top with its engines flat
+``check_ir_budget.py``          top and engine static drop within the 3% budget
+``check_port_registers.py``     each core-clock port of the top within 20 um of its register
+``check_eco_report.py``         the ECO's last route keeps what its repair met
+``check_port_register_set.py``  the tree and the ECO balance each register that a sign-off mode times at a port
+==============================  ===============================================================================
 
 The scripts need Python 3, Yosys, Icarus Verilog (``iverilog`` and ``vvp``),
 OpenROAD and OpenSTA (``sta``) on the path, and ``FLOW_HOME`` pointing at the
@@ -59,27 +64,35 @@ target                     inputs
 ``own-ir``                 ``report.json`` of each level's sign-off run
 ``own-flat-func``,         ``layout/final.v`` and ``parasitics/SS.spef`` and
 ``own-flat-shift``         ``FF.spef`` of each level's sign-off run
+``own-pinreg-top``         the top's final ``6_final.odb``
+``own-eco-engine``,        ``eco.rpt`` in the level's ``eco`` reports folder,
+``own-eco-top``            the last ECO round's report
+``own-portset-engine``,    the level's final ``6_final.odb``, its functional
+``own-portset-top``        and shift constraints, and at the top the engine's
+                           slow view of the hand-off
 =========================  ===================================================
 
 The paths follow the flow and can be set on the command line, for example to
 judge a build in another folder:
 
-======================  ======================================================
-variable                default
-======================  ======================================================
-``OWN_ENGINE_RESULTS``  ``build/btc_engine/results/asap7/btc_engine/base``
-``OWN_TOP_RESULTS``     ``build/btc_top/results/asap7/btc_top/base``
-``OWN_ENGINE_FINAL``    ``build/btc_engine/results/asap7/btc_engine/eco``
-``OWN_TOP_FINAL``       ``build/btc_top/results/asap7/btc_top/eco``
-``OWN_ENGINE_HANDOFF``  ``build/btc_engine/handoff``
-``OWN_ENGINE_SIGNOFF``  ``build/signoff/btc_engine``
-``OWN_TOP_SIGNOFF``     ``build/signoff/btc_top``
-``OWN_ENGINE_ECO``      final netlists of the engine's other flow variants
-``OWN_TOP_ECO``         final netlists of the top's other flow variants
-``OWN_LIB``             ``build/lib``, the approved library
-``OWN_WORK``            ``build/ownchecks/routed``
-``OWN_JOBS``            ``NUM_CORES``, checks run side by side
-======================  ======================================================
+=========================  =========================================================
+variable                   default
+=========================  =========================================================
+``OWN_ENGINE_RESULTS``     ``build/btc_engine/results/asap7/btc_engine/base``
+``OWN_TOP_RESULTS``        ``build/btc_top/results/asap7/btc_top/base``
+``OWN_ENGINE_FINAL``       ``build/btc_engine/results/asap7/btc_engine/eco``
+``OWN_TOP_FINAL``          ``build/btc_top/results/asap7/btc_top/eco``
+``OWN_ENGINE_HANDOFF``     ``build/btc_engine/handoff``
+``OWN_ENGINE_SIGNOFF``     ``build/signoff/btc_engine``
+``OWN_TOP_SIGNOFF``        ``build/signoff/btc_top``
+``OWN_ENGINE_ECO_REPORT``  ``build/btc_engine/reports/asap7/btc_engine/eco/eco.rpt``
+``OWN_TOP_ECO_REPORT``     ``build/btc_top/reports/asap7/btc_top/eco/eco.rpt``
+``OWN_ENGINE_ECO``         final netlists of the engine's other flow variants
+``OWN_TOP_ECO``            final netlists of the top's other flow variants
+``OWN_LIB``                ``build/lib``, the approved library
+``OWN_WORK``               ``build/ownchecks/routed``
+``OWN_JOBS``               ``NUM_CORES``, checks run side by side
+=========================  =========================================================
 
 ``make signoff`` builds both levels to GDS from the checkout, through the
 timing ECO of each (``engine-eco``, ``engine-handoff`` and ``top-eco``), then runs the
@@ -345,6 +358,51 @@ is a report of the wrong level.
    python3 scripts/check_ir_budget.py --engine-report build/signoff/btc_engine/report.json \
        --top-report build/signoff/btc_top/report.json
 
+ECO report
+----------
+
+``check_eco_report.py`` reads the ``eco.rpt`` of an ECO round
+(``flow/scripts/eco.tcl``). The ECO writes a row for each figure (setup,
+hold, slew pins, capacitance pins, port-register skew and clock slew) after
+its repair, and ``flow/scripts/eco_check.tcl`` a row for each on the routed
+result. The check fails when a figure that the repair met is missed after
+the route: the route, for instance a full reroute after DRT-1231, changed
+wires that no repair has seen. A report whose routed base met every figure
+and was kept passes. A missing report, a line that is not understood, a
+missing row or a result other than a routed repair is a failure (exit 2).
+The build uses the same script to decide whether another ECO round runs
+(``ECO_ROUNDS`` in ``flow/backend.mk``), and the own checks run it on the
+last round's report.
+
+.. code-block:: text
+
+   python3 scripts/check_eco_report.py build/btc_engine/reports/asap7/btc_engine/eco/eco.rpt
+
+Port-register set
+-----------------
+
+The clock tree and the ECO balance the registers that
+``btc_port_register_clock_pins`` in ``flow/scripts/clock_tree_tune.tcl``
+finds with the flow's constraints, in which ``scan_en`` is free. Sign-off
+judges the skew of every register that one of its modes times against a
+port. ``check_port_register_set.py`` lists both on the final database, one
+OpenROAD session a list (``scripts/port_register_set.tcl``): the tree
+script's set, and for each mode (``SIGNOFF_MODE`` set, so that its case
+analysis holds) the endpoints of paths from data inputs and the startpoints
+of paths to outputs that are registers of the clock. It fails when a
+register that some mode times at a port is missing from the flow's set;
+registers that the flow balances beyond them are reported and allowed.
+The slow-corner Liberty of the approved library is read with the clock
+gates' conditional arc mended as for the flat timing. A session that fails,
+prints an error, or does not end with its count is a failure, and so is a
+mode that times no register at a port.
+
+.. code-block:: text
+
+   python3 scripts/check_port_register_set.py --design build/btc_engine/results/asap7/btc_engine/eco/6_final.odb \
+       --flow-sdc constraints/btc_engine_func.sdc --mode func=constraints/btc_engine_func.sdc \
+       --mode shift=constraints/btc_engine_shift.sdc --work build/ownchecks/portset
+
 Self-tests
 ----------
 
@@ -386,6 +444,15 @@ flat timing, spare ties       pass: drivers without wire are listed apart
 IR, engine over its share     fail
 IR, run with another limit    fail
 IR, missing figure            fail
+ECO, full reroute unrepaired  fail: 15 slew pins after the route, 0 after
+                              the repair
+ECO, route kept the repair    pass
+ECO, check rows missing       fail
+port registers, tree script   pass: all 5 registers of a small scanned block
+port registers, earlier set   fail: the chain's first and last flops and the
+                              reset re-timing flop are left out
+                              (``tests/cases/portset/tree_without_scan_reset.tcl``)
+port registers, missing mode  fail
 ============================  ================================================
 
 Runs so far

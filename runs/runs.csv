@@ -137,3 +137,9 @@ releasegrt-01,2026-12-24,btc_top,global route of the release run (stage estimate
 release-01,2026-12-24,btc_engine,detailed route (resumed; 0 violations; 84.0 min on 12 threads),,,,,0,,,,e45fdf1
 release-01,2026-12-24,btc_top,detailed route (0 violations; 182.1 min on 12 threads),,,,,0,,,,e45fdf1
 release-01,2026-12-24,btc_engine,ECO base measure (worst of every corner; 55 slew pins and clock slew 62.89 ps missed),1.59,,7.20,,,,,,e45fdf1
+relayout-01,2026-12-25,btc_top,global route (stage estimate with the clock nets from placement; no overflow),-112.6,,15.0,0,,,,,d443bb5
+relayout-01,2026-12-25,btc_engine,detailed route (0 violations; 41.2 min on 12 threads),,,,,0,,,,d443bb5
+relayout-01,2026-12-25,btc_top,detailed route (0 violations; 108.0 min on 12 threads),,,,,0,,,,d443bb5
+relayout-01,2026-12-25,btc_engine,ECO result after its full reroute (15 scan enable slews over the limit),3.58,,9.35,,0,,,,d443bb5
+relayout-01,2026-12-25,btc_engine,sign-off with the release bars (SIGNOFF FAIL: clocks and electrical),3.6,,9.4,,0,,,,d443bb5
+relayout-01,2026-12-25,btc_top,ECO repair before its route (session ended in the route),-65.10,,10.02,,,,,,d443bb5

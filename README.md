@@ -165,11 +165,11 @@ with NumPy.
 | `make ci` | the test command that CI runs: model tests, SISO unit bench, own-check and cell-check self-tests, the idle-gate and port-depth checks, signoff `lock,design,bench,coverage,mutants` at both levels, the engine flow through global placement with its checks, and signoff `--early` at both levels |
 | `make` | the approved library, both levels through placement with the CI checks of the flow, and every hand-off view (`make handoff`), for which both levels are built through routing and the ECO |
 | `make engine-place`, `make top-place` | one level through placement |
-| `make engine-cts engine-grt engine-route engine-final engine-handoff` | the engine's clock tree (which closes the port-register skew and protects the port paths), global route, detailed route, GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make engine-cts engine-grt engine-route engine-final engine-handoff` | the engine's clock tree (which closes the skew of the port registers, those that a sign-off mode times at a data, scan or reset port, and protects the port paths), global route, detailed route, GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make engine-tree-views`, `make engine-view-compare` | the early engine views from its tree that the top is built against, and the pin-by-pin comparison of the early and final views at SS and FF against `ENGINE_PIN_ALLOWANCE_PS` (15 ps) |
 | `make stage-table` | the start, end, threads and peak memory of every stage of the build (`build/stage_times.tsv`) |
 | `make top-cts top-grt top-route top-final` | the top's clock tree, route and GDS against the engine's views |
-| `make engine-eco`, `make top-eco` | the routed level's ECO (`flow/scripts/eco.tcl`) as the flow variant `eco` beside `base`, which the hand-off views, sign-off and own checks read. It first measures the routed base against sign-off's limits (setup and hold at every corner, slew and capacitance, port-register skew at every corner, clock slew at TT), and a base that meets them all is copied unchanged as the result. Otherwise it repairs only what the base misses, sizing and threshold swaps first and new cells in free sites after, routes only the nets that it changed, and routes every wire again only when that fails. `eco.rpt` in the variant's reports folder gives the figures before and after each step, the cells changed, the nets routed and the time of each step |
+| `make engine-eco`, `make top-eco` | the routed level's ECO (`flow/scripts/eco.tcl`) as the flow variant `eco` beside `base`, which the hand-off views, sign-off and own checks read. It first measures the routed base against sign-off's limits (setup and hold at every corner, slew and capacitance, port-register skew at every corner, clock slew at TT), and a base that meets them all is copied unchanged as the result. Otherwise it repairs only what the base misses, sizing and threshold swaps first and new cells in free sites after, routes only the nets that it changed, and routes every wire again only when that fails. When the routed result misses a figure that the repair had met, a second round repairs and routes that result (`ECO_ROUNDS`, `scripts/check_eco_report.py`), and the first round's folders stay beside it as the variant `eco_round1`. `eco.rpt` in the variant's reports folder gives the figures before and after each step, the cells changed, the nets routed and the time of each step |
 | `make engine-signoff`, `make top-signoff` | the whole `signoff run` of one level |
 | `make own-checks` | the project's own checks on the routed levels (`doc/own_checks.rst`) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels with the release bars (`--release`, under which an open item fails) and the own checks. The engine's stages up to its tree run first on 8 threads (`SIGNOFF_TREE_CORES`), then three jobs share the machine, 3 threads a stage and 12 for each detailed route or ECO |
