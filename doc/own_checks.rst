@@ -458,10 +458,13 @@ port registers, missing mode  fail
 Runs so far
 -----------
 
-The checks ran on routed data in the whole build of commit f549532 (runs
-engine-10 and top-09) and, for the engine, again on its ECO result (run
-engine-11). The top has not yet been through its ECO, so the top's ECO
-netlist has not been checked.
+No own check has run on a routed layout of the delivered RTL (commit
+0bb1a8a) yet: relayout-01 ran the engine's five by hand (all passed), and
+relayout-02 ended before its own checks. ``check_port_register_set.py`` ran
+on relayout-02's engine tree database, where it passes with the tree script
+(379 registers) and fails with the earlier set (9 of 379 left out). The
+table gives the last run of each target on routed data, all of earlier
+RTL.
 
 ========================  ======================================  ==============================================
 target                    last routed run                         result
@@ -483,88 +486,6 @@ target                    last routed run                         result
 ``own-flat-func``         top-12                                  fail: setup -75.8 ps, hold +0.05 ps
 ``own-flat-shift``        top-12                                  pass
 ========================  ======================================  ==============================================
-
-Before any level was routed, the checks were run through ``make own-checks``
-on stand-ins: the engine's placed netlist (``3_5_place_dp.v``) for
-``6_final.v``, its global-routed database (``5_1_grt.odb``) for
-``6_final.odb``, and the top's placed netlist and database. That run took 11
-minutes with two checks side by side (``OWN_JOBS=2``, ``NUM_CORES=2``), and
-its figures follow.
-
-========================  ==================================  ==============================================
-target                    stand-in inputs                     result
-========================  ==================================  ==============================================
-``own-cells-engine``      ``1_2_yosys.v``, an earlier         pass: 59,697, 68,591 and 59,634 cells, SLVT
-                          ``4_cts.odb``, ``3_5_place_dp.v``   0.0%, 0.6% and 0.0%
-``own-cells-top``         ``1_2_yosys.v``,                    fail: the top has no ``4_cts.odb``; both
-                          ``3_5_place_dp.v``                  netlists pass (35,313 and 35,976 cells, no SLVT)
-``own-scan-engine``       ``3_5_place_dp.v``                  pass: 4 chains, 8,485 flops, 2,121 to 2,122 a
-                                                              chain, in 7 minutes
-``own-scan-top``          both placed netlists                pass: 19 chains, 43,267 flops, in 10 minutes
-``own-reset-engine``      ``3_5_place_dp.v``                  pass, in 1 minute
-``own-reset-top``         both placed netlists                pass, in 2.5 minutes (3.2 GB)
-``own-hold-engine``       ``5_1_grt.odb``                     pass: 7,348 hold buffers, 5.97% of the cell area
-``own-hold-top``          ``3_5_place_dp.odb``                fail: no hold buffer, as the top has not been
-                                                              repaired for hold yet
-``own-floorplan-engine``  ``2_floorplan.odb``,                pass: 52.5% at the floorplan (55.8% in the
-                          ``5_1_grt.odb``                     layout), 4 chains of 2,121 flops
-``own-floorplan-top``     ``2_floorplan.odb``,                pass: channels of 11.88 um north and south and
-                          ``3_5_place_dp.odb``                11.98 um between the engines, aspect 3.97
-``own-ir``                none                                fail: the engine's ``report.json`` is missing
-``own-flat-func``,        none                                fail: the top's ``layout/final.v`` is missing
-``own-flat-shift``
-========================  ==================================  ==============================================
-
-The engine's databases of the current placement were read in the same way
-as they came out of the flow:
-
-=============  ========  =====  ============  ==========  ====================
-database       cells     SLVT   hold buffers  hold area   floorplan check
-=============  ========  =====  ============  ==========  ====================
-``4_cts``      72,438    0.7%   10,680        8.45%       not run
-``5_1_grt``    72,935    1.4%   11,056        8.70%       pass, 56.9% in the
-                                                          layout
-=============  ========  =====  ============  ==========  ====================
-
-Both pass, and the hold buffers stay within their 10%, but with little room
-left.
-
-``flat_timing.py --dry-run`` on the two placed netlists, with ideal clocks
-and no parasitics, took about a minute a session and is not a sign-off
-result:
-
-======  ======================  =====================================================
-mode    SS setup WNS            FF hold WNS
-======  ======================  =====================================================
-func    96.66 ps                -17.33 ps, at the engines' channel memories
-shift   740.33 ps               -14.08 ps, at the frame store's memories
-======  ======================  =====================================================
-
-Both hold misses are at memory pins before any hold repair, which the flow
-adds at the clock-tree stage.
-
-Each new mode was also seen to fail on a bad input of real size:
-
-==================================  ================================================  ===========================================
-check                               bad input                                         result
-==================================  ================================================  ===========================================
-``check_cells.py --odb``            the clock-tree database with one hold buffer      fail: withdrawn cell ``HB1xp67_ASAP7_75t_R``
-                                    swapped for ``HB1xp67_ASAP7_75t_R``
-``check_floorplan.py``, top,        the placed top with ``u_engine1`` moved 6 um      fail: channel between engines 0 and 1 is
-also by ``own-floorplan-top``       east                                              17.98 um, and cells in its keep-out
-``check_floorplan.py``, engine      the floorplan with every tenth cell removed       fail: utilization 49.6% outside 53 +-2%
-``check_hold_area.py``              the placed top, with ``--require-buffers``        fail: no hold buffer found
-``make own-checks``                 missing ``4_cts.odb``, report and netlists        fail, each with the missing path
-==================================  ================================================  ===========================================
-
-The databases were changed with a few lines of ``openroad -python`` on copies.
-
-Still to be run once the levels are routed: every target on ``6_final``
-results, ``own-cells-top`` on the top's ``4_cts.odb``, ``own-ir`` and both
-flat timing targets, which need the sign-off runs' reports, exported netlists
-and SPEF. The flat timing has read ``signoff``'s SPEF in no run yet, so
-whether ``read_spef -path`` accepts the engine's SPEF without a warning is
-still open.
 
 Known limits
 ------------

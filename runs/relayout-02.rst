@@ -92,3 +92,80 @@ The tree took 134.1 min on 8 threads (relayout-01: 60.7), because its
 second and third passes each ran all four rounds of moving late port
 registers to leaves higher up the tree, and each try of a net re-estimates
 the parasitics.
+
+Global and detailed routes
+--------------------------
+
+The engine's global route took 20.8 min and its detailed route 39.2 min on
+12 threads (24.2 GB), with 533,564 um of wire and 747,340 vias. The top's
+placement, tree and global route took 14.4, 20.4 and 23.0 min on 3 threads
+beside them.
+
+The top's placement fixed its 73 port registers beside their pins (8.37 um
+at most). Its tree now counts 77 port registers, and, as in relayout-01, its
+feed step gave up on the clusters that mix leaves of the main tree with
+leaves of the clock nets ``_33673_`` and ``_33675_``::
+
+   Port register leaves clkbuf_leaf_40_clk_regs clkbuf_2_3__f__33675_ clkbuf_2_2__f__33675_ clkbuf_2_1__f__33675_ clkbuf_2_0__f__33675_ hang on different nets and keep them
+   Port skew slow: 94.8 ps at u_bit_port.pin_word[29]$_SDFF_PN0_/CLK, 77 port registers, mean 654.4 ps
+   Port skew fast: 84.3 ps at u_bit_port.pin_word[29]$_SDFF_PN0_/CLK, 77 port registers, mean 395.5 ps
+
+After global route, with no overflow, the repair ended at -71.0 ps on
+``scan_out[17]``, and the stage's final report reads -90.7 ps of setup on
+the load link (``u_load_east.g_engine[1].read_select[0]`` into
+``u_engine3``), with hold at its 15 ps margin::
+
+       final | ... |  -71.019 |   -15245.4 |     -512.9 |     13 | scan_out[17]
+       final | ... |  15.000 |   0.000 | u_slicer.emit_upper[0]$_DFF_P_/D
+   worst slack max -90.71
+
+Engine ECO, round 1
+-------------------
+
+The ECO took the route lock at 18:46:25. The routed base misses setup by
+16.2 ps and meets every other figure, the port skew of all 379 registers
+included (31.1 ps). One resize and three threshold swaps met setup::
+
+   base     setup_ps              -16.21       0.00  MISS  worst of every corner
+   base     port_skew_ps           31.10      45.45  met   u_memory_control.extrinsic_y_write$_SDFF_PN0_/CLK, core_clk, slow
+   repair   setup_ps               10.42       0.00  met   worst of every corner
+   cells    added 0, removed 0, resized 1, threshold swapped 3, moved 0
+   route    3 of 68503 nets to route (incremental), 0 wires taken up here and the rest lost in the repair or new
+
+The route of those three nets stopped after 22.6 min on DRT-1231, on the
+configuration-bank pin of relayout-01 and release-01 and on an output
+corner-turn pin, both on nets that the ECO had not touched; the retry
+stopped after 24.7 min on a third pin, and the full reroute took 38.9 min
+(533,520 um, 747,033 vias). The round took 88.7 min. On the rerouted wires
+seven scan enable pins stood over the slew limit that the repair had met::
+
+   route    attempt 1: 3 passes, stopped: DRT-1231
+   route    DRT-1231 on u_config.g_bank\[1\].g_entry\[1\].alpha_entry\[0\]$_SDFF_PN0_/D, u_output_corner_turn.u_array.g_row\[1\].g_column\[6\].from_below\[19\]$_DFF_P_/D
+   route    attempt 2: 3 passes, stopped: DRT-1231
+   route    failed on DRT-1231: u_siso.u_competitor.stage_locators\[10\]$_SDFF_PN0_/SE
+   route    attempt 3: 4 passes
+   result   repaired, every wire routed again after DRT-1231
+   route    setup_ps                8.96       0.00  met   worst of every corner
+   route    slew_pins               7.00       0.00  MISS  over Liberty or SDC limit
+   route    port_skew_ps           31.20      45.45  met   u_memory_control.extrinsic_y_write$_SDFF_PN0_/CLK, core_clk, slow
+
+``scripts/check_eco_report.py`` failed on this report, and the build
+started a second round on the result (``eco_round1``), as the mend intends::
+
+   check_eco_report: FAIL: the route (repaired, every wire routed again after DRT-1231) left 1 figure(s) missed that the repair met
+   ECO round 2 of at most 2, on the eco_round1 variant
+
+Engine ECO, round 2
+-------------------
+
+The second round's repair met the seven slews with one buffer, and its
+route of the two changed nets stopped after 18.5 min on DRT-1231 on the
+output corner-turn pin of round 1::
+
+   base     slew_pins               7.00       0.00  MISS  over Liberty or SDC limit
+   repair   slew_pins               0.00       0.00  met   over Liberty or SDC limit
+   cells    added 1, removed 0, resized 0, threshold swapped 0, moved 0
+   route    2 of 68504 nets to route (incremental), 1 wires taken up here and the rest lost in the repair or new
+   route    attempt 1: 3 passes, stopped: DRT-1231
+   route    DRT-1231 on u_output_corner_turn.u_array.g_row\[1\].g_column\[6\].from_below\[19\]$_DFF_P_/D
+   route    76 more nets taken up around the pins

@@ -13,26 +13,28 @@ framer. Tables and code selection are programmed over AHB-Lite.
 ![Routed btc_engine](runs/engine-routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit 0bb1a8a
-(engine RTL from 59eabc1). Its one change since the previous layouts is in
-the top's control block: the status snapshot now holds its value through a
-core reset, and the synchronizers of each domain's reset into the other and
-the status sender's acknowledge synchronizer take no reset, so that
-`STATUS.CORE_RESET` follows `rst_n` from the first cycle after `hresetn`
-rises. The layouts of the previous RTL were lost with the machine on 25
-December, so `make signoff` of commit d443bb5 rebuilds both levels from
-synthesis (runs/relayout-01.rst). It has routed both levels with no
-violation and signed off the engine with the release bars: **SIGNOFF FAIL**,
-on one port register at 48.7 ps against 45.45 ps and on 15 scan enable pins
-up to 12.8 ps over the slew limit, both left by the ECO's full reroute after
-DRT-1231, with every other check passing (setup +3.6 ps, hold +9.4 ps). The
-top's ECO was running when the session ended, so its sign-off, the own
-checks of the top and the hand-off wait for the next run from the stamps.
-After global route the top reads -112.6 ps of setup on the load link, and
-its tree left 72 of its 76 port registers up to 105.7 ps after the mean.
-The top's figures below are therefore from the last routed top, of the
-previous RTL: **SIGNOFF FAIL** at top-14 (commit f440e73), whose engine,
-engine-14, gave **SIGNOFF PASS** with every own check. Open items stand in
-`signoff/pending`.
+(engine RTL from 59eabc1). Its one change since the layouts before 25
+December is in the top's control block: the status snapshot holds its
+value through a core reset, and the synchronizers of each domain's reset
+into the other and the status sender's acknowledge synchronizer take no
+reset, so that `STATUS.CORE_RESET` follows `rst_n` from the first cycle
+after `hresetn` rises. No layout of this RTL is signed off at either level.
+The latest build, relayout-02 (runs/relayout-02.rst), rebuilt both levels
+from synthesis after two faults of the flow were mended: the tree and the
+ECO now balance all 379 engine registers that sign-off judges at a port
+(they balanced 370 and left out the scan chains' ends and the reset
+re-timing flop), and an ECO round whose route breaks a figure that its
+repair met is followed by a second round. The engine's first ECO round,
+judged with the release bars, passes every check but electrical: **SIGNOFF
+FAIL** on 7 scan enable pins up to 2.1 ps over the slew limit after the
+full reroute that DRT-1231 forced, with setup +9.0 ps, hold +11.8 ps and
+port skew 31.2 ps against 45.45 ps. The second round repaired those pins,
+and its own route stopped on DRT-1231 and was routing every wire again when
+the session ended, so the engine has no verdict of its final layout. The
+top was built to global route (-90.7 ps of setup on the load link at the
+estimate, port skew 94.8 ps after its tree); its detailed route, ECO,
+sign-off, own checks, flat timing and hand-off views of this RTL have not
+run. Open items stand in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -45,23 +47,23 @@ engine-14, gave **SIGNOFF PASS** with every own check. Open items stand in
 | top size | about 15,000 cells of the top's own logic | 35,496 cells after synthesis; the estimate was corrected after the first synthesis (specification, floorplan section) | top-05 | 4d87f8b |
 | engine outline | at most 28,400 um2 | 153.36 x 183.60 um (28,157 um2) at 53% | engine-08 | 59eabc1 |
 | top outline | at most 175,000 um2 | 828.36 x 209.52 um (173,558 um2) | top-05 | 4d87f8b |
-| engine setup | no violation at sign-off | +3.6 ps at the slow corner, extracted, after the ECO's full reroute | relayout-01 | d443bb5 |
-| engine hold | no violation at sign-off | +9.4 ps at the fast corner, extracted, after the ECO | relayout-01 | d443bb5 |
-| engine clocks | port registers within 45.45 ps of the mean, clock slew at most 60 ps | 48.7 ps at SS on `u_memory_control.extrinsic_y_write` (1 of 379 port registers over the limit; the ECO's own count of 370 reads 27.1 ps), clock slew 46.9 ps at the typical corner | relayout-01 | d443bb5 |
-| engine routing | no DRC marker | 0 markers after the ECO's full reroute; signoff drc and lvs pass | relayout-01 | d443bb5 |
-| engine IR drop | at most 0.8% | 0.47% | relayout-01 | d443bb5 |
-| engine power | | 61.5 mW on the engine bench workload (estimate: typical-only memory views) | relayout-01 | d443bb5 |
-| hold buffers | under 10% of cell area | 5.43% in the engine after the ECO (6,653 buffers) | relayout-01 | d443bb5 |
-| SLVT share | under 25% per level | 1.2% in the engine after the ECO | relayout-01 | d443bb5 |
-| withdrawn cells | none in any netlist | none in the synthesized, tree, routed and ECO engine netlists | relayout-01 | d443bb5 |
-| top global route | no overflow | no overflow after the repair; setup -112.6 ps at SS on the load link at the estimate; 4,926 hold buffers at the tree and 445 after global route | relayout-01 | d443bb5 |
-| top detailed route | no DRC marker | 0 markers after 8 passes (108.0 min on 12 threads, 28.4 GB peak); the top's ECO and sign-off have not run yet | relayout-01 | d443bb5 |
-| top timing after routing | no violation at sign-off | setup -49.6 ps at SS (22 endpoints, configuration link into engine 0), hold +8.8 ps at FF, clock slew 45.2 ps at TT, one port register at 61.6 ps, one slew of 362.6 ps, after the ECO | top-14 | f440e73 |
-| top IR drop | at most 2.1% | 1.73% at sign-off (292.2 mW, top bench `test=workload` activity, engines at their own 61.5 mW) | top-14 | f440e73 |
-| top hold buffers | under 10% of cell area | 5.01% in the routed top after the ECO (4,669 buffers) | top-14 | f440e73 |
-| flat timing of the top with four engines | no violation | func: setup -16.2 ps on the load link (`u_engine3/ld_ready`), hold +5.85 ps; shift passes | top-14 with engine-14 | f440e73 |
-| top ports registered within 20 um of their pins | every core-clock port | 255.6 to 435.7 um on all 71 bits of top-14 (own-pinreg-top); 5.63 um at most in a dev placement with the port registers fixed at their pins | top-14 | f440e73 |
-| sign-off | SIGNOFF PASS at every level | engine SIGNOFF FAIL with the release bars (26 checks pass; clocks and electrical fail), own checks of the engine 5 of 5 (cells, scan, reset, hold, floorplan); the top's sign-off of this RTL has not run. Last top verdict: SIGNOFF FAIL at top-14 (previous RTL), own checks 12 of 13 | relayout-01, top-14 | d443bb5, f440e73 |
+| engine setup | no violation at sign-off | +9.0 ps at the slow corner, extracted, after the first ECO round's full reroute | relayout-02 | 4243fbb |
+| engine hold | no violation at sign-off | +11.8 ps at the fast corner, extracted, after the first ECO round | relayout-02 | 4243fbb |
+| engine clocks | port registers within 45.45 ps of the mean, clock slew at most 60 ps | 31.2 ps at SS on `u_memory_control.extrinsic_y_write`, 0 of 379 port registers over the limit (the ECO's own measure of the same 379: 31.2 ps); clock slew 53.6 ps at the typical corner; after the first ECO round | relayout-02 | 4243fbb |
+| engine routing | no DRC marker | 0 markers after the first ECO round's full reroute; signoff drc and lvs pass | relayout-02 | 4243fbb |
+| engine IR drop | at most 0.8% | 0.47% after the first ECO round | relayout-02 | 4243fbb |
+| engine power | | 61.5 mW on the engine bench workload after the first ECO round (estimate: typical-only memory views) | relayout-02 | 4243fbb |
+| hold buffers | under 10% of cell area | not measured on relayout-02 (own checks not run); relayout-01's engine of the same RTL: 5.43% (6,653 buffers) | relayout-01 | d443bb5 |
+| SLVT share | under 25% per level | not measured on relayout-02 (own checks not run); relayout-01's engine of the same RTL: 1.2% | relayout-01 | d443bb5 |
+| withdrawn cells | none in any netlist | none in the engine's synthesized and routed netlists and the top's synthesized netlist, checked by their stages | relayout-02 | 4243fbb |
+| top global route | no overflow | no overflow after the repair; setup -90.7 ps at SS on the load link at the estimate, hold at its 15 ps margin | relayout-02 | 4243fbb |
+| top detailed route | no DRC marker | relayout-02 has not routed the top; relayout-01 routed the same RTL with 0 markers (108.0 min on 12 threads, 28.4 GB peak) | relayout-01 | d443bb5 |
+| top timing after routing | no violation at sign-off | no routed top of this RTL has been signed off. The ECO's measure at sign-off's limits on relayout-01's routed top: setup -147.0 ps, hold -46.3 ps, 26 slew pins, port skew 117.3 ps, clock slew 97.8 ps at TT before the ECO; -65.1 ps, +10.0 ps, 2 pins, 125.9 ps and 76.1 ps after its repair, before its route, which the session's end stopped | relayout-01 | d443bb5 |
+| top IR drop | at most 2.1% | not measured on this RTL | | |
+| top hold buffers | under 10% of cell area | not measured on this RTL | | |
+| flat timing of the top with four engines | no violation | not run on this RTL | | |
+| top ports registered within 20 um of their pins | every core-clock port | 73 port registers fixed within 8.37 um of their pins at placement; not measured after a route | relayout-02 | 4243fbb |
+| sign-off | SIGNOFF PASS at every level | engine SIGNOFF FAIL on its first ECO round's result with the release bars (26 checks pass; electrical fails, and clocks failed only on its stale pending row, since removed); the engine's final layout and the top have no verdict; the own checks have not run on this RTL's layouts | relayout-02 | 4243fbb |
 
 The commit column gives the RTL and constraints that each run used. Slack
 before extraction rests on estimated parasitics and on the typical-only
@@ -79,7 +81,7 @@ fakeram views with a 10% derate, so it is an estimate.
 | idle gate enable from flops only (`scripts/check_gate_enable.py`) | pass | |
 | top ports before their first flop (`scripts/port_depth.py`): core-clock and AHB-Lite control inputs at most 2 gates, address-phase inputs at most 10 (deepest 8) | | pass |
 | one configuration link copy per engine after the top's synthesis (`scripts/check_link_copies.py`) | | pass, 4 copies of 16 flops (run cfglink-01) |
-| own checks on their bad cases | 64 pass, with the view comparison (16), schedule, port path (12), shift (4) and hand-off cases (`make ci` on commit ea4397d) | |
+| own checks on their bad cases | 87 pass, with the ECO report (3) and port-register set (3) cases; view comparison (16), port path (12), ECO figure (7), shift and hand-off cases pass too (`make ci` on commit 4243fbb) | |
 
 The function figures come from `signoff run --only lock,design,bench,coverage,mutants`: the engine's from `make ci` on a clean checkout of commit 11244dd, the top's on commit a46dd52.
 Engine bench runs are named `+test=a,b`: a run may hold
@@ -90,29 +92,33 @@ listed in `tests/top/notes.rst`.
 
 ## Known weaknesses
 
-- No build has yet signed off the top. On this machine `make signoff`
-  reached the engine's sign-off in 5 h 57 min and the top's ECO in 5 h
-  37 min, against the plan's 5 hours for the whole build; the top's ECO,
-  sign-off and own checks come on top (runs/relayout-01.rst). The engine's
-  tree stage still needs a third balancing pass (26.1 ps against a
-  30.45 ps target).
-- When the ECO's incremental route and its retry stop on DRT-1231, its
-  fallback routes every wire again without repairing after it. In
-  relayout-01 that left 15 scan enable pins of the engine up to 12.8 ps over
-  the slew limit that its repair had met, and one engine port register at
-  48.7 ps, where sign-off counts 379 port registers and the tree and the ECO
-  balance 370.
+- No build has yet signed off the top, nor the engine of this RTL. The
+  engine's tree now balances 379 port registers and took 134.1 min on 8
+  threads (60.7 min for 370 in relayout-01), and each engine ECO round took
+  about 90 min with its full reroute, so a `make signoff` from an empty
+  build folder no longer fits in one session on this machine
+  (runs/relayout-02.rst).
+- The ECO's second round repairs what the first round's full reroute broke,
+  but its own route can stop on DRT-1231 and fall back to a full reroute
+  again, after which no round is left: in relayout-02 the second round met
+  the seven slews that the first left (up to 322.1 ps against 320 ps) and
+  its route stopped on DRT-1231 once more. A last round that still breaks a
+  repaired figure is reported, the build goes on, and `own-eco-engine` or
+  `own-eco-top` fails.
 - The top's tree feeds late port registers only where a cluster's leaves
-  share one input net. On relayout-01's placement both clusters mixed
-  leaves of the main tree with those of the clock net `_33675_`, so 72 of
-  76 port registers stayed up to 105.7 ps late, and the ECO's balancing left
-  125.9 ps.
+  share one input net. On the placements of this RTL the clusters mix
+  leaves of the main tree with those of the clock nets `_33673_` and
+  `_33675_`, so 72 of 77 port registers stayed up to 94.8 ps late after
+  relayout-02's tree (relayout-01: 105.7 ps, and the ECO's balancing left
+  125.9 ps).
 - Only the first test of a top bench run starts from a real power-on; the
   tests after it start with what the memories and the flops without reset
   hold, so the power-on tests must come first (`tests/top/notes.rst`).
-- The ECO's routes of only the changed nets stop on DRT-1231: in engine-15
-  after 42 and 47 minutes (runs/build-15.rst), and in the engine of
-  relayout-01 after 19 and 21 minutes, before a full reroute of 37 minutes.
+- The ECO's routes of only the changed nets stop on DRT-1231, on pins of
+  nets that the ECO did not touch: in engine-15 after 42 and 47 minutes
+  (runs/build-15.rst), in relayout-01 after 19 and 21 minutes, and in
+  relayout-02's first round after 23 and 25 minutes, before a full reroute
+  of 39 minutes, and in its second round after 18 minutes.
   In engine-15 each stop came from a kept wire that ends on its pin exactly
   on a gcell line with every access point beyond it, and the ECO's clock slew repair left two new clock nets
   without parasitics, which cost 15 ps of hold and 166 hold buffers
@@ -127,8 +133,8 @@ listed in `tests/top/notes.rst`.
   201 ps after the clock mean, on branches that the tree does not balance
   because it balances only port registers, and engine 0's configuration
   copy stands 206 ps late the same way (runs/top15-grt.rst). The release
-  run built the same load link and read -124.7 ps there, and relayout-01
-  -112.6 ps.
+  run built the same load link and read -124.7 ps there, relayout-01
+  -112.6 ps and relayout-02 -90.7 ps.
   A tree step that clocks the sets from their own engine's clock, on feeds
   around the macros, passes every `ld_` input on top-15's tree database
   (+14.8 ps) and reads 19.4 ps of port skew, but leaves -166.7 ps on
@@ -180,6 +186,15 @@ with NumPy.
 
 `build/` holds every result and is rebuilt by content: a stage runs again
 when the hash of its inputs changes.
+
+Trace scripts of earlier runs stay in `runs/`, outside the build and CI,
+each run from the checkout of the commit that its record names:
+`runs/top15-grt.tcl` and `runs/top15-grt-feed.tcl` at 362ba7e,
+`runs/releasegrt-scan.tcl` at e45fdf1, and `runs/linkclock-01.tcl` at
+e5c158d, a commit lost with the machine together with the
+`flow/scripts/top_link_clock.tcl` that it sources. No ECO or metal-change
+patch is kept outside the flow: the ECO is the scripted stage
+`flow/scripts/eco.tcl`.
 
 `runs/` holds a record of each run that decided something, and
 `runs/runs.csv` a row for each stage of a run. Its `area_um2` is the flow's
