@@ -198,8 +198,9 @@ database, so the late register is one that no step balances or one that the
 reroute moved; which of the two was not traced. The slews are the repair
 that the reroute lost (see Engine ECO).
 
-``runs/engine-routed.png`` is drawn from this engine's ECO result with
-``flow/scripts/engine_picture.py``, as ``make pictures`` draws it.
+``runs/engine-routed.png`` was drawn from this engine's ECO result with
+``flow/scripts/engine_picture.py``, as ``make pictures`` draws it, and
+later redrawn from relayout-02's.
 
 The engine's own checks, run by hand on the same results with make's
 targets, pass: cells (SLVT 1.2%), scan shift (4 chains, 8,502 flops),

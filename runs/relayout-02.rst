@@ -98,7 +98,7 @@ Global and detailed routes
 
 The engine's global route took 20.8 min and its detailed route 39.2 min on
 12 threads (24.2 GB), with 533,564 um of wire and 747,340 vias. The top's
-placement, tree and global route took 14.4, 20.4 and 23.0 min on 3 threads
+placement, tree and global route took 14.3, 20.4 and 23.0 min on 3 threads
 beside them.
 
 The top's placement fixed its 73 port registers beside their pins (8.37 um
@@ -169,3 +169,75 @@ output corner-turn pin of round 1::
    route    attempt 1: 3 passes, stopped: DRT-1231
    route    DRT-1231 on u_output_corner_turn.u_array.g_row\[1\].g_column\[6\].from_below\[19\]$_DFF_P_/D
    route    76 more nets taken up around the pins
+
+The retry, with 76 more nets taken up, stopped after 24.2 min on DRT-1231
+on the competitor pin of round 1, and at 21:10 the second round took up
+every signal wire and routed the engine again.
+
+Engine sign-off of the first round
+----------------------------------
+
+While the second round ran, ``signoff run signoff/btc_engine.toml
+--release`` judged the first round's result (``-D results`` pointing at
+``eco_round1``, 3 threads, 32 min, out of ``build/signoff/btc_engine_round1``)::
+
+   FAIL  electrical   11 of 13 items passed, 981 s
+   FAIL  clocks       10 of 11 items passed, 1475 s
+   SIGNOFF FAIL btc_engine (not signed off): 26 passed; failed: clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+   clocks       port_skew/func/SS/core_clk: 0.031205 ns (at most 0.04545), u_memory_control.extrinsic_y_write$_SDFF_PN0_/CLK at 0.452, mean 0.4208; 0 of 379 port registers over
+   clocks       pending/*: nothing fails under the pending row btc_engine:clocks: remove the row
+   electrical   slew/func/FF: 7 pins over; worst u_siso.u_output_hold.g_copy[0].value[21]$_SDFF_PN0_/SE 0.3221 ns (at most 0.32)
+
+Every clock item passes: the port skew over the 379 registers is 31.2 ps at
+SS, 30.9 ps at TT and 30.6 ps at FF, the same figure as the ECO's own
+measure (31.20 ps), and the clock slew is 53.6 ps at TT. The clocks check
+fails only on relayout-01's pending row, which this run shows stale, so the
+row is removed. Setup is +9.0 ps at SS and hold +11.8 ps at FF in both
+modes, IR drop 0.47%, power 61.5 mW on the bench workload; drc, lvs,
+gatesim, equiv and record pass. The electrical miss is the one that the
+second round repaired before its route.
+
+``runs/engine-routed.png`` is drawn from the first round's result
+(``eco_round1/6_final.gds``) with ``flow/scripts/engine_picture.py``, as
+``make pictures`` draws it.
+
+Stage times
+-----------
+
+``scripts/stage_table.py`` on the stages that ended (UTC; the engine ECO's
+two rounds were still under way)::
+
+   stage                       start      end  minutes threads  peak GB  result
+   lib                      15:13:16 15:13:30      0.2       2      0.1  ok
+   engine-synth             15:13:30 15:15:04      1.6       8      0.8  ok
+   engine-floorplan         15:15:05 15:16:18      1.2       8      0.6  ok
+   engine-place             15:16:18 15:26:46     10.5       8      1.2  ok
+   engine-views             15:26:46 15:27:12      0.4       8      0.7  ok
+   top-synth                15:27:12 15:27:55      0.7       8      0.4  ok
+   top-floorplan            15:27:59 15:28:55      0.9       8      0.5  ok
+   engine-cts               15:26:57 17:41:02    134.1       8      1.7  ok
+   engine-tree-views        17:41:20 17:46:36      5.3       3      2.1  ok
+   top-place                17:46:36 18:00:57     14.3       3      1.7  ok
+   engine-grt               17:41:15 18:02:03     20.8       3      2.6  ok
+   engine-route-lock        18:02:03 18:02:03      0.0       0      0.0  ok
+   top-cts                  18:00:57 18:21:21     20.4       3      1.6  ok
+   engine-route             18:02:03 18:41:13     39.2      12     24.2  ok
+   top-grt                  18:21:21 18:44:23     23.0       3      3.1  ok
+   engine-final             18:41:13 18:46:20      5.1       3      2.5  ok
+   engine-eco-lock          18:46:25 18:46:25      0.0       0      0.0  ok
+   stage_table: 17 stages from 2026-12-25 15:13:16 to 18:46:25, 213.2 minutes, 0 failed
+
+What was not done
+-----------------
+
+* The second ECO round's full reroute was running when the session's last
+  records were written; the engine's final layout has no check figures, no
+  sign-off, no hand-off views and no view comparison.
+* The top was built to global route only. Its detailed route would have
+  waited for the engine's ECO under the route lock and could not end inside
+  the session, so it was stopped before it started; the top's ECO,
+  sign-off, own checks, flat timing, hand-off views and picture of this RTL
+  do not exist.
+* No own check ran on the routed levels, and ``make signoff`` was not run
+  to its end, so there is no stage table of the whole build.

@@ -143,3 +143,9 @@ relayout-01,2026-12-25,btc_top,detailed route (0 violations; 108.0 min on 12 thr
 relayout-01,2026-12-25,btc_engine,ECO result after its full reroute (15 scan enable slews over the limit),3.58,,9.35,,0,,,,d443bb5
 relayout-01,2026-12-25,btc_engine,sign-off with the release bars (SIGNOFF FAIL: clocks and electrical),3.6,,9.4,,0,,,,d443bb5
 relayout-01,2026-12-25,btc_top,ECO repair before its route (session ended in the route),-65.10,,10.02,,,,,,d443bb5
+relayout-02,2026-12-25,btc_engine,tree (port skew over 379 port registers at SS; 134.1 min on 8 threads),,,,,,,,,719ca50
+relayout-02,2026-12-25,btc_top,global route (final report estimate; load link into u_engine3),-90.7,,15.0,0,,,,,4243fbb
+relayout-02,2026-12-25,btc_engine,detailed route (0 violations; 39.2 min on 12 threads),,,,,0,,,,4243fbb
+relayout-02,2026-12-25,btc_engine,ECO base measure (worst of every corner),-16.21,,11.95,,,,,,4243fbb
+relayout-02,2026-12-25,btc_engine,ECO round 1 after its full reroute (7 slew pins over),8.96,,12.06,,0,,,,4243fbb
+relayout-02,2026-12-25,btc_engine,sign-off of ECO round 1 with the release bars (SIGNOFF FAIL: electrical; clocks on a stale pending row),9.0,,11.8,,0,,28157,,4243fbb
