@@ -171,8 +171,21 @@ output corner-turn pin of round 1::
    route    76 more nets taken up around the pins
 
 The retry, with 76 more nets taken up, stopped after 24.2 min on DRT-1231
-on the competitor pin of round 1, and at 21:10 the second round took up
-every signal wire and routed the engine again.
+on the competitor pin of round 1, and at about 21:10 the second round took
+up every signal wire and routed the engine again. The round took 90.4 min.
+Its check, the ECO's measure at sign-off's limits on the extracted result,
+meets every figure, the slews included, and ``check_eco_report.py`` passes
+on its report::
+
+   result   repaired, every wire routed again after DRT-1231
+   route    setup_ps               12.05       0.00  met   worst of every corner
+   route    hold_ps                11.11       0.00  met   worst of every corner
+   route    slew_pins               0.00       0.00  met   over Liberty or SDC limit
+   route    port_skew_ps           29.37      45.45  met   u_memory_control.extrinsic_y_write$_SDFF_PN0_/CLK, core_clk, typical
+   route    clock_slew_ps          53.47      60.00  met   u_siso.u_output.extrinsic[205]$_DFF_P_/CLK, typical
+
+The engine's hand-off, view comparison and sign-off of this result started
+at about 22:00 and had not ended when the session's records were written.
 
 Engine sign-off of the first round
 ----------------------------------
@@ -231,9 +244,8 @@ two rounds were still under way)::
 What was not done
 -----------------
 
-* The second ECO round's full reroute was running when the session's last
-  records were written; the engine's final layout has no check figures, no
-  sign-off, no hand-off views and no view comparison.
+* The engine's final layout (the second ECO round's result) has the ECO's
+  own figures only: no sign-off verdict, hand-off views or view comparison.
 * The top was built to global route only. Its detailed route would have
   waited for the engine's ECO under the route lock and could not end inside
   the session, so it was stopped before it started; the top's ECO,

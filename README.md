@@ -28,9 +28,11 @@ repair met is followed by a second round. The engine's first ECO round,
 judged with the release bars, passes every check but electrical: **SIGNOFF
 FAIL** on 7 scan enable pins up to 2.1 ps over the slew limit after the
 full reroute that DRT-1231 forced, with setup +9.0 ps, hold +11.8 ps and
-port skew 31.2 ps against 45.45 ps. The second round repaired those pins,
-and its own route stopped on DRT-1231 and was routing every wire again when
-the session ended, so the engine has no verdict of its final layout. The
+port skew 31.2 ps against 45.45 ps. The second round repaired those pins;
+its own route stopped on DRT-1231 and routed every wire again, and its
+check then met every figure at sign-off's limits (setup +12.1 ps, hold
++11.1 ps, no slew over, port skew 29.4 ps), but the engine's sign-off of
+that final layout had not ended with the session, so it has no verdict. The
 top was built to global route (-90.7 ps of setup on the load link at the
 estimate, port skew 94.8 ps after its tree); its detailed route, ECO,
 sign-off, own checks, flat timing and hand-off views of this RTL have not
