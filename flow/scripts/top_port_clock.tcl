@@ -52,12 +52,48 @@ proc btc_distance {from to} {
   return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
 }
 
-# Nets above a leaf buffer, each with the buffer that drives it
+# Clock input of a feed unit: a clock gate's CLK, a leaf buffer's A
+proc btc_feed_input {unit} {
+  if {[string match "ICG*" [[$unit getMaster] getName]]} {
+    return [$unit findITerm CLK]
+  }
+  return [$unit findITerm A]
+}
+
+# The cell whose clock input a feed moves for a late port register
+# Below a clock gate the builder balances the gate's own tree, and a feed of
+# its leaves would have to pass the gate, so the gate moves with its whole
+# tree. Any other register moves with its leaf buffer. Returns "" for a
+# register clocked through another kind of cell.
+proc btc_feed_unit {pin} {
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver == "NULL"} {
+    return ""
+  }
+  set leaf [$driver getInst]
+  set inst $leaf
+  while {1} {
+    set master [[$inst getMaster] getName]
+    if {[string match "ICG*" $master]} {
+      return $inst
+    }
+    if {![string match "BUF*" $master]} {
+      return [expr {$inst == $leaf ? "" : $leaf}]
+    }
+    set above [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$above == "NULL"} {
+      return $leaf
+    }
+    set inst [$above getInst]
+  }
+}
+
+# Nets above a feed unit, each with the buffer that drives it
 # The walk stops at a clock gate and at the root delay chain, because a
 # leaf hung there loads the chain and moves every register of the top.
 proc btc_feed_taps {leaf} {
   set taps {}
-  set net [[$leaf findITerm A] getNet]
+  set net [[btc_feed_input $leaf] getNet]
   while {1} {
     set driver [$net getFirstOutput]
     if {$driver == "NULL"} {
@@ -132,16 +168,16 @@ proc btc_build_feed {tap_net path leaves cell spacing} {
     set net $output
   }
   foreach leaf $leaves {
-    [$leaf findITerm A] disconnect
-    [$leaf findITerm A] connect $net
+    [btc_feed_input $leaf] disconnect
+    [btc_feed_input $leaf] connect $net
   }
   return $created
 }
 
 proc btc_remove_feed {created leaves original} {
   foreach leaf $leaves {
-    [$leaf findITerm A] disconnect
-    [$leaf findITerm A] connect $original
+    [btc_feed_input $leaf] disconnect
+    [btc_feed_input $leaf] connect $original
   }
   foreach buffer [lreverse $created] {
     set output [[$buffer findITerm Y] getNet]
@@ -151,42 +187,47 @@ proc btc_remove_feed {created leaves original} {
 }
 
 # Clock the late port registers on a feed of their own
-# Late port registers are grouped by leaf, and leaves within reach (um) of
-# each other form a cluster. Each cluster's leaf buffers are fed from the
-# lowest net up their tree that clocks them no later than the mean, then
-# delayed to the mean by buffers beside them.
+# Late port registers are grouped by feed unit (btc_feed_unit), and units of
+# one kind on one clock net within reach (um) of each other form a cluster,
+# so that every unit of a cluster has the same tree above it and the same
+# cells below it. Each cluster's units are fed from the lowest net up their
+# tree that clocks them no later than the mean, then delayed to the mean by
+# buffers beside them.
 proc btc_feed_port_registers {clock corner limit reach cell delay_cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set mean [mean_clock_arrival $clock $corner]
 
-  # Group the late registers by leaf buffer
+  # Group the late registers by feed unit
   set leaves {}
   set pins_of {}
   foreach pin [btc_port_register_clock_pins $clock] {
     if {[btc_clock_arrival $pin $clock $corner] - $mean <= $limit} {
       continue
     }
-    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    if {$driver == "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
-      puts "Port register [get_full_name $pin] is late behind a clock gate and keeps its leaf"
+    set leaf [btc_feed_unit $pin]
+    if {$leaf eq ""} {
+      puts "Port register [get_full_name $pin] is late behind a cell that no feed passes and keeps its clock"
       continue
     }
-    set leaf [$driver getInst]
     if {![dict exists $pins_of [$leaf getName]]} {
       lappend leaves $leaf
     }
     dict lappend pins_of [$leaf getName] $pin
   }
 
-  # Cluster the leaves
+  # Cluster the units
   set clusters {}
   foreach leaf $leaves {
     set point [btc_inst_point $leaf]
+    set input [btc_feed_input $leaf]
     set index 0
     set joined 0
     foreach cluster $clusters {
-      if {[btc_distance $point [btc_inst_point [lindex $cluster 0]]] <= $reach * $dbu} {
+      set first [lindex $cluster 0]
+      if {[btc_distance $point [btc_inst_point $first]] <= $reach * $dbu &&
+          [$input getNet] == [[btc_feed_input $first] getNet] &&
+          [$input getMTerm] == [[btc_feed_input $first] getMTerm]} {
         lset clusters $index [concat $cluster [list $leaf]]
         set joined 1
         break
@@ -197,7 +238,7 @@ proc btc_feed_port_registers {clock corner limit reach cell delay_cell} {
       lappend clusters [list $leaf]
     }
   }
-  puts [format "Port register feeds: %d leaves in %d clusters later than %.1f ps after the mean %.1f ps" \
+  puts [format "Port register feeds: %d units in %d clusters later than %.1f ps after the mean %.1f ps" \
     [llength $leaves] [llength $clusters] $limit $mean]
 
   foreach cluster $clusters {
@@ -205,17 +246,7 @@ proc btc_feed_port_registers {clock corner limit reach cell delay_cell} {
     foreach leaf $cluster {
       lappend pins {*}[dict get $pins_of [$leaf getName]]
     }
-    set original [[[lindex $cluster 0] findITerm A] getNet]
-    set shared 1
-    foreach leaf $cluster {
-      if {[[$leaf findITerm A] getNet] != $original} {
-        set shared 0
-      }
-    }
-    if {!$shared} {
-      puts "Port register leaves [lmap leaf $cluster {$leaf getName}] hang on different nets and keep them"
-      continue
-    }
+    set original [[btc_feed_input [lindex $cluster 0]] getNet]
     set before [btc_cluster_offsets $pins $clock $corner $mean]
 
     # Try the taps from the leaves up
@@ -244,7 +275,7 @@ proc btc_feed_port_registers {clock corner limit reach cell delay_cell} {
     }
 
     # Delay the cluster to the mean
-    set leaf_pins [lmap leaf $cluster {string cat [$leaf getName] /A}]
+    set leaf_pins [lmap leaf $cluster {string cat [$leaf getName] / [[[btc_feed_input $leaf] getMTerm] getName]}]
     set start [get_property [get_pins [lindex $leaf_pins 0]] arrival_max_rise]
     set point [btc_inst_point [lindex $cluster 0]]
     set location [list [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu) + 1.0}]]
