@@ -184,8 +184,8 @@ on its report::
    route    port_skew_ps           29.37      45.45  met   u_memory_control.extrinsic_y_write$_SDFF_PN0_/CLK, core_clk, typical
    route    clock_slew_ps          53.47      60.00  met   u_siso.u_output.extrinsic[205]$_DFF_P_/CLK, typical
 
-The engine's hand-off, view comparison and sign-off of this result started
-at about 22:00 and had not ended when the session's records were written.
+The engine's hand-off, view comparison and sign-off of this result are in
+"Engine sign-off of the final layout" below.
 
 Engine sign-off of the first round
 ----------------------------------
@@ -211,9 +211,8 @@ modes, IR drop 0.47%, power 61.5 mW on the bench workload; drc, lvs,
 gatesim, equiv and record pass. The electrical miss is the one that the
 second round repaired before its route.
 
-``runs/engine-routed.png`` is drawn from the first round's result
-(``eco_round1/6_final.gds``) with ``flow/scripts/engine_picture.py``, as
-``make pictures`` draws it.
+The picture of the engine was first drawn from this round's result and
+later from the final layout (below).
 
 Stage times
 -----------
@@ -240,6 +239,105 @@ two rounds were still under way)::
    engine-final             18:41:13 18:46:20      5.1       3      2.5  ok
    engine-eco-lock          18:46:25 18:46:25      0.0       0      0.0  ok
    stage_table: 17 stages from 2026-12-25 15:13:16 to 18:46:25, 213.2 minutes, 0 failed
+
+Engine sign-off of the final layout
+-----------------------------------
+
+The session after the second round found the build folder as it was left,
+with the engine's ECO stamped (192.4 min for both rounds). At 22:33 the
+engine's hand-off, view comparison and sign-off ran from the stamps with
+the release bars (``make engine-signoff engine-view-compare``, 3 threads,
+checkout 6f6d780, which changes no stage input). The hand-off wrote the
+three corners' views in sessions of their own, and the abstract check
+passed (245 of 245 pins reachable). The view comparison against the early
+views from the engine's tree, with an allowance of 15 ps::
+
+   slow: hold side: largest move toward risk +47.75 ps (scan_out[2] clock_to_out_min)
+   slow: setup side: largest move toward risk +18.99 ps (ld_data[80] setup)
+   slow: REPORTED: 245 pins compared, 24 outside the allowance of 15 ps
+   fast: hold side: largest move toward risk +25.13 ps (scan_out[2] clock_to_out_min)
+   fast: REPORTED: 245 pins compared, 4 outside the allowance of 15 ps
+
+The top's ECO and sign-off read the final views, so these moves reach the
+top there.
+
+The sign-off (31.8 min) failed on one item alone, the pending row of the
+first round's slews, which this layout no longer misses::
+
+   FAIL  electrical   13 of 14 items passed, 613 s
+         fail pending/*: nothing fails under the pending row btc_engine:electrical: remove the row
+   SIGNOFF FAIL btc_engine (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The row was removed and the sign-off ran again at 23:15 with the release
+bars on 8 jobs (13.2 min)::
+
+   SIGNOFF PASS btc_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+==============================  ======================================
+figure                          final layout (second ECO round)
+==============================  ======================================
+setup, SS                       +12.1 ps (both modes)
+hold, FF                        +11.1 ps (both modes)
+port-register skew              29.4 ps, 379 port registers
+clock slew, TT                  53.5 ps
+IR drop                         0.47% (3.28 mV)
+power, bench workload           61.5 mW (typical-only memory views)
+cell area, wire, vias           8,908.4 um2, 533,663 um, 748,444
+router violations               0
+==============================  ======================================
+
+The engine's own checks ran on the same results beside the top's route
+(``make own-cells-engine`` and the six others of the engine, 3 jobs, into
+a folder of their own), and each passed: cells (SLVT 0.8% in the final
+netlists), hold buffers (6,493, 5.31% of the cell area), floorplan, reset,
+scan shift, the ECO report (``check_eco_report``: every figure that the
+repair met is met after the route) and the port-register set (379 of 379).
+
+``runs/engine-routed.png`` is drawn from the final layout
+(``eco/6_final.gds``) with ``flow/scripts/engine_picture.py``, as ``make
+pictures`` draws it.
+
+Top tree, built again
+---------------------
+
+At 22:36 the top's detailed route started from the global route of the
+first session (12 threads). While it ran, the feed step of that tree was
+read again: it had given up on both clusters because each mixed leaves on
+different nets. The sample port's leaves hang on nets that the long-wire
+buffers split (``net17858``, ``net17907`` and others), and the bit port's
+``pin_word`` registers sit below the clock gates ``_59815_`` and
+``_59817_`` (``ICGx1``, clocked from ``clknet_leaf_13_clk``), on leaves
+of the gates' own trees, beside the main-tree leaf ``clkbuf_leaf_40``. A
+feed of a gate's leaves cannot pass the gate, so the step could not have
+fed those even alone. This is the cause of the 94.8 ps after the tree and
+of relayout-01's 125.9 ps after its ECO's repair, against top-14's 61.6 ps
+at sign-off and release-01's 22.6 ps after its tree.
+
+The step was mended (commit 647f4ed): each late port register now has a
+feed unit, its leaf buffer or the clock gate above it, which moves with its
+whole gated tree, and a cluster holds only units of one kind on one clock
+net. A session on the tree database whose feeds had given up
+(``4_cts.odb``) ran the mended step after the same balancing call and read
+the port skew from 94.8 to 5.7 ps at SS and from 84.3 to 27.0 ps at FF, 77
+port registers. The route was stopped at 22:50 after 14 min, and the
+top's tree and global route ran again from the same placement (3 threads;
+19.3 and 21.2 min)::
+
+   Port register feeds: 10 units in 6 clusters later than 25.0 ps after the mean 654.2 ps
+   Port registers on clkbuf_leaf_40_clk_regs: 2 from 52.5 to 52.5 ps, fed from net17871 with 0 delay buffers, now -3.5 to -3.5 ps from the mean
+   Port registers on _59815_, _59817_: 36 from 94.2 to 96.3 ps, fed from net17885 with 0 delay buffers, now -1.5 to -0.6 ps from the mean
+   Port registers on _59832_: 1 from 57.9 to 57.9 ps, fed from net17866 with 0 delay buffers, now -4.5 to -4.5 ps from the mean
+   Port registers on clkbuf_leaf_3_clk_regs, clkbuf_leaf_2_clk_regs: 13 from 53.4 to 53.9 ps, fed from clknet_1_0_1_clk_regs with 0 delay buffers, now -7.1 to -6.6 ps from the mean
+   Port registers on clkbuf_leaf_5_clk_regs, clkbuf_leaf_4_clk_regs, clkbuf_leaf_6_clk_regs: 22 from 53.1 to 54.0 ps, fed from clknet_1_0_1_clk_regs with 0 delay buffers, now -3.3 to -2.4 ps from the mean
+   Port registers on clkbuf_leaf_140_clk_regs: 1 from 116.1 to 116.1 ps, fed from clknet_1_0_1_clk_regs with 2 delay buffers, now 0.9 to 0.9 ps from the mean
+   Port skew slow: -6.9 ps at u_load_west.g_engine[0].g_entry[2].beat[28]$_DFF_P_/CLK, 77 port registers, mean 656.6 ps
+   Port skew fast: 29.3 ps at u_bit_port.pin_word[29]$_SDFF_PN0_/CLK, 77 port registers, mean 398.4 ps
+
+The scan chains' ends stay within 7 ps of the mean. The tree's repair
+inserted 4,694 hold buffers and the global route's 493 more, with no
+overflow left. The global route's final report reads -91.3 ps of setup at
+SS on the same load-link path as before (``u_load_east.g_engine[1].read_select[0]``
+into ``u_engine3``; first tree: -90.7 ps), and hold at its 15 ps margin.
 
 What was not done
 -----------------

@@ -18,24 +18,14 @@ December is in the top's control block: the status snapshot holds its
 value through a core reset, and the synchronizers of each domain's reset
 into the other and the status sender's acknowledge synchronizer take no
 reset, so that `STATUS.CORE_RESET` follows `rst_n` from the first cycle
-after `hresetn` rises. No layout of this RTL is signed off at either level.
-The latest build, relayout-02 (runs/relayout-02.rst), rebuilt both levels
-from synthesis after two faults of the flow were mended: the tree and the
-ECO now balance all 379 engine registers that sign-off judges at a port
-(they balanced 370 and left out the scan chains' ends and the reset
-re-timing flop), and an ECO round whose route breaks a figure that its
-repair met is followed by a second round. The engine's first ECO round,
-judged with the release bars, passes every check but electrical: **SIGNOFF
-FAIL** on 7 scan enable pins up to 2.1 ps over the slew limit after the
-full reroute that DRT-1231 forced, with setup +9.0 ps, hold +11.8 ps and
-port skew 31.2 ps against 45.45 ps. The second round repaired those pins;
-its own route stopped on DRT-1231 and routed every wire again, and its
-check then met every figure at sign-off's limits (setup +12.1 ps, hold
-+11.1 ps, no slew over, port skew 29.4 ps), but the engine's sign-off of
-that final layout had not ended with the session, so it has no verdict. The
-top was built to global route (-90.7 ps of setup on the load link at the
-estimate, port skew 94.8 ps after its tree); its detailed route, ECO,
-sign-off, own checks, flat timing and hand-off views of this RTL have not
+after `hresetn` rises. The engine's layout of this RTL (relayout-02,
+runs/relayout-02.rst) gives **SIGNOFF PASS** with the release bars: setup
++12.1 ps, hold +11.1 ps, port-register skew 29.4 ps against 45.45 ps, IR
+drop 0.47%, and every own check of the engine passes. The top of the same
+build has reached its global route, with its port registers within 6.9 ps
+of the mean at SS and 29.3 ps at FF after its tree and -91.3 ps of setup on
+the load link at the estimate; its detailed route, ECO against the engine's
+final views, sign-off, own checks, flat timing and hand-off views have not
 run. Open items stand in `signoff/pending`.
 
 ## Targets and measured results
@@ -49,23 +39,23 @@ run. Open items stand in `signoff/pending`.
 | top size | about 15,000 cells of the top's own logic | 35,496 cells after synthesis; the estimate was corrected after the first synthesis (specification, floorplan section) | top-05 | 4d87f8b |
 | engine outline | at most 28,400 um2 | 153.36 x 183.60 um (28,157 um2) at 53% | engine-08 | 59eabc1 |
 | top outline | at most 175,000 um2 | 828.36 x 209.52 um (173,558 um2) | top-05 | 4d87f8b |
-| engine setup | no violation at sign-off | +9.0 ps at the slow corner, extracted, after the first ECO round's full reroute | relayout-02 | 4243fbb |
-| engine hold | no violation at sign-off | +11.8 ps at the fast corner, extracted, after the first ECO round | relayout-02 | 4243fbb |
-| engine clocks | port registers within 45.45 ps of the mean, clock slew at most 60 ps | 31.2 ps at SS on `u_memory_control.extrinsic_y_write`, 0 of 379 port registers over the limit (the ECO's own measure of the same 379: 31.2 ps); clock slew 53.6 ps at the typical corner; after the first ECO round | relayout-02 | 4243fbb |
-| engine routing | no DRC marker | 0 markers after the first ECO round's full reroute; signoff drc and lvs pass | relayout-02 | 4243fbb |
-| engine IR drop | at most 0.8% | 0.47% after the first ECO round | relayout-02 | 4243fbb |
-| engine power | | 61.5 mW on the engine bench workload after the first ECO round (estimate: typical-only memory views) | relayout-02 | 4243fbb |
-| hold buffers | under 10% of cell area | not measured on relayout-02 (own checks not run); relayout-01's engine of the same RTL: 5.43% (6,653 buffers) | relayout-01 | d443bb5 |
-| SLVT share | under 25% per level | not measured on relayout-02 (own checks not run); relayout-01's engine of the same RTL: 1.2% | relayout-01 | d443bb5 |
+| engine setup | no violation at sign-off | +12.1 ps at the slow corner, extracted, in both modes | relayout-02 | 4243fbb |
+| engine hold | no violation at sign-off | +11.1 ps at the fast corner, extracted, in both modes | relayout-02 | 4243fbb |
+| engine clocks | port registers within 45.45 ps of the mean, clock slew at most 60 ps | 29.4 ps, 0 of 379 port registers over the limit; clock slew 53.5 ps at the typical corner | relayout-02 | 4243fbb |
+| engine routing | no DRC marker | 0 markers; signoff drc and lvs pass | relayout-02 | 4243fbb |
+| engine IR drop | at most 0.8% | 0.47% | relayout-02 | 4243fbb |
+| engine power | | 61.5 mW on the engine bench workload (estimate: typical-only memory views) | relayout-02 | 4243fbb |
+| hold buffers | under 10% of cell area | engine 5.31% (6,493 buffers) | relayout-02 | 4243fbb |
+| SLVT share | under 25% per level | engine 0.8% in its final netlists | relayout-02 | 4243fbb |
 | withdrawn cells | none in any netlist | none in the engine's synthesized and routed netlists and the top's synthesized netlist, checked by their stages | relayout-02 | 4243fbb |
-| top global route | no overflow | no overflow after the repair; setup -90.7 ps at SS on the load link at the estimate, hold at its 15 ps margin | relayout-02 | 4243fbb |
+| top global route | no overflow | no overflow after the repair; setup -91.3 ps at SS on the load link at the estimate, hold at its 15 ps margin; port registers within 6.9 ps of the mean at SS and 29.3 ps at FF after the tree | relayout-02 | 647f4ed |
 | top detailed route | no DRC marker | relayout-02 has not routed the top; relayout-01 routed the same RTL with 0 markers (108.0 min on 12 threads, 28.4 GB peak) | relayout-01 | d443bb5 |
 | top timing after routing | no violation at sign-off | no routed top of this RTL has been signed off. The ECO's measure at sign-off's limits on relayout-01's routed top: setup -147.0 ps, hold -46.3 ps, 26 slew pins, port skew 117.3 ps, clock slew 97.8 ps at TT before the ECO; -65.1 ps, +10.0 ps, 2 pins, 125.9 ps and 76.1 ps after its repair, before its route, which the session's end stopped | relayout-01 | d443bb5 |
 | top IR drop | at most 2.1% | not measured on this RTL | | |
 | top hold buffers | under 10% of cell area | not measured on this RTL | | |
 | flat timing of the top with four engines | no violation | not run on this RTL | | |
 | top ports registered within 20 um of their pins | every core-clock port | 73 port registers fixed within 8.37 um of their pins at placement; not measured after a route | relayout-02 | 4243fbb |
-| sign-off | SIGNOFF PASS at every level | engine SIGNOFF FAIL on its first ECO round's result with the release bars (26 checks pass; electrical fails, and clocks failed only on its stale pending row, since removed); the engine's final layout and the top have no verdict; the own checks have not run on this RTL's layouts | relayout-02 | 4243fbb |
+| sign-off | SIGNOFF PASS at every level | engine SIGNOFF PASS with the release bars (28 checks pass; lock, frozen, antenna, rebuilt, levels and faults not applicable); the top has no verdict | relayout-02 | 4243fbb |
 
 The commit column gives the RTL and constraints that each run used. Slack
 before extraction rests on estimated parasitics and on the typical-only
@@ -94,25 +84,19 @@ listed in `tests/top/notes.rst`.
 
 ## Known weaknesses
 
-- No build has yet signed off the top, nor the engine of this RTL. The
-  engine's tree now balances 379 port registers and took 134.1 min on 8
-  threads (60.7 min for 370 in relayout-01), and each engine ECO round took
-  about 90 min with its full reroute, so a `make signoff` from an empty
-  build folder no longer fits in one session on this machine
-  (runs/relayout-02.rst).
+- No build has yet signed off the top. The engine's tree now balances 379
+  port registers and took 134.1 min on 8 threads (60.7 min for 370 in
+  relayout-01), and each engine ECO round took about 90 min with its full
+  reroute, so a `make signoff` from an empty build folder no longer fits in
+  one session on this machine (runs/relayout-02.rst).
 - The ECO's second round repairs what the first round's full reroute broke,
   but its own route can stop on DRT-1231 and fall back to a full reroute
-  again, after which no round is left: in relayout-02 the second round met
-  the seven slews that the first left (up to 322.1 ps against 320 ps) and
-  its route stopped on DRT-1231 once more. A last round that still breaks a
-  repaired figure is reported, the build goes on, and `own-eco-engine` or
-  `own-eco-top` fails.
-- The top's tree feeds late port registers only where a cluster's leaves
-  share one input net. On the placements of this RTL the clusters mix
-  leaves of the main tree with those of the clock nets `_33673_` and
-  `_33675_`, so 72 of 77 port registers stayed up to 94.8 ps late after
-  relayout-02's tree (relayout-01: 105.7 ps, and the ECO's balancing left
-  125.9 ps).
+  again, after which no round is left. In relayout-02 the engine's second
+  round met the seven slews that the first left (up to 322.1 ps against
+  320 ps), its route stopped on DRT-1231 once more, and the full reroute
+  then met every figure. A last round that still breaks a repaired figure
+  is reported, the build goes on, and `own-eco-engine` or `own-eco-top`
+  fails.
 - Only the first test of a top bench run starts from a real power-on; the
   tests after it start with what the memories and the flops without reset
   hold, so the power-on tests must come first (`tests/top/notes.rst`).
