@@ -214,8 +214,7 @@ proc btc_repair_clock_slew {limit} {
       }
       if {[[$inst getMaster] getName] == $master && [string match "BUF*" $master] &&
           ![[[$inst findITerm A] getNet] isDoNotTouch]} {
-        btc_split_clock_net $inst
-        incr split
+        incr split [btc_split_clock_net $inst]
       }
     }
     puts "Clock cells upsized: $resized, split: $split"
@@ -228,6 +227,12 @@ proc btc_repair_clock_slew {limit} {
 
 # Move the loads of a clock buffer's net that lie beyond the median, along
 # the net's longer side, to a copy of the buffer placed among them
+# A buffer with one load moves beside it instead, when it stands more than
+# 10 um away: the wire then lies before the buffer, where no clock pin
+# sees its slew. The long-wire buffering can leave an engine's clock pin
+# alone on a driver 79 um away across the channel, where the largest
+# buffer still gave 172.5 ps at SS (relayout-02's top tree). Returns 1 if
+# the net changed.
 set ::btc_clock_splits 0
 
 proc btc_split_clock_net {inst} {
@@ -240,8 +245,18 @@ proc btc_split_clock_net {inst} {
       lappend loads [list $x $y $iterm]
     }
   }
+  if {[llength $loads] == 1} {
+    lassign [lindex $loads 0] x y
+    lassign [$inst getLocation] inst_x inst_y
+    if {abs($x - $inst_x) + abs($y - $inst_y) <= 10 * [$block getDbUnitsPerMicron]} {
+      return 0
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return 1
+  }
   if {[llength $loads] < 2} {
-    return
+    return 0
   }
   set xs [lsort -integer [lmap load $loads {lindex $load 0}]]
   set ys [lsort -integer [lmap load $loads {lindex $load 1}]]
@@ -272,6 +287,7 @@ proc btc_split_clock_net {inst} {
   }
   $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   $copy setPlacementStatus PLACED
+  return 1
 }
 
 # Delay clock pins to a target arrival with a chain of buffers
