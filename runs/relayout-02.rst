@@ -339,6 +339,31 @@ overflow left. The global route's final report reads -91.3 ps of setup at
 SS on the same load-link path as before (``u_load_east.g_engine[1].read_select[0]``
 into ``u_engine3``; first tree: -90.7 ps), and hold at its 15 ps margin.
 
+Engine 0's clock pin
+--------------------
+
+The rebuilt tree's clock slew repair (40 ps at SS) ended its six rounds at
+172.5 ps on ``u_engine0/clk``. Engine 0 needed no delay buffers to meet
+its target (271.4 ps against 269.2 ps), so no chain stands at its pin, and
+the pin hangs alone on ``wire17939``, a long-wire buffer at (166.6, 13.0)
+um, 79 um east of the pin at (87.9, 13.0) um across the channel below the
+engine. The repair upsized it to BUFx24 and then, at the largest size,
+called its split, which did nothing for a net with one load.
+relayout-01's routed top read 76.1 ps at TT on the same pin after its ECO's
+repair, against sign-off's 60 ps; top-14 passed at 45.2 ps.
+
+The repair was mended (commit 4f6b62c): a lone load's driver moves beside
+it. A session on the top's global-route database, at the placement
+estimate, ran the mended repair: one round moved ``wire17939`` to (86.8,
+9.5) um, and the pin's slew fell from 172.5 to 29.0 ps at SS, with its
+clock 7.0 ps earlier (243.7 ps) and 103.6 ps at the buffer's own input.
+This layout's tree predates the mend; its ECO runs with it (below). The
+engine's tree split one net in this repair, a real split that took the
+worst from 70.9 to 38.2 ps, and its ECOs met clock slew at their base, so
+neither the engine's tree nor its ECOs take the changed path. The checkout took commit 4f6b62c while the top's final stage
+ran, after make had kept every engine stage of that run and before the
+ECO read the script.
+
 What was not done
 -----------------
 

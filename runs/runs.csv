@@ -150,3 +150,5 @@ relayout-02,2026-12-25,btc_engine,ECO base measure (worst of every corner),-16.2
 relayout-02,2026-12-25,btc_engine,ECO round 1 after its full reroute (7 slew pins over),8.96,,12.06,,0,,,,4243fbb
 relayout-02,2026-12-25,btc_engine,sign-off of ECO round 1 with the release bars (SIGNOFF FAIL: electrical; clocks on a stale pending row),9.0,,11.8,,0,,28157,,4243fbb
 relayout-02,2026-12-25,btc_engine,ECO round 2 after its full reroute (every figure met by the ECO check; no sign-off yet),12.05,,11.11,,,,,,4243fbb
+relayout-02,2026-12-25,btc_engine,sign-off of the final layout with the release bars (SIGNOFF PASS),12.1,,11.1,,0,8908,28157,68037,4243fbb
+relayout-02,2026-12-25,btc_top,global route after the tree was built again (final report estimate; load link into u_engine3),-91.3,,15.0,0,,,,,647f4ed
