@@ -364,6 +364,59 @@ neither the engine's tree nor its ECOs take the changed path. The checkout took 
 ran, after make had kept every engine stage of that run and before the
 ECO read the script.
 
+Top route and the routed base
+-----------------------------
+
+The top's detailed route ran from 23:30:53 to 01:02:56 (92.0 min on 12
+threads, 27.7 GB), and its final stage took 7.2 min. The ECO read the
+routed base with its extracted wires against the engine's final views::
+
+   base     setup_ps             -216.70       0.00  MISS  worst of every corner
+   base     hold_ps              -202.55       0.00  MISS  worst of every corner
+   base     slew_pins              14.00       0.00  MISS  over Liberty or SDC limit
+   base     port_skew_ps          189.73      45.45  MISS  u_load_west.g_engine[0].g_entry[2].beat[28]$_DFF_P_/CLK, core_clk, slow
+   base     clock_slew_ps          80.46      60.00  MISS  u_packer.write_data[155]$_DFF_P_/CLK, typical
+
+Three of the slew pins are inputs of clock buffers, with up to 908.5 ps at
+SS::
+
+   wire17920/A                           320.00  908.47 -588.47 (VIOLATED)
+   clkbuf_port_feed_86/A                 320.00  774.58 -454.58 (VIOLATED)
+   wire17937/A                           320.00  716.50 -396.50 (VIOLATED)
+
+A session on the routed base with its SPEF at SS traced them. Each is a
+two-pin clock net from a buffer at x = 332.0 um to one at x = 173.4 um, at
+y = 103.4 to 105.0 um: the three cross engine 1 (x = 176.5 to 329.9 um) at
+mid-height, 159 um with no buffer, since none can stand on the engine.
+``net17917`` and ``net17934`` are the tree's own, left so by the long-wire
+buffering; ``clknet_port_feed_85`` is a feed that follows the tree's path
+across the same place. The worst setup path starts on a load-link register
+at engine 0 whose clock passes ``wire17921`` (BUFx4f) and the crossing,
+which alone takes 341.1 ps::
+
+   wire17921/Y (BUFx4f_ASAP7_75t_SL)     fanout 1, 65.8 fF     22.2 ps   383.6 ps
+   wire17920/Y (BUFx12f_ASAP7_75t_SL)    slew 51.2 ps          341.1 ps  724.7 ps
+   ...
+   u_load_west.g_engine[0].g_entry[3].beat[129]$_DFF_P_/CLK              1015.0 ps
+   u_engine0/ld_addr[1]                                                   1171.9 ps data arrival
+   slack (VIOLATED)                                                       -216.7 ps
+
+The same database at the placement estimate that the tree and the global
+route use for clock nets reads 154.1 ps of slew at ``wire17920/A`` (routed:
+908.5 ps), 489.9 ps at ``wire17920/Y`` (routed: 724.7 ps) and 787.1 ps at
+the load-link register's clock (routed: 1,015.0 ps), against a mean of
+656.6 ps. The estimate misses about 230 ps on the crossing, so the tree
+balanced, and the global route's repair timed, registers whose routed clock
+comes up to 230 ps later. This is the cause of the routed setup and hold
+misses and of the late port register: the chain-17 head
+``u_load_west.g_engine[0].g_entry[2].beat[28]``, which the tree put at the
+head at -6.9 ps, reads 189.7 ps after the mean routed. It bears on the
+question that estimate-01 and top15-grt left open, which estimate is closer
+for the top's clock nets: the placement estimate that the flow uses misses
+the routed delay of a wire over an engine by about 230 ps; the global-route
+estimate was not read on this database. A mend needs a tree that takes no
+clock wire over an engine; none was written or built in this run.
+
 What was not done
 -----------------
 

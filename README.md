@@ -22,11 +22,13 @@ after `hresetn` rises. The engine's layout of this RTL (relayout-02,
 runs/relayout-02.rst) gives **SIGNOFF PASS** with the release bars: setup
 +12.1 ps, hold +11.1 ps, port-register skew 29.4 ps against 45.45 ps, IR
 drop 0.47%, and every own check of the engine passes. The top of the same
-build has reached its global route, with its port registers within 6.9 ps
-of the mean at SS and 29.3 ps at FF after its tree and -91.3 ps of setup on
-the load link at the estimate; its detailed route, ECO against the engine's
-final views, sign-off, own checks, flat timing and hand-off views have not
-run. Open items stand in `signoff/pending`.
+build is routed with no violation, but its extracted routed base misses
+setup by 216.7 ps and hold by 202.6 ps, with one port register 189.7 ps
+after the mean: three of its clock nets cross engine 1 with 159 um of wire
+and no buffer, which the placement estimate that its tree balanced puts
+about 230 ps early. Its ECO against the engine's final views had not ended
+when this was written, and it has no sign-off, own checks, flat timing or
+hand-off views. Open items stand in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -49,8 +51,8 @@ run. Open items stand in `signoff/pending`.
 | SLVT share | under 25% per level | engine 0.8% in its final netlists | relayout-02 | 4243fbb |
 | withdrawn cells | none in any netlist | none in the engine's synthesized and routed netlists and the top's synthesized netlist, checked by their stages | relayout-02 | 4243fbb |
 | top global route | no overflow | no overflow after the repair; setup -91.3 ps at SS on the load link at the estimate, hold at its 15 ps margin; port registers within 6.9 ps of the mean at SS and 29.3 ps at FF after the tree | relayout-02 | 647f4ed |
-| top detailed route | no DRC marker | relayout-02 has not routed the top; relayout-01 routed the same RTL with 0 markers (108.0 min on 12 threads, 28.4 GB peak) | relayout-01 | d443bb5 |
-| top timing after routing | no violation at sign-off | no routed top of this RTL has been signed off. The ECO's measure at sign-off's limits on relayout-01's routed top: setup -147.0 ps, hold -46.3 ps, 26 slew pins, port skew 117.3 ps, clock slew 97.8 ps at TT before the ECO; -65.1 ps, +10.0 ps, 2 pins, 125.9 ps and 76.1 ps after its repair, before its route, which the session's end stopped | relayout-01 | d443bb5 |
+| top detailed route | no DRC marker | 0 violations after the route (92.0 min on 12 threads, 27.7 GB peak), 730,895 um of wire | relayout-02 | 647f4ed |
+| top timing after routing | no violation at sign-off | no sign-off yet. The ECO's measure at sign-off's limits on the extracted routed top: setup -216.7 ps, hold -202.6 ps, 14 slew pins (up to 908.5 ps), port skew 189.7 ps, clock slew 80.5 ps at TT before the ECO; -194.7 ps, -4.2 ps, 3 pins, 189.8 ps and 75.5 ps after its repair, on the routed wires of the cells it kept. Three of the top's clock nets cross engine 1 with 159 um of wire and no buffer, and take up to 341 ps more than the estimate that the tree balanced (runs/relayout-02.rst) | relayout-02 | 4f6b62c |
 | top IR drop | at most 2.1% | not measured on this RTL | | |
 | top hold buffers | under 10% of cell area | not measured on this RTL | | |
 | flat timing of the top with four engines | no violation | not run on this RTL | | |
@@ -134,10 +136,15 @@ listed in `tests/top/notes.rst`.
   by a bench that runs in CI beside the sign-off bench
   (`tests/top/run_load_pause.sh`), so sign-off mutants in the link's pause
   logic can survive there.
-- The top's clock nets are estimated after global route from placement, as
-  an interim for the per-layer values that a routed top is needed to fit
-  (runs/estimate-01.rst). The table of estimate against extraction waits
-  for a routed top.
+- The top's tree takes clock wires across the engines. In relayout-02 three
+  two-pin clock nets cross engine 1 at mid-height, 159 um with no buffer,
+  because no buffer can stand on the engine. The tree and the global route
+  estimate clock nets from placement (runs/estimate-01.rst), which puts one
+  of them 235 ps earlier than its extracted delay (341.1 ps over the
+  crossing), so the tree balanced registers whose routed clock comes about
+  230 ps late, and the routed top misses setup by 216.7 ps and hold by
+  202.6 ps (runs/relayout-02.rst). No tree step yet keeps clock wires off
+  the engines.
 - The top's port registers fixed at their pins passed after top-15's global
   route (worst setup +25.9 ps, hold +15.4 ps). They have not been read
   after a detailed route.
