@@ -214,32 +214,6 @@ second round repaired before its route.
 The picture of the engine was first drawn from this round's result and
 later from the final layout (below).
 
-Stage times
------------
-
-``scripts/stage_table.py`` on the stages that ended (UTC; the engine ECO's
-two rounds were still under way)::
-
-   stage                       start      end  minutes threads  peak GB  result
-   lib                      15:13:16 15:13:30      0.2       2      0.1  ok
-   engine-synth             15:13:30 15:15:04      1.6       8      0.8  ok
-   engine-floorplan         15:15:05 15:16:18      1.2       8      0.6  ok
-   engine-place             15:16:18 15:26:46     10.5       8      1.2  ok
-   engine-views             15:26:46 15:27:12      0.4       8      0.7  ok
-   top-synth                15:27:12 15:27:55      0.7       8      0.4  ok
-   top-floorplan            15:27:59 15:28:55      0.9       8      0.5  ok
-   engine-cts               15:26:57 17:41:02    134.1       8      1.7  ok
-   engine-tree-views        17:41:20 17:46:36      5.3       3      2.1  ok
-   top-place                17:46:36 18:00:57     14.3       3      1.7  ok
-   engine-grt               17:41:15 18:02:03     20.8       3      2.6  ok
-   engine-route-lock        18:02:03 18:02:03      0.0       0      0.0  ok
-   top-cts                  18:00:57 18:21:21     20.4       3      1.6  ok
-   engine-route             18:02:03 18:41:13     39.2      12     24.2  ok
-   top-grt                  18:21:21 18:44:23     23.0       3      3.1  ok
-   engine-final             18:41:13 18:46:20      5.1       3      2.5  ok
-   engine-eco-lock          18:46:25 18:46:25      0.0       0      0.0  ok
-   stage_table: 17 stages from 2026-12-25 15:13:16 to 18:46:25, 213.2 minutes, 0 failed
-
 Engine sign-off of the final layout
 -----------------------------------
 
@@ -407,7 +381,16 @@ route use for clock nets reads 154.1 ps of slew at ``wire17920/A`` (routed:
 the load-link register's clock (routed: 1,015.0 ps), against a mean of
 656.6 ps. The estimate misses about 230 ps on the crossing, so the tree
 balanced, and the global route's repair timed, registers whose routed clock
-comes up to 230 ps later. This is the cause of the routed setup and hold
+comes up to 230 ps later. Below the three crossings hang 1,051 clock pins, which the
+same session read 91.4 to 295.8 ps after the routed mean (663.1 ps): 952
+of the load link's west sets, 64 of ``u_decision_link0``, 6 of the sample
+port, 4 of the packer and the tree's dummy loads::
+
+   Down net17917: 492 clock pins, 91.4 to 295.8 ps after the mean
+   Down clknet_port_feed_85: 139 clock pins, 186.4 to 194.0 ps after the mean
+   Down net17934: 420 clock pins, 160.9 to 205.9 ps after the mean
+
+This is the cause of the routed setup and hold
 misses and of the late port register: the chain-17 head
 ``u_load_west.g_engine[0].g_entry[2].beat[28]``, which the tree put at the
 head at -6.9 ps, reads 189.7 ps after the mean routed. It bears on the
@@ -417,15 +400,56 @@ the routed delay of a wire over an engine by about 230 ps; the global-route
 estimate was not read on this database. A mend needs a tree that takes no
 clock wire over an engine; none was written or built in this run.
 
+Stage times
+-----------
+
+``scripts/stage_table.py`` on the build's stage times (UTC, over both
+sessions; the first top route, stopped at 22:50, left no row, and the
+top's ECO was under way)::
+
+   stage                       start      end  minutes threads  peak GB  result
+   lib                      15:13:16 15:13:30      0.2       2      0.1  ok
+   engine-synth             15:13:30 15:15:04      1.6       8      0.8  ok
+   engine-floorplan         15:15:05 15:16:18      1.2       8      0.6  ok
+   engine-place             15:16:18 15:26:46     10.5       8      1.2  ok
+   engine-views             15:26:46 15:27:12      0.4       8      0.7  ok
+   top-synth                15:27:12 15:27:55      0.7       8      0.4  ok
+   top-floorplan            15:27:59 15:28:55      0.9       8      0.5  ok
+   engine-cts               15:26:57 17:41:02    134.1       8      1.7  ok
+   engine-tree-views        17:41:20 17:46:36      5.3       3      2.1  ok
+   top-place                17:46:36 18:00:57     14.3       3      1.7  ok
+   engine-grt               17:41:15 18:02:03     20.8       3      2.6  ok
+   engine-route-lock        18:02:03 18:02:03      0.0       0      0.0  ok
+   top-cts                  18:00:57 18:21:21     20.4       3      1.6  ok
+   engine-route             18:02:03 18:41:13     39.2      12     24.2  ok
+   top-grt                  18:21:21 18:44:23     23.0       3      3.1  ok
+   engine-final             18:41:13 18:46:20      5.1       3      2.5  ok
+   engine-eco-lock          18:46:25 18:46:25      0.0       0      0.0  ok
+   engine-eco               18:46:25 21:58:48    192.4      12     27.9  ok
+   top-route-lock           22:36:17 22:36:17      0.0       0      0.0  ok
+   engine-handoff           22:33:48 22:41:15      7.5       3      1.4  ok
+   engine-view-compare      22:41:15 22:41:16      0.0       1      0.0  ok
+   engine-signoff           22:33:48 23:05:34     31.8       3      9.2  failed
+   top-cts                  22:50:05 23:09:23     19.3       3      1.6  ok
+   engine-signoff           23:15:18 23:28:30     13.2       8      9.2  ok
+   top-grt                  23:09:23 23:30:37     21.2       3      3.1  ok
+   top-route-lock           23:30:53 23:30:53      0.0       0      0.0  ok
+   top-route                23:30:53 01:02:56     92.0      12     27.7  ok
+   top-final                01:02:59 01:10:08      7.2       3      3.6  ok
+   top-eco-lock             01:10:09 01:10:09      0.0       0      0.0  ok
+   stage_table: 29 stages from 2026-12-25 15:13:16 to 01:10:09, 596.9 minutes, 1 failed
+
 What was not done
 -----------------
 
-* The engine's final layout (the second ECO round's result) has the ECO's
-  own figures only: no sign-off verdict, hand-off views or view comparison.
-* The top was built to global route only. Its detailed route would have
-  waited for the engine's ECO under the route lock and could not end inside
-  the session, so it was stopped before it started; the top's ECO,
-  sign-off, own checks, flat timing, hand-off views and picture of this RTL
-  do not exist.
-* No own check ran on the routed levels, and ``make signoff`` was not run
-  to its end, so there is no stage table of the whole build.
+* The top's ECO (second session, from 01:10) found DRT-1231 in its own
+  route and its retry, and at about 01:55 took up 44,288 of 52,994 nets
+  and routed them again; that route was still in its passes when the
+  session's records were written, so the top has no ECO result, sign-off,
+  own checks, flat timing, hand-off views or picture of this RTL. The
+  ECO's figures above are those of its base and its repair.
+* No tree step keeps the top's clock wires off the engines, so a rebuild
+  from the tree would cross engine 1 again; the mend that the routed base
+  calls for was not written.
+* ``make signoff`` was not run to its end, so there is no stage table of a
+  whole build.
