@@ -444,8 +444,9 @@ What was not done
 
 * The top's ECO (second session, from 01:10) found DRT-1231 in its own
   route and its retry, and at about 01:55 took up 44,288 of 52,994 nets
-  and routed them again; that route was still in its passes when the
-  session's records were written, so the top has no ECO result, sign-off,
+  and routed them again. That route converged slowly (35,857 violations
+  after its first pass, 1,645 after its ninth at 04:13) and had not ended
+  when the session's records were written, so the top has no ECO result, sign-off,
   own checks, flat timing, hand-off views or picture of this RTL. The
   ECO's figures above are those of its base and its repair.
 * No tree step keeps the top's clock wires off the engines, so a rebuild
