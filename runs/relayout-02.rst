@@ -444,11 +444,14 @@ What was not done
 
 * The top's ECO (second session, from 01:10) found DRT-1231 in its own
   route and its retry, and at about 01:55 took up 44,288 of 52,994 nets
-  and routed them again. That route converged slowly (35,857 violations
-  after its first pass, 1,645 after its ninth at 04:13) and had not ended
-  when the session's records were written, so the top has no ECO result, sign-off,
-  own checks, flat timing, hand-off views or picture of this RTL. The
-  ECO's figures above are those of its base and its repair.
+  and routed them again. That route did not converge (35,857 violations
+  after its first pass, then 7,695, 6,309, 2,411, 2,025, 1,862, 1,793,
+  1,738 and 1,645 after its ninth, at 04:13, where the base's route had
+  reached 0 after its eighth), and it was stopped at 04:14, since its
+  result would stand on the tree that crosses engine 1. The top therefore
+  has no ECO result, sign-off, own checks, flat timing, hand-off views or
+  picture of this RTL. The ECO's figures above are those of its base and
+  its repair.
 * No tree step keeps the top's clock wires off the engines, so a rebuild
   from the tree would cross engine 1 again; the mend that the routed base
   calls for was not written.

@@ -27,7 +27,8 @@ setup by 216.7 ps and hold by 202.6 ps, with one port register 189.7 ps
 after the mean: three of its clock nets cross engine 1 with 159 um of wire
 and no buffer, which the placement estimate that its tree balanced puts
 about 230 ps early. It has no ECO result against the engine's final views
-(the ECO's full reroute had not converged), sign-off, own checks, flat
+(the ECO's full reroute, after DRT-1231, was at 1,645 violations after
+nine passes and was stopped), sign-off, own checks, flat
 timing or hand-off views. Open items stand in `signoff/pending`.
 
 ## Targets and measured results
