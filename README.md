@@ -107,7 +107,10 @@ listed in `tests/top/notes.rst`.
   nets that the ECO did not touch: in engine-15 after 42 and 47 minutes
   (runs/build-15.rst), in relayout-01 after 19 and 21 minutes, and in
   relayout-02's first round after 23 and 25 minutes, before a full reroute
-  of 39 minutes, and in its second round after 18 minutes.
+  of 39 minutes, and in its second round after 18 minutes. The top's ECO in
+  relayout-02 stopped so after 7 and 16 minutes, and its full reroute of
+  44,288 nets, after 5,211 added cells, still had 1,645 violations after
+  nine passes.
   In engine-15 each stop came from a kept wire that ends on its pin exactly
   on a gcell line with every access point beyond it, and the ECO's clock slew repair left two new clock nets
   without parasitics, which cost 15 ps of hold and 166 hold buffers
