@@ -53,7 +53,7 @@ timing or hand-off views. Open items stand in `signoff/pending`.
 | withdrawn cells | none in any netlist | none in the engine's synthesized and routed netlists and the top's synthesized netlist, checked by their stages | relayout-02 | 4243fbb |
 | top global route | no overflow | no overflow after the repair; setup -91.3 ps at SS on the load link at the estimate, hold at its 15 ps margin; port registers within 6.9 ps of the mean at SS and 29.3 ps at FF after the tree | relayout-02 | 647f4ed |
 | top detailed route | no DRC marker | 0 violations after the route (92.0 min on 12 threads, 27.7 GB peak), 730,895 um of wire | relayout-02 | 647f4ed |
-| top timing after routing | no violation at sign-off | no sign-off yet. The ECO's measure at sign-off's limits on the extracted routed top: setup -216.7 ps, hold -202.6 ps, 14 slew pins (up to 908.5 ps), port skew 189.7 ps, clock slew 80.5 ps at TT before the ECO; -194.7 ps, -4.2 ps, 3 pins, 189.8 ps and 75.5 ps after its repair, on the routed wires of the cells it kept. Three of the top's clock nets cross engine 1 with 159 um of wire and no buffer, and take up to 341 ps more than the estimate that the tree balanced (runs/relayout-02.rst) | relayout-02 | 4f6b62c |
+| top timing after routing | no violation at sign-off | no sign-off yet. The ECO's measure at sign-off's limits on the extracted routed top: setup -216.7 ps, hold -202.6 ps, 14 slew pins (up to 908.5 ps), port skew 189.7 ps, clock slew 80.5 ps at TT before the ECO; -194.7 ps, -4.2 ps, 3 pins, 189.8 ps and 75.5 ps after its repair, on the routed wires of the cells it kept. Three of the top's clock nets cross engine 1 with 159 um of wire and no buffer; the worst takes 341.1 ps routed and brings its loads' clock 234.8 ps later than the estimate that the tree balanced (runs/relayout-02.rst) | relayout-02 | 4f6b62c |
 | top IR drop | at most 2.1% | not measured on this RTL | | |
 | top hold buffers | under 10% of cell area | not measured on this RTL | | |
 | flat timing of the top with four engines | no violation | not run on this RTL | | |
