@@ -113,7 +113,7 @@ the largest difference being 0.001 ps in shift at SS, where slacks near
 9.4 ns reach the timer's single-precision step. Elsewhere it is at most
 0.0001 ps. The top's twelve files agree to 0.0002 ps, but only on the
 clock-tree database of run top-14 with the placement estimate as its SPEF,
-because no routed top exists yet. ``make handoff-selftest`` shows the check
+because no hand-off has yet been written from a routed top. ``make handoff-selftest`` shows the check
 failing on a copy of a written file with one input delay 1 ps late
 (``tests/cases/handoff``), and the same change in the engine's FF file is
 reported as ``ld_data[46] min: 50.141933 ps, sign-off reading 49.141926 ps``.
