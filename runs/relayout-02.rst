@@ -351,6 +351,10 @@ routed base with its extracted wires against the engine's final views::
    base     port_skew_ps          189.73      45.45  MISS  u_load_west.g_engine[0].g_entry[2].beat[28]$_DFF_P_/CLK, core_clk, slow
    base     clock_slew_ps          80.46      60.00  MISS  u_packer.write_data[155]$_DFF_P_/CLK, typical
 
+``runs/top-routed.png`` is drawn from this routed base (the top's final
+stage, ``base/6_final.gds``, before the ECO) with
+``flow/scripts/top_picture.py``, as ``make pictures`` draws a final layout.
+
 Three of the slew pins are inputs of clock buffers, with up to 908.5 ps at
 SS::
 

@@ -8,7 +8,7 @@ Chase-Pyndiah update on four hardened `btc_engine` partitions, slices the
 uncoded levels 3 and 4, and sends 14,042 information bits a frame to the
 framer. Tables and code selection are programmed over AHB-Lite.
 
-![Routed btc_top with its four engines](runs/top-routed.png)
+![Routed btc_top with its four engines, before its ECO](runs/top-routed.png)
 
 ![Routed btc_engine](runs/engine-routed.png)
 
